@@ -1,0 +1,655 @@
+Mielec-ROP specification
+========================
+
+Mielec-ROP is the weighted blended transparency path of one render output slice of a
+console GPU. It accumulates weighted, premultiplied color and revealage for one 64x32-pixel
+tile at a time and then resolves the tile to the memory fabric, two RGBA16F pixels per clock.
+It runs at 960 MHz in ASAP7 on a single clock, ``clk``. The top level ``mielec_rop`` holds
+the spine. The bank partition ``rop_bank`` is hardened once and placed four times around the
+spine, as two mirrored pairs.
+
+The bit positions of ports, packets, registers and resolve beats are tabled in
+:doc:`interface`, together with the outcome of each case in which requests meet.
+
+Data flow
+---------
+
+A fragment enters on one of two quad ports (four slots a packet), waits in that port's
+two-entry skid buffer, is routed by the crossbar to the lane that owns its pixel, crosses one
+wire station into its bank and is accumulated there. At the end of a tile the resolve
+sequencer reads each pixel pair back, clears it, and two normalizers turn the sums into
+output pixels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit
+     - Where
+     - Job
+   * - Quad input
+     - spine
+     - Two-entry skid buffer a port. Each entry is stamped with its acceptance order.
+   * - Packet decoder
+     - spine
+     - Splits FRAGMENTS, CONFIG and TILE_END. Holds the pending and active configuration
+       registers, the error flag and the two TILE_END flags.
+   * - Crossbar
+     - spine
+     - Sends the fragment slots of the four skid entries to the eight lanes, at most one
+       fragment a lane a clock, against a credit counter a lane. Each lane takes its oldest
+       waiting slot (between quads accepted in one clock, port 0 first, then slot order), so
+       a slot never passes an older slot for its lane. An entry is freed when all its slots
+       have gone.
+   * - Wire stations
+     - spine
+     - One register stage on each spine-to-bank and bank-to-spine bus, placed near the
+       bank's port edge. All banks have the same count.
+   * - Lanes
+     - bank
+     - Two a bank (``LANES_PER_BANK`` = 2). Each owns 256 pixels, with two
+       ``fakeregfile_128x64`` for RGBA and one ``fakeregfile_64x64`` for revealage.
+   * - Resolve sequencer
+     - spine
+     - Issues the 1,024 pair reads of a tile against output-buffer credits.
+   * - Normalizers
+     - spine
+     - Two, one a pixel of the pair, five register stages each.
+   * - Resolve output
+     - spine
+     - Sixteen-beat buffer whose head is the output register.
+   * - Reset and wake
+     - spine
+     - Reset synchronizer and reset pipeline, and one registered ``wake`` a bank.
+
+.. _fp16-arithmetic:
+
+Arithmetic
+----------
+
+All values are IEEE 754 binary16. Each operation is correctly rounded to nearest, ties to
+even, and raises no flags. Subnormal inputs and results are kept (gradual underflow). A
+result whose magnitude rounds beyond 65504 becomes infinity of its sign. An exact zero sum of
+operands with opposite signs is +0, and (-0) + (-0) is -0.
+
+All NaN results are the quiet NaN 0x7E00. This covers an operation with any NaN input (its
+payload is dropped), inf - inf, 0 x inf, 0 / 0 and inf / inf. A non-zero, non-NaN value
+divided by zero gives infinity with the XOR of the signs.
+
+The lane applies a fragment ``f`` to its pixel as follows, with ``add``, ``sub``, ``mul`` and
+``div`` each rounded separately:
+
+* ``acc.c = add(acc.c, f.c)`` for each channel c of R, G, B and A.
+* ``om = sub(1.0, f.alpha)``, then ``rev = mul(rev, om)``.
+
+The normalizer forms each output pixel from its accumulated RGBA ``acc`` and revealage
+``rev``:
+
+* ``d = acc.A`` if ``acc.A > epsilon`` in the IEEE comparison, else ``d = epsilon``. The
+  comparison is false when either side is NaN, and +0 equals -0.
+* ``out.R = div(acc.R, d)``, and G and B alike.
+* ``out.A = sub(1.0, rev)``.
+
+Because the sum is not associative, the order of application is part of the function.
+Fragments to one pixel are applied in acceptance order. Among quads accepted at the same
+edge, port 0 comes before port 1, and within a quad slot 0 comes before slot 3.
+
+Packets and configuration
+-------------------------
+
+A quad packet carries a 2-bit type and four 92-bit slots. A fragment slot holds the FP16
+RGBA term (color and alpha already multiplied by alpha and the depth weight), the FP16 alpha,
+x (0 to 63), y (0 to 31) and a coverage bit. A slot with coverage 0 is dropped at the port.
+The bit positions are in :ref:`interface-packets` and :ref:`interface-registers`.
+
+CONFIG writes one of four registers: clear accumulation (RGBA), clear revealage, epsilon and
+tile base. Their reset values are +0.0 in all four channels, 1.0, 2^-14 (the smallest normal)
+and 0. An accepted CONFIG writes a pending copy. The sequencer copies the pending registers
+into the active registers at the resolve start, so epsilon and tile base serve the resolve
+that starts, and the clear values are written by that resolve's clear and so become the
+starting values of the next tile. The first tile after reset starts from the reset values,
+which the reset sweep writes.
+
+The error flag is sticky and is cleared only by reset. It is set by a reserved packet type, by
+a CONFIG to a reserved register index, and by a tile base whose bits [3:0] are not zero
+(that write is rejected and the register keeps its value). The flag as it stands at the
+resolve start is reported in bit 159 of each beat of that resolve.
+
+Pixel mapping
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Bits
+   * - Lane (0 to 7)
+     - ``{y[0], x[1]^y[1], x[0]}``
+   * - Bank
+     - ``lane[2:1]``: 0 ``u_bank_ne``, 1 ``u_bank_se``, 2 ``u_bank_nw``, 3 ``u_bank_sw``
+   * - Lane in bank
+     - ``x[0]``
+   * - Pixel index in lane (0 to 255)
+     - ``idx = {y[4:1], x[5:2]}``
+   * - RGBA macro and word
+     - macro ``idx[0]``, word ``idx[7:1]``
+   * - Revealage word and field
+     - word ``idx[5:0]``, field ``idx[7:6]`` at bits ``[16f+15:16f]``, written under mask
+
+A 2x2 quad lands in four lanes of two banks. Two quads that are horizontal or vertical
+neighbours use all eight lanes, so raster order runs at eight fragments a clock. Pixels that
+share a revealage word are eight rows apart, so raster traffic does not read a word in the
+clock in which it is written.
+
+Lane pipeline
+-------------
+
+A fragment accepted at edge e reaches its lane on the following edges when nothing waits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Register loaded
+   * - e
+     - skid entry (acceptance)
+   * - e+1
+     - crossbar output register, credit taken
+   * - e+2
+     - wire station
+   * - e+3
+     - ``frag_`` port flop in the bank
+   * - e+4
+     - lane FIFO entry (L0)
+   * - e+5
+     - L1, and the read address and enable next to the macros
+   * - e+10
+     - end of L5: the sum is written, and the fragment moves to L6
+
+The lane stages are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - L0
+     - Lane FIFO of ``LANE_FIFO_DEPTH`` = 10 entries, credit based.
+   * - L1
+     - The macros sample the read address and enable at the end of L1. Both come from
+       registers next to the macros, so the scoreboard compares the head of L0 with the
+       fragments then in L1 to L4, one clock before the fragment enters L1, and loads the
+       read enable and the forwarding select with it.
+   * - L2
+     - Read data arrives 218 ps after the edge and is registered next to the macro.
+       ``om = sub(1.0, alpha)``.
+   * - L3
+     - Forwarding mux. First half of the four FP16 adds and of the multiply.
+   * - L4
+     - Second half. The sum (RGBA and the revealage field) is registered at the end of L4.
+   * - L5
+     - The sum drives the write pins and is written at the end of L5.
+   * - L6, L7
+     - The written sum is held two more clocks as a forwarding source.
+
+Let fragment B follow fragment A to the same pixel, and let d be the number of clocks by
+which B would enter L1 after A. The newest such A decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - d
+     - A is in
+     - B
+   * - 1
+     - L2
+     - is held in L0 one clock (A's sum is not registered yet), and enters L1 at d = 2.
+   * - 2
+     - L3
+     - issues no read and takes A's sum from L5 when B is in L3.
+   * - 3
+     - L4
+     - issues no read and takes A's sum from L6.
+   * - 4
+     - L5
+     - issues no read (the read would meet A's write) and takes A's sum from L7.
+   * - 5 or more
+     - L6 or later
+     - reads the written value.
+
+The same-pixel loop runs from L3 through L4 and back through the forwarding mux, two clocks,
+so a lane accepts a fragment to one pixel every second clock and otherwise one fragment a
+clock.
+
+A fragment that reads (no same-pixel A at d = 2 to 4) and whose revealage word is written
+by another pixel's fragment at d = 4 is held in L0 one clock, because its read would meet
+that write. The RGBA words hold one pixel each, so only the revealage word can meet a write
+of another pixel. With these two holds no macro reads and writes one word at the same edge,
+and the SRAM wrapper's model asserts on that case.
+
+The lane returns a credit on ``credit_return`` at the edge at which a fragment moves from L0
+to L1. It reaches the crossbar's counter two edges later (wire station, counter), so a credit
+is out for 7 clocks and the FIFO depth of 10 sustains one fragment a clock. ``credit_idle``
+is a flop loaded each clock with 1 when L0 to L5 held no fragment and no sweep write was
+pending in the clock before. It travels to the spine through one wire station, like
+``credit_return``, so that when the spine sees all credits back and every ``credit_idle``
+high, no fragment of the tile remains in any L0 to L5. L6 and L7 only hold copies of sums
+already written.
+
+Resolve
+-------
+
+The sequencer starts at the first edge S at which all of these hold:
+
+* Both TILE_END flags are set. A TILE_END accepted at edge a is decoded at a+1 when it is
+  the oldest entry of its port, so S is at least a+2.
+* All lane credit counters are back at 10.
+* All ``credit_idle`` bits, as seen at the spine, are 1.
+
+A fragment accepted at edge e satisfies the last two from e+13 when it waits nowhere. At S
+the pending configuration is copied to the active registers and the tile base and error flag
+for the beats are latched.
+
+The sequencer then issues 1,024 read requests in raster pair order, p = 32y + x/2 for
+y = 0 to 31 and x = 0, 2, .., 62, one a clock while the output buffer has a free entry. The
+request for p = 0 is loaded at S. Each request reads both pixels of the pair and, one clock
+later, writes the active clear values to them (RGBA words whole, the revealage field under
+its mask). Consecutive pairs always lie in different banks, so a bank sees a request at most
+every second clock, and no resolve read meets a write to its word.
+
+The latency is counted in edges from the request register, the same for all banks, with the
+output buffer empty and ``resolve_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Register
+   * - 0
+     - request register at the sequencer
+   * - 1
+     - wire station out
+   * - 2
+     - ``rreq_`` port flop, which drives the read-address mux and read enable of the macros
+   * - 3
+     - macros sample the read address (the clear registers are loaded)
+   * - 4
+     - ``rrsp_`` port flop, loaded from the macro outputs through the lane and field select
+       (the macros write the clear values)
+   * - 5
+     - wire station back
+   * - 6 to 10
+     - normalizer, five stages
+   * - 11
+     - output register, which drives ``resolve_data`` and ``resolve_valid``
+
+So beat p is first presented after edge S+11+p and transfers at S+12+p, within the
+limit of 12 cycles. The resolve path inside the bank skips the macro-side
+registers. Its longest wire is about 165 um, and the macro path (218 ps, 240 ps with the 10%
+derate of a typical-only view) plus 150 ps of wire, mux and setup fits the period at SS. That
+figure rests on the typical-only SRAM model and is an estimate.
+
+The output buffer holds 16 beats including the output register. A request takes an entry
+when it is issued and the entry is returned when its beat transfers at the port, for use by a
+request at the next edge. The loop from issue to reuse is 13 clocks, so the buffer does not
+throttle a resolve with ``resolve_ready`` high, and with ``resolve_ready`` low each beat in
+flight has a place. Requests stall, banks do not. The sideband of a beat is formed when its
+request is issued and travels with it, so beats of a finished tile can still drain while the
+next tile accumulates.
+
+The resolve ends at edge E+5, where E is the edge at which the request for p = 1023 is
+issued (E+4 is its clear write). At E+5 both TILE_END flags clear and both ``quad*_ready``
+flops load 1, so the first transfer of the next tile can happen at E+6. With
+``resolve_ready`` high throughout, E = S+1023, the ports reopen after S+1028 and the last
+beat transfers at S+1035.
+
+Reset
+-----
+
+``rst_n`` is asynchronous to ``clk``. It enters ``rop_reset_sync``, two flops without an
+asynchronous clear, so both of its edges are synchronized. The wrapper is not on a scan chain.
+In ``test_mode`` a mux inside it passes ``rst_n`` straight to its output. The synchronized
+reset then runs down a pipeline. The ready and valid flops of the ports are cleared first and
+the logic behind them one clock later, so ``quad*_ready`` and ``resolve_valid`` change only
+at clock edges and no port accepts a transfer while the logic behind it is in reset.
+
+A reset discards the whole tile. It empties the skid buffers, the crossbar, the lane FIFOs and
+pipelines, the resolve and the output buffer. It returns the pending and active
+configuration to the reset values, clears the error flag and both TILE_END flags, and starts a
+clear sweep in each bank, which writes accumulation +0.0 and revealage 1.0 to all words
+from constants in the bank. Let k be the first rising edge of ``clk`` at which ``rst_n`` is
+sampled low and m the first at which it is sampled high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Event
+   * - k+1
+     - synchronizer output low
+   * - k+2
+     - ``quad0_ready``, ``quad1_ready`` and ``resolve_valid`` are 0 after this edge.
+       Transfers that complete at edges up to k+2 are discarded.
+   * - k+3
+     - spine logic reset, at this edge and each later edge up to m+2
+   * - k+4
+     - bank reset port flop active (bank ``rst_n`` pin low after k+3)
+   * - k+5
+     - bank logic reset through the open root gate, up to m+4. ``credit_idle`` and
+       ``credit_return`` are 0 from here.
+   * - m+1
+     - synchronizer output high
+   * - m+3
+     - first edge at which the spine logic runs
+   * - m+5
+     - first edge at which the bank logic runs. The sweep loads word 0 next to the macros.
+   * - m+6 to m+133
+     - sweep writes, word w at m+6+w (RGBA words 0 to 127, revealage words 0 to 63)
+   * - m+134
+     - ``credit_idle`` is 1 after this edge in all banks
+   * - m+135
+     - wire station back
+   * - m+136
+     - ``quad0_ready`` and ``quad1_ready`` are 1 after this edge. The first transfer can
+       happen at m+137.
+
+``resolve_valid`` stays 0 until the first beat of the next resolve. After a reset the spine
+holds its credit counters at 10 and ignores ``credit_return`` until the sweep is over. It
+counts a lane as swept only when that lane's ``credit_idle`` has been seen low and then
+high. This keeps a stale credit or idle flag from before the reset, still in the wire
+stations, from opening the ports early. A reset that arrives during a sweep starts the
+sequence again from its edge k.
+
+Minimum lengths:
+
+* At the top pin, ``rst_n`` must be low for at least 4 periods of ``clk``. The synchronizer
+  may lose one sample at each end of the pulse, which leaves at least two sampled edges, and
+  each later stage passes the pulse on with its length.
+* At the bank pin, ``rst_n`` must be low for at least 2 clocks. The first sample sets the
+  reset port flop, whose enable opens the root gate through its latch in the low phase that
+  follows. The gated logic, including registers behind leaf gates whose enables carry the
+  reset, is then reset at two edges.
+
+In the bank, let j be the first edge at which the reset port flop samples the pin low and b
+the first at which it samples it high. The gated logic is reset at edges j+1 to b, the sweep
+writes word w at b+2+w, and ``credit_idle`` is 1 after edge b+130. At the top, j = k+4 and
+b = m+4. There is one clock domain, so ``rst_n`` is the only asynchronous input and the
+synchronizer is the only crossing.
+
+Clocking
+--------
+
+``clk`` is 1041.7 ps in the functional mode (``func``) and 10 ns in scan shift (``shift``),
+on the same port. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, setup uncertainty
+30 ps and hold uncertainty 8 ps, and hold also at FF.
+
+Each bank has a root clock gate, ``rop_clock_gate`` around ``ICGx1_ASAP7_75t_R``, next to its
+``clk`` pin. Its enable is formed on the ungated clock as the OR of the ``wake`` port flop, the
+reset port flop (active), the sweep-running flop and "bank not empty" (any fragment in L0 to
+L7). SE is ``scan_en``. The port flops and the wake logic sit on the ungated clock, so a
+closed gate cannot hide a reset, a sweep or a fragment in flight. The spine holds ``wake`` for
+a bank while it holds any fragment for that bank, any unreturned credit of it, or a resolve
+runs, and ``wake`` reaches the bank pin no later than the first ``frag_valid`` or
+``rreq_valid`` there.
+
+Below the root gate, Yosys ``clockgate`` gates registers by the enables written in the RTL.
+A register with a synchronous reset has the reset folded into its gate's enable, because
+otherwise the reset would act only while the enable is high. Each inferred gate gets its SE
+on ``scan_en``. Data port flops load on their valid and are gated the same way, while the
+``cfg_``, ``wake`` and reset port flops load every clock.
+
+Scan
+----
+
+All flops except the two in ``rop_reset_sync`` are scan flops. Synthesis maps to ``DFFHQN``
+cells and an odb script swaps them for ``SDFHx1_ASAP7_75t_R``, which has only QN, so each
+chain inverts at each flop. A chain of n flops shows ``scan_in`` at ``scan_out`` n clocks
+later, inverted when n is odd. The SRAM wrappers hold their read and write enables low while
+``scan_en`` is 1, so shift does not write the arrays.
+
+Each bank has four chains of equal length (within one flop). The top has eight chains. Top
+chain c runs through spine segment c and then through chains 2(c mod 2) and 2(c mod 2)+1 of
+bank c/2 (integer division). The spine's flops are split into eight equal segments, so the top
+chains have the same length within three flops, well inside the 10% limit. Scan ports stand
+in the RTL and ``scan_out`` is tied 0 there, since the chains are stitched in the layout flow.
+
+Floorplan
+---------
+
+We size the partitions with the shape functions and the slicing tree of *CAD Tools for VLSI:
+Floorplanning* (sections "Shape functions", "The shape function of composite cells" and
+"Sizing algorithm for slicing floorplans"). The bank is a rigid cell at the top, so its shape
+function is a single point. The spine is flexible but has a lower bound on its width from
+its pins.
+
+Bank outline
+~~~~~~~~~~~~
+
+The 53% utilization counts the final cells, taps and macros over the core, as the sign-off
+placement figure does. Cell area grows 8 to 24% from the scan netlist to the routed design
+(clock tree, repair, hold buffers at the macro pins), so the core is sized as
+
+    core = (1.2 x scan-netlist cell area + macro area + tap area) / 0.53
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Input (planned)
+     - um2
+   * - Cells, 21,000 at about 0.13 um2
+     - 2,700
+   * - Macros, 4 x 8.36 x 33.6 + 2 x 8.36 x 28.0
+     - 1,591.7
+   * - Taps and end caps, 448 rows x about 6 x 0.029 um2
+     - 80
+   * - Core from the formula
+     - 9,270
+
+The outline must sit on the grid so that mirrored copies keep their tracks: the width is a
+multiple of the 0.054 um site and the 0.048 um M5 pitch (0.432 um), and the height a multiple
+of the 0.27 um row and of the M4 and M6 pitches (4.32 um). With the height exactly 1.6 times
+the width, the outlines on this grid are 10.8b x 17.28b um. The planned outline is b = 7,
+75.6 x 120.96 um (9,144.6 um2). At the planned figures the formula asks 1.3% more than that,
+which is inside the accuracy of the cell estimate. The outline holds b = 7 while the scan
+netlist stays at or below 2,646 um2 of cells, and b = 8 (86.4 x 138.24 um) takes it up to
+about 3,880 um2. The flow computes the formula from the synthesized scan netlist and takes the
+smallest b that holds it.
+
+In its R0 view the bank has all signal pins on M4 on its west edge, lane 0 in the north half
+and lane 1 in the south half, with ``clk`` at the middle of the edge. At two lanes that is
+444 pins: 2 x 89 fragment inputs, 4 credit outputs, 9 request inputs, 160 response outputs,
+80 clear inputs, ``wake`` and 12 clock, reset and scan pins. They use a third of the edge's
+2,520 M4 tracks at two-track spacing.
+
+Inside, the slicing tree is a vertical cut into the logic region and the macro block. The
+macro block is two macro columns around a channel of 15 um. Each column stacks one lane's
+three macros (33.6 + 33.6 + 28.0 = 95.2 um, 8.36 um wide). The outer column stands at the east
+edge at R0 with its pins to the west. The inner column is mirrored with its pins to the east.
+Both face the channel, which holds the memory-side registers of both lanes. Lane 0's macros
+are in the inner column and lane 1's in the outer one. The macro block is 31.7 um wide and
+leaves about 43 um by the full height for the logic, plus rows above and below the columns.
+
+Top
+~~~
+
+The top's slicing tree is a vertical cut into the west pair, the spine and the east pair.
+Each pair is a horizontal cut into a north bank, a channel and a south bank, so its shape
+function is the point 75.6 x (2 x 120.96 + channel). The spine must hold the 745 north-edge
+pins (``quad0_*``, ``quad1_*`` and ``clk``) on M5 and M7 at two-track spacing, which gives
+W/0.096 + W/0.128 pin slots over a width W, so W is at least 40.9 um. Its cells (18,000 at
+about 0.13 um2, with the same growth) would need only about 21 um over the full height. The
+pin bound therefore sets the spine, and the sizing picks its break point at a 42.0 um pin
+zone (437 M5 and 328 M7 slots), with a 1.896 um halo on each side towards the banks for pin
+access. No straps run in the pin zone.
+
+The die is 196.992 x 253.8 um (456 x 0.432 um by 940 rows), about 0.05 mm2, which matches
+the planned estimate of 197 x 254 um. The banks are placed on the M4 grid. A copy mirrored in
+y needs its origin at 24 nm modulo 0.048 um to keep its M4 pins on track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 34 34
+
+   * - Instance
+     - Orientation
+     - Origin (um)
+     - Port edge
+   * - ``u_bank_ne``
+     - R0
+     - (121.392, 132.816)
+     - west, facing the spine
+   * - ``u_bank_se``
+     - MX
+     - (121.392, 0.024)
+     - west
+   * - ``u_bank_nw``
+     - MY
+     - (0, 132.816)
+     - east
+   * - ``u_bank_sw``
+     - R180
+     - (0, 0.024)
+     - east
+
+The channel between the north and south bank of each side is 11.832 um, below the 12 um
+limit, and carries only wires and straps. The quad ports and ``clk`` are on the north edge
+over the pin zone. The resolve port, ``rst_n`` and the scan and test pins (181 in all) are on
+the south edge over the pin zone. The decoder and crossbar sit in the north half of the spine
+between the north banks' ports, and the sequencer, normalizers and output buffer in the south
+half. The middle of the spine carries about 360 fragment bits south to the south banks and
+about 320 read data bits south from the north banks, on M3, M5 and M7.
+
+Power grid
+----------
+
+The bank's grid uses M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The
+straps are symmetric about the bank's centre lines so that all four orientations meet the
+top's grid. The top's grid is on M8 and M9 and drops through M7 to the banks' M6 pins and to
+the spine's M5 and M6. The supply is fed at the chip's bumps, at a 50 um pitch a rail with
+16 um pads, each modelled as feed points on the M9 straps under its pad.
+
+The 3% static drop a rail is split between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Limit
+     - Basis (estimates)
+   * - Bank
+     - 0.5%
+     - Fed over its M6 pins. About 0.2% is expected. Its macros draw 4 x 1.5 + 2 x 1.0 =
+       8 mW at full rate.
+   * - Top
+     - 2.5%
+     - 24 macros at 32 mW on 0.05 mm2, and 1.4 to 1.6 W/mm2 in all.
+
+The macro figures (1.5 mW a 128x64 and 1.0 mW a 64x64 at full rate) are estimates, since the
+SRAM model is typical only.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Budget
+   * - Cells, bank
+     - 21,000 planned, six macros
+   * - Cells, top
+     - 18,000 planned, so about 102,000 cells and 24 macros in all
+   * - Area
+     - bank 75.6 x 120.96 um, die 196.992 x 253.8 um (recomputed from the synthesized netlist)
+   * - SLVT
+     - at most 32% of the cells at each level
+   * - Throughput
+     - at least 7.97 fragments a clock
+   * - Resolve
+     - 1,024 clocks from a tile's first beat to its last, with ``resolve_ready`` high
+   * - Resolve latency
+     - 11 edges from the request register to the output register, limit 12, all banks
+   * - Idle power
+     - standard-cell power configured and idle at most 15% of that at full load
+   * - Static IR drop
+     - bank 0.5%, top 2.5%
+   * - Layers
+     - bank M1 to M6 for signals and supplies, top signals to M7, supplies on M8 and M9
+
+Bank port budgets
+~~~~~~~~~~~~~~~~~
+
+The bank's ports are listed in :ref:`interface-bank`. Each path across the bank edge runs
+from flop to flop, a spine wire station on one side and a bank port flop on the other,
+placed near each other. Of the 1041.7 ps period, 30 ps go to
+setup uncertainty. We split the rest at the same point as the top's quad budget, 520 ps for
+the outside and 491.7 ps for the bank. Delays count from the mean clock arrival at the bank's
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Ports
+     - Max (ps)
+     - Min (ps)
+     - Inside the bank
+   * - inputs ``frag_*``, ``rreq_*``, ``cfg_*``, ``wake``, ``rst_n``
+     - 520
+     - 0
+     - pin to port flop with setup in 491.7 ps
+   * - outputs ``credit_*``, ``rrsp_data``
+     - 520
+     - 0
+     - port flop to pin in 491.7 ps
+
+The port flops sit on the ungated branch of the bank's tree, while most registers are behind
+the root gate and arrive later by its delay. To keep hold margin at the ports, the tree puts
+the port flops within 30 ps of the mean arrival, and the bank closes hold at its port flops
+with 10 ps beyond the 8 ps uncertainty. The margin also covers the few picoseconds by which
+flat timing reads hold inside a block worse than block-level timing.
+
+Rates
+~~~~~
+
+The product budget is 123 blended layers a pixel at 3840x2160 and 60 Hz over eight slices.
+A slice then handles 30,375 tiles a second, or 31,605 clocks a tile at 960 MHz. A tile of 123
+layers holds 251,904 fragments, which take 31,488 clocks at eight a clock (956 MHz). To fit
+them into 31,605 clocks the slice needs 7.97 fragments a clock, measured over a tile's
+accumulation: the number
+of covered fragments accepted, divided by the clocks from the edge that accepts the first
+covered fragment to the edge that accepts the later TILE_END of that tile. The workload run
+of the testbench prints it as ``FIGURE fragments_per_clock`` and the resolve length
+(last beat's transfer edge minus the first's, plus one) as ``FIGURE resolve_cycles``.
+
+The resolve is blocking and adds 1,024 clocks to each tile. At 960 MHz the slice then
+delivers 119 layers a pixel, not 123 (256 clocks a layer plus 1,024 in 31,605), and 123
+layers would need 988 MHz. Over several tiles the slice runs at 7.75 fragments a clock. A
+non-blocking resolve would not close this gap, since at eight fragments a clock every lane's
+read and write ports are busy, and it would still need 964 MHz. We keep the resolve blocking
+and state the gap to the product.
+
+The idle target is measured from two runs of the testbench: the standard-cell power (macros
+excluded) of the idle run, configured and with no fragments, over that of the sustained window
+of the workload run, both on the final netlist with extracted parasitics. In the idle run all
+four root gates are closed, so the power is the top's clock tree, the ungated branches of the
+banks (wake, reset and ``cfg_`` port flops and the leaf gates) and leakage.
+
+One-lane setting
+----------------
+
+``LANES_PER_BANK`` = 1 elaborates but is not the chosen setting and is not simulated. The
+lane then owns 512 pixels with ``idx = {y[4:1], x[5:2], x[0]}``. RGBA uses four 128x64 macros
+(macro ``idx[1:0]``, word ``idx[8:2]``) and revealage one 128x64 (word ``idx[6:0]``, field
+``idx[8:7]``), five macros a bank, and the lane word is 89 bits. The slice then sustains four
+fragments a clock. Note that the two pixels of a pair then share the revealage macro in
+different words, so a resolve at this setting would need two clocks a pair.
