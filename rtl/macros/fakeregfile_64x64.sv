@@ -1,0 +1,38 @@
+// Behavioural model of the 64x64 register-file macro at its own pins, for simulation only.
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic        wen_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,       // 1 writes the bit
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [64];
+
+  // READ PORT
+  // The output holds its last word on a clock without a read.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  // WRITE PORT
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // SAME-WORD COLLISION
+  // A read and a write of one word at one edge return an undefined word in the macro.
+  // Only a certain collision is flagged, so unknown enables before reset pass.
+  always @(posedge rclk) begin
+    assert (!((ren_in === 1'b1) && (wen_in === 1'b1) && (raddr_in === waddr_in))) else $error("fakeregfile_64x64: read and write of word %0d at one edge", raddr_in);
+  end
+
+endmodule
