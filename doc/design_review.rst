@@ -21,8 +21,8 @@ testbench and to the sign-off checks.
      - Fragments A then B to one pixel. At d = 1 B read the old word and overwrote A's sum.
        At d = 2 B read on A's write edge, and at d = 3 and 4 there was no forwarding source.
      - serious
-     - Hazard table by distance: hold at d = 1, forward from L5, L6 and L7 at d = 2 to 4,
-       no read when forwarding.
+     - Hazard table by distance: hold at d = 1, forward from L5 at d = 2 and 3 and from L6
+       at d = 4, no read when forwarding.
      - Same-pixel streams at d = 1 to 5 and a quad with four slots on one pixel, in the
        hazard run.
    * - DR-02
@@ -58,7 +58,8 @@ testbench and to the sign-off checks.
      - Port 0's head waited on a lane without credit while its second entry held pixel P.
        Port 1's later fragment to P went first.
      - serious
-     - Acceptance stamps. Each lane takes its oldest waiting slot.
+     - Acceptance order of the skid entries kept in an older-than matrix. Each lane takes
+       its oldest waiting slot.
      - Blocked lane with one pixel on both ports in the conflict run.
    * - DR-07
      - ``quad*_ready`` was still high when the pipelined reset reached the skid buffers, so

@@ -202,8 +202,10 @@ Resolve beat
    * - [159]
      - error flag at the resolve start
 
-Beats come in raster pair order, p = 32y + x/2, 16 bytes a pair. The tile base is the active
-value latched at the resolve start.
+Beats come in raster pair order, p = 32y + x/2, 16 bytes a pair. The first beat of a tile
+takes the tile base and the error flag that were loaded into the active registers at its
+resolve start, and every later beat of the tile carries the address of the beat before plus
+one and the same error flag.
 
 Tile sequence
 -------------
@@ -216,21 +218,25 @@ result.
 A port that accepts a TILE_END at edge a\ :sub:`p` has ``quad*_ready`` 0 after that edge
 until the resolve ends. The other port goes on accepting packets of the same tile. Let a be
 the later of the two TILE_END edges. The resolve starts at edge S, at least a+2, once all
-fragments of the tile have been written. When no fragment was accepted in the 96 clocks before
-a, S = a+2. The bound covers the worst backlog of one lane, 16 fragments in the skid
-buffers, 10 on credit and 5 in L1 to L5, drained at one every second clock, plus 13 clocks
-of path.
+fragments of the tile have been written and every beat of the previous resolve has entered
+the output buffer, which holds from edge E'+12 of the previous resolve (E' is its last
+request, defined below). A tile whose last fragment was accepted at edge e and waited nowhere
+gives S = max(a+2, e+12). When no fragment was accepted in the 96 clocks before a and a is
+at least E'+10, S = a+2. The bound covers the worst backlog of one lane, 26 fragments (16 in the
+skid buffers and 10 on credit), which issue at worst one every third clock when same-pixel
+and revealage-word holds combine, plus 12 clocks of path.
 
-Beat p is presented after edge S+11+p at the earliest. With ``resolve_ready`` 1, beats
-transfer on consecutive edges from S+12 to S+1035, 1,024 clocks. Pairs alternate between
-banks, so beats 0, 1, 32 and 33 (banks 0, 1, 2 and 3) show the same latency of 11 edges at
-each bank.
+Beat p is presented after edge S+12+p at the earliest. With ``resolve_ready`` 1, beats
+transfer on consecutive edges from S+13 to S+1036, 1,024 clocks. Pairs alternate between
+banks, so beats 0, 1, 32 and 33 (banks 0, 1, 2 and 3) show the same latency of 11 edges
+from request to output register at each bank.
 
-The sequencer issues request p at edge max(S+p, T(p-16)+1), where T(q) is the edge at which
-beat q transfers (a request needs one of the 16 buffer entries, freed by a transfer). Let E be
-the edge of the request for p = 1023. Both ``quad*_ready`` are 1 after edge E+5, and the
-first transfer of the next tile can complete at E+6. With ``resolve_ready`` 1 throughout,
-E = S+1023, so the ports reopen after S+1028, while the last seven beats are still to come.
+The sequencer issues request p at edge max(S+1+p, T(p-13)+1), where T(q) is the edge at
+which beat q transfers (a request needs one of the 13 places of the output register and
+buffer, freed by a transfer). Let E be the edge of the request for p = 1023. Both
+``quad*_ready`` are 1 after edge E+5, and the first transfer of the next tile can complete
+at E+6. With ``resolve_ready`` 1 throughout, E = S+1024, so the ports reopen after S+1029,
+while the last seven beats are still to come.
 
 A tile with no fragments resolves like any other, to the normalized clear values.
 
@@ -243,8 +249,8 @@ is sampled high again. ``rst_n`` must stay low for at least 4 periods of ``clk``
 * ``quad0_ready``, ``quad1_ready`` and ``resolve_valid`` are 0 after edge k+2.
 * Transfers that complete at edges up to k+2 are discarded, and the logic behind the ports is
   reset from edge k+3 on. The whole tile is discarded.
-* ``quad0_ready`` and ``quad1_ready`` are 1 after edge m+136, once the clear sweep has
-  ended in all banks. The first transfer can complete at m+137.
+* ``quad0_ready`` and ``quad1_ready`` are 1 after edge m+137, once the clear sweep has
+  ended in all banks. The first transfer can complete at m+138.
 * ``resolve_valid`` stays 0 until the first beat of the next resolve.
 * After the reset the configuration holds its reset values, the error flag is 0, all
   pixels hold accumulation +0.0 and revealage 1.0, and no TILE_END is pending.
@@ -304,7 +310,7 @@ Requests that meet
    * - Reset in mid-transfer on any port
      - As in the reset section. Transfers up to k+2 are discarded, none completes after k+2,
        and beats of an unfinished resolve are lost.
-   * - Transfer in the first cycle after reset ends (edge m+137)
+   * - Transfer in the first cycle after reset ends (edge m+138)
      - Accepted and processed normally on the cleared tile.
    * - Transfer in the first cycle after a resolve ends (edge E+6)
      - Accepted and processed normally. Its fragments add to the clear values of that resolve.
@@ -316,10 +322,12 @@ Requests that meet
 Bank ports
 ----------
 
-``rop_bank`` has the parameter ``LANES_PER_BANK`` = L (2, accepted range 1 to 2). Every input
-is captured by a port flop on the ungated clock and every output is driven by a port flop, so
-no combinational path crosses the bank edge. Data ports have a budget of 520 ps outside and
-491.7 ps inside the bank, counted from the mean clock arrival. Edges below are bank edges.
+``rop_bank`` has the parameter ``LANES_PER_BANK`` = L (2, accepted range 1 to 2, where 1 only
+elaborates). Every functional input is captured by a port flop on the ungated clock and every
+output is driven by a port flop, so no combinational path crosses the bank edge. The test
+inputs ``scan_en``, ``test_mode`` and ``scan_in`` have no port flop. Data ports have a budget
+of 520 ps outside and 491.7 ps inside the bank, counted from the mean clock arrival. Edges
+below are bank edges.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +348,8 @@ no combinational path crosses the bank edge. Data ports have a budget of 520 ps 
    * - ``scan_en``, ``test_mode``
      - in
      - 1
-     - As at the top.
+     - As at the top. ``scan_en`` drives the root gate, the leaf gates and the SRAM wrappers
+       directly. ``test_mode`` has no use in the bank's RTL.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
@@ -354,8 +363,8 @@ no combinational path crosses the bank edge. Data ports have a budget of 520 ps 
    * - ``frag_valid``
      - in
      - L
-     - One a lane. 1 at the pin before edge t: port flop at t, L0 at t+1, L1 at t+2 at the
-       earliest.
+     - One a lane. 1 at the pin before edge t: port flop at t, lane FIFO at t+1 (L0, and the
+       head L1 at once when the FIFO was empty), L2 at t+2 at the earliest.
    * - ``frag_data``
      - in
      - 88L
@@ -365,16 +374,19 @@ no combinational path crosses the bank edge. Data ports have a budget of 520 ps 
    * - ``credit_return``
      - out
      - L
-     - One clock high for each fragment that moves from L0 to L1.
+     - One clock high for each fragment that leaves L1, after the edge at which it moves to
+       L2 (t+2 at the earliest for the ``frag_valid`` above).
    * - ``credit_idle``
      - out
      - L
-     - 1 when the lane held no fragment in L0 to L5 and no sweep write was pending in the
-       clock before. 0 after edges j+1 to b+129 of a reset (see below), 1 after b+130.
+     - 1 after an edge when, in the clock before, the lane's ``frag_`` port flop, L0, L1 and
+       L2 to L5 held no fragment and no sweep was running. 0 after edges j+1 to b+129 of a
+       reset (see below), 1 after b+130 when no fragment arrives.
    * - ``rreq_valid``
      - in
      - 1
-     - Resolve read request, at most every second clock.
+     - Resolve read request, at most every second clock, and only while every lane of the
+       bank is idle (the request takes the lanes' read ports).
    * - ``rreq_index``
      - in
      - 8
@@ -383,14 +395,17 @@ no combinational path crosses the bank edge. Data ports have a budget of 520 ps 
      - out
      - 160
      - [79:0] pixel x even (lane 0), [159:80] pixel x odd (lane 1), each [63:0]
-       accumulated RGBA and [79:64] revealage. For a request captured at edge t, valid after
-       edge t+2 and held until the next request's data. The macros read at t+1 and write
-       the clear values at t+2.
+       accumulated RGBA and [79:64] revealage. For a request captured at edge t, loaded at
+       edge t+2 and held until the next request loads it. The macros read at t+1 and write
+       the clear values at t+2. At L = 1 only the even pixel is returned and [159:80] is 0.
    * - ``cfg_clear_rgba``
      - in
      - 64
-     - Clear value for the resolve's clear. At the pin it changes only one clock after a
-       resolve start, in step with the first request, and then holds until the next start.
+     - Clear value for the resolve's clear. A request writes the value that the port flop
+       captures at the same edge as its ``rreq_valid``. From the spine the pin changes after
+       edge S+1 of a resolve start S, one clock before the first ``rreq_valid`` is 1 at the
+       pin, and while the ports are closed after a reset. It then holds until the next
+       start.
    * - ``cfg_clear_reveal``
      - in
      - 16
@@ -399,4 +414,5 @@ no combinational path crosses the bank edge. Data ports have a budget of 520 ps 
 Let j be the first bank edge at which ``rst_n`` is sampled low and b the first at which it is
 sampled high. The bank's logic is reset at edges j+1 to b, its sweep writes the reset clear
 values to word w at edge b+2+w (words 0 to 127), and ``credit_idle`` is 1 after edge b+130.
-No fragment or request is sent to a bank before its ``credit_idle`` has risen after a reset.
+``credit_return`` can still be 1 after edge j and is 0 after edges j+1 to b. No fragment or request is sent to a bank before its ``credit_idle`` has risen after a
+reset.

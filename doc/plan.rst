@@ -29,7 +29,7 @@ output pixels.
      - Job
    * - Quad input
      - spine
-     - Two-entry skid buffer a port. Each entry is stamped with its acceptance order.
+     - Two-entry skid buffer a port, written straight from the pins.
    * - Packet decoder
      - spine
      - Splits FRAGMENTS, CONFIG and TILE_END. Holds the pending and active configuration
@@ -37,10 +37,11 @@ output pixels.
    * - Crossbar
      - spine
      - Sends the fragment slots of the four skid entries to the eight lanes, at most one
-       fragment a lane a clock, against a credit counter a lane. Each lane takes its oldest
-       waiting slot (between quads accepted in one clock, port 0 first, then slot order), so
-       a slot never passes an older slot for its lane. An entry is freed when all its slots
-       have gone.
+       fragment a lane a clock, against a credit counter a lane. The acceptance order of the
+       four entries is kept as a 4x4 older-than matrix. Each lane takes its oldest waiting
+       slot (between quads accepted in one clock, port 0 first, then slot order), so a slot
+       never passes an older slot for its lane. An entry is freed when all its slots have
+       gone.
    * - Wire stations
      - spine
      - One register stage on each spine-to-bank and bank-to-spine bus, placed near the
@@ -57,7 +58,7 @@ output pixels.
      - Two, one a pixel of the pair, five register stages each.
    * - Resolve output
      - spine
-     - Sixteen-beat buffer whose head is the output register.
+     - Thirteen beats, the output register and a 12-entry buffer behind it.
    * - Reset and wake
      - spine
      - Reset synchronizer and reset pipeline, and one registered ``wake`` a bank.
@@ -156,17 +157,19 @@ A fragment accepted at edge e reaches its lane on the following edges when nothi
    * - e
      - skid entry (acceptance)
    * - e+1
-     - crossbar output register, credit taken
+     - crossbar output register, credit taken, ``wake`` register
    * - e+2
      - wire station
    * - e+3
      - ``frag_`` port flop in the bank
    * - e+4
-     - lane FIFO entry (L0)
+     - lane FIFO. In an empty FIFO the fragment is the head (L1) at once.
    * - e+5
-     - L1, and the read address and enable next to the macros
-   * - e+10
-     - end of L5: the sum is written, and the fragment moves to L6
+     - L2. The macros sample the read at this edge, and ``credit_return`` is loaded.
+   * - e+8
+     - L5
+   * - e+9
+     - the sum is written, and the fragment moves to L6
 
 The lane stages are these.
 
@@ -177,26 +180,33 @@ The lane stages are these.
    * - Stage
      - Work
    * - L0
-     - Lane FIFO of ``LANE_FIFO_DEPTH`` = 10 entries, credit based.
+     - Lane FIFO of ``LANE_FIFO_DEPTH`` = 10 entries, credit based. The first half of
+       ``sub(1.0, alpha)`` is formed from the port flop as the fragment is written, so an
+       entry is 96 bits: RGBA (64), the 24-bit partial result and the pixel index (8).
    * - L1
-     - The macros sample the read address and enable at the end of L1. Both come from
-       registers next to the macros, so the scoreboard compares the head of L0 with the
-       fragments then in L1 to L4, one clock before the fragment enters L1, and loads the
-       read enable and the forwarding select with it.
+     - Head of the FIFO. The scoreboard compares its pixel with the fragments in L2 to L5.
+       When the head issues, its index drives the read address and the scoreboard drives
+       the read enable of the macros, which sample both at the edge that loads L2.
    * - L2
-     - Read data arrives 218 ps after the edge and is registered next to the macro.
-       ``om = sub(1.0, alpha)``.
+     - Read data arrives 218 ps after the edge. Second half of ``sub(1.0, alpha)``.
+       Forwarding mux for d = 3 and 4 (sources L5 and L6). The read or forwarded pixel is
+       registered into L3.
    * - L3
-     - Forwarding mux. First half of the four FP16 adds and of the multiply.
+     - Forwarding mux for d = 2 (source L5). Align half of the four FP16 adds and product
+       half of the multiply.
    * - L4
-     - Second half. The sum (RGBA and the revealage field) is registered at the end of L4.
+     - Rounding halves. The sum (RGBA and the revealage field) is registered into L5.
    * - L5
      - The sum drives the write pins and is written at the end of L5.
-   * - L6, L7
-     - The written sum is held two more clocks as a forwarding source.
+   * - L6
+     - The written sum is held one more clock as a forwarding source.
+
+The FP16 adder and multiplier are each built as two combinational halves (add: align and
+round, multiply: product and round) with a register between them.
 
 Let fragment B follow fragment A to the same pixel, and let d be the number of clocks by
-which B would enter L1 after A. The newest such A decides.
+which B would leave L1 after A. The newest such A decides. The second column gives A's
+stage while B is compared in L1.
 
 .. list-table::
    :header-rows: 1
@@ -207,56 +217,63 @@ which B would enter L1 after A. The newest such A decides.
      - B
    * - 1
      - L2
-     - is held in L0 one clock (A's sum is not registered yet), and enters L1 at d = 2.
+     - is held in L1 one clock (A's sum is not registered yet), and issues at d = 2.
    * - 2
      - L3
      - issues no read and takes A's sum from L5 when B is in L3.
    * - 3
      - L4
-     - issues no read and takes A's sum from L6.
+     - issues no read and takes A's sum from L5 when B is in L2.
    * - 4
      - L5
-     - issues no read (the read would meet A's write) and takes A's sum from L7.
+     - issues no read (the read would meet A's write) and takes A's sum from L6 when B is
+       in L2.
    * - 5 or more
      - L6 or later
      - reads the written value.
 
-The same-pixel loop runs from L3 through L4 and back through the forwarding mux, two clocks,
-so a lane accepts a fragment to one pixel every second clock and otherwise one fragment a
-clock.
+The same-pixel loop runs from L3 through L4 and back through the L3 forwarding mux, two
+clocks, so a lane accepts a fragment to one pixel every second clock and otherwise one
+fragment a clock.
 
 A fragment that reads (no same-pixel A at d = 2 to 4) and whose revealage word is written
-by another pixel's fragment at d = 4 is held in L0 one clock, because its read would meet
+by another pixel's fragment at d = 4 is held in L1 one clock, because its read would meet
 that write. The RGBA words hold one pixel each, so only the revealage word can meet a write
 of another pixel. With these two holds no macro reads and writes one word at the same edge,
-and the SRAM wrapper's model asserts on that case.
+and the macro model asserts on that case.
 
-The lane returns a credit on ``credit_return`` at the edge at which a fragment moves from L0
-to L1. It reaches the crossbar's counter two edges later (wire station, counter), so a credit
-is out for 7 clocks and the FIFO depth of 10 sustains one fragment a clock. ``credit_idle``
-is a flop loaded each clock with 1 when L0 to L5 held no fragment and no sweep write was
-pending in the clock before. It travels to the spine through one wire station, like
+The lane returns a credit on ``credit_return`` in the clock after the edge at which a
+fragment leaves L1. The credit reaches the crossbar's counter two edges later (wire station,
+counter), so a credit is out for 6 clocks, from the grant at e+1 to e+7, and the FIFO depth
+of 10 sustains one fragment a clock. ``credit_idle`` is a flop loaded each clock with 1 when,
+in the clock before, the lane's ``frag_`` port flop, L0, L1 and L2 to L5 held no fragment and
+no sweep was running. It travels to the spine through one wire station, like
 ``credit_return``, so that when the spine sees all credits back and every ``credit_idle``
-high, no fragment of the tile remains in any L0 to L5. L6 and L7 only hold copies of sums
-already written.
+high, no fragment of the tile remains in any lane. L6 only holds a copy of a sum already
+written.
 
 Resolve
 -------
 
 The sequencer starts at the first edge S at which all of these hold:
 
-* Both TILE_END flags are set. A TILE_END accepted at edge a is decoded at a+1 when it is
-  the oldest entry of its port, so S is at least a+2.
+* Both TILE_END flags are set. A TILE_END accepted at edge a leaves its skid entry at a+1,
+  so S is at least a+2.
+* All four skid entries are empty.
 * All lane credit counters are back at 10.
 * All ``credit_idle`` bits, as seen at the spine, are 1.
+* Every beat of the previous resolve has entered the output buffer. The last one does so 11
+  edges after its request, so S is at least E'+12, where E' is the edge of the previous
+  resolve's last request.
 
-A fragment accepted at edge e satisfies the last two from e+13 when it waits nowhere. At S
-the pending configuration is copied to the active registers and the tile base and error flag
-for the beats are latched.
+A fragment accepted at edge e satisfies the credit and idle conditions from the clock after
+e+11 when it waits nowhere, so S can be e+12. At S the pending configuration, including the
+error flag, is copied to the active registers, and the sequencer loads its first request at
+S+1.
 
 The sequencer then issues 1,024 read requests in raster pair order, p = 32y + x/2 for
 y = 0 to 31 and x = 0, 2, .., 62, one a clock while the output buffer has a free entry. The
-request for p = 0 is loaded at S. Each request reads both pixels of the pair and, one clock
+request for p = 0 is loaded at S+1. Each request reads both pixels of the pair and, one clock
 later, writes the active clear values to them (RGBA words whole, the revealage field under
 its mask). Consecutive pairs always lie in different banks, so a bank sees a request at most
 every second clock, and no resolve read meets a write to its word.
@@ -277,7 +294,7 @@ output buffer empty and ``resolve_ready`` high.
    * - 2
      - ``rreq_`` port flop, which drives the read-address mux and read enable of the macros
    * - 3
-     - macros sample the read address (the clear registers are loaded)
+     - macros sample the read address (the clear values are loaded into L5)
    * - 4
      - ``rrsp_`` port flop, loaded from the macro outputs through the lane and field select
        (the macros write the clear values)
@@ -288,25 +305,31 @@ output buffer empty and ``resolve_ready`` high.
    * - 11
      - output register, which drives ``resolve_data`` and ``resolve_valid``
 
-So beat p is first presented after edge S+11+p and transfers at S+12+p, within the
-limit of 12 cycles. The resolve path inside the bank skips the macro-side
-registers. Its longest wire is about 165 um, and the macro path (218 ps, 240 ps with the 10%
-derate of a typical-only view) plus 150 ps of wire, mux and setup fits the period at SS. That
-figure rests on the typical-only SRAM model and is an estimate.
+So beat p is first presented after edge S+12+p and transfers at S+13+p, within the limit
+of 12 cycles. The resolve path inside the bank skips the macro-side registers. Its longest
+wire is about 165 um, and the macro path (218 ps, 240 ps with the 10% derate of a
+typical-only view) plus 150 ps of wire, mux and setup fits the period at SS. That figure
+rests on the typical-only SRAM model and is an estimate.
 
-The output buffer holds 16 beats including the output register. A request takes an entry
-when it is issued and the entry is returned when its beat transfers at the port, for use by a
-request at the next edge. The loop from issue to reuse is 13 clocks, so the buffer does not
-throttle a resolve with ``resolve_ready`` high, and with ``resolve_ready`` low each beat in
-flight has a place. Requests stall, banks do not. The sideband of a beat is formed when its
-request is issued and travels with it, so beats of a finished tile can still drain while the
-next tile accumulates.
+The output buffer holds 13 beats, the output register and 12 entries. A request takes a
+credit when it is issued, and the credit is returned at the edge at which its beat transfers
+at the port, for use by a request at the next edge. The loop from issue to reuse is 13
+clocks, equal to the buffer, so the buffer does not throttle a resolve with
+``resolve_ready`` high, and with ``resolve_ready`` low each beat in flight has a place.
+Requests stall, banks do not.
+
+The sideband is formed at the output register. A count of the beats written since S marks
+the first beat of the tile, which takes the tile base and error flag from the active
+registers loaded at S. Every later beat takes the address of the beat before plus one and
+the same error flag. The next start comes only after this tile's last request, by which time
+its first beat has left, so beats of a finished tile can still drain while the next tile
+accumulates.
 
 The resolve ends at edge E+5, where E is the edge at which the request for p = 1023 is
-issued (E+4 is its clear write). At E+5 both TILE_END flags clear and both ``quad*_ready``
+loaded (E+4 is its clear write). At E+5 both TILE_END flags clear and both ``quad*_ready``
 flops load 1, so the first transfer of the next tile can happen at E+6. With
-``resolve_ready`` high throughout, E = S+1023, the ports reopen after S+1028 and the last
-beat transfers at S+1035.
+``resolve_ready`` high throughout, E = S+1024, the ports reopen after S+1029 and the last
+beat transfers at S+1036.
 
 Reset
 -----
@@ -337,9 +360,10 @@ sampled low and m the first at which it is sampled high again.
      - ``quad0_ready``, ``quad1_ready`` and ``resolve_valid`` are 0 after this edge.
        Transfers that complete at edges up to k+2 are discarded.
    * - k+3
-     - spine logic reset, at this edge and each later edge up to m+2
+     - spine logic reset, at this edge and each later edge up to m+2. Bank ``rst_n`` pin
+       low after this edge (one wire station).
    * - k+4
-     - bank reset port flop active (bank ``rst_n`` pin low after k+3)
+     - bank reset port flop active
    * - k+5
      - bank logic reset through the open root gate, up to m+4. ``credit_idle`` and
        ``credit_return`` are 0 from here.
@@ -348,23 +372,27 @@ sampled low and m the first at which it is sampled high again.
    * - m+3
      - first edge at which the spine logic runs
    * - m+5
-     - first edge at which the bank logic runs. The sweep loads word 0 next to the macros.
+     - first edge at which the bank logic runs. The sweep loads word 0 into L5.
    * - m+6 to m+133
-     - sweep writes, word w at m+6+w (RGBA words 0 to 127, revealage words 0 to 63)
+     - sweep writes, word w at m+6+w (RGBA words 0 to 127 of every RGBA macro, and each
+       revealage word twice under a full mask)
    * - m+134
      - ``credit_idle`` is 1 after this edge in all banks
    * - m+135
      - wire station back
    * - m+136
+     - the spine's ports-open flop loads 1
+   * - m+137
      - ``quad0_ready`` and ``quad1_ready`` are 1 after this edge. The first transfer can
-       happen at m+137.
+       happen at m+138.
 
 ``resolve_valid`` stays 0 until the first beat of the next resolve. After a reset the spine
-holds its credit counters at 10 and ignores ``credit_return`` until the sweep is over. It
-counts a lane as swept only when that lane's ``credit_idle`` has been seen low and then
-high. This keeps a stale credit or idle flag from before the reset, still in the wire
-stations, from opening the ports early. A reset that arrives during a sweep starts the
-sequence again from its edge k.
+holds its credit counters at 10 and ignores ``credit_return`` until the ports open. It also
+ignores ``credit_idle`` for the first seven edges after its logic leaves reset (m+3 to m+9),
+so the ports-open flop can load 1 at m+10 at the earliest. By then the bank's ``credit_idle``
+port flop has been cleared (from k+5) and the wire station behind it has passed the 0, so a
+stale idle flag from before the reset cannot open the ports early. A reset that arrives
+during a sweep starts the sequence again from its edge k.
 
 Minimum lengths:
 
@@ -374,11 +402,14 @@ Minimum lengths:
 * At the bank pin, ``rst_n`` must be low for at least 2 clocks. The first sample sets the
   reset port flop, whose enable opens the root gate through its latch in the low phase that
   follows. The gated logic, including registers behind leaf gates whose enables carry the
-  reset, is then reset at two edges.
+  reset, is then reset at two edges. One edge would already clear it, so the minimum holds
+  with a clock of margin.
 
 In the bank, let j be the first edge at which the reset port flop samples the pin low and b
 the first at which it samples it high. The gated logic is reset at edges j+1 to b, the sweep
-writes word w at b+2+w, and ``credit_idle`` is 1 after edge b+130. At the top, j = k+4 and
+writes word w at b+2+w, and ``credit_idle`` is 1 after edge b+130. ``credit_return`` can
+still be 1 after edge j, for a fragment that left L1 in the clock before, and is 0 from
+j+1. At the top, j = k+4 and
 b = m+4. There is one clock domain, so ``rst_n`` is the only asynchronous input and the
 synchronizer is the only crossing.
 
@@ -389,20 +420,29 @@ Clocking
 on the same port. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, setup uncertainty
 30 ps and hold uncertainty 8 ps, and hold also at FF.
 
-Each bank has a root clock gate, ``rop_clock_gate`` around ``ICGx1_ASAP7_75t_R``, next to its
-``clk`` pin. Its enable is formed on the ungated clock as the OR of the ``wake`` port flop, the
-reset port flop (active), the sweep-running flop and "bank not empty" (any fragment in L0 to
-L7). SE is ``scan_en``. The port flops and the wake logic sit on the ungated clock, so a
-closed gate cannot hide a reset, a sweep or a fragment in flight. The spine holds ``wake`` for
-a bank while it holds any fragment for that bank, any unreturned credit of it, or a resolve
-runs, and ``wake`` reaches the bank pin no later than the first ``frag_valid`` or
-``rreq_valid`` there.
+Each bank has a root clock gate, ``rop_clock_gate``, next to its ``clk`` pin. In the RTL it
+is a latch that is open while ``clk`` is low and an AND, and synthesis maps the wrapper onto
+``ICGx1_ASAP7_75t_R``. Its enable is formed on the ungated clock as the OR of the ``wake``
+port flop, the reset port flop (active), the sweep-running flops and "bank not empty". The
+bank is not empty while a ``frag_valid`` or ``rreq_valid`` port flop is set, a resolve
+response is due, or a lane holds a fragment in L0 to L5 or a write in L5. SE is ``scan_en``.
+The port flops and the wake logic sit on the ungated clock, so a closed gate cannot hide a
+reset, a sweep or a fragment in flight.
+
+``wake`` is registered in the spine, one flop a bank, and reaches the bank pin through the
+same wire station as the other controls. The register is 1 after the resolve start edge and
+after every edge that follows a clock in which a resolve runs, a skid entry holds a fragment
+for the bank, a credit of the bank is out, or a lane of the bank is not idle as seen at the
+spine. A fragment is granted at the earliest at the edge that first loads ``wake`` for its
+bank, and the first request follows the start by a clock, so ``wake`` reaches the bank pin no
+later than the first ``frag_valid`` or ``rreq_valid`` there.
 
 Below the root gate, Yosys ``clockgate`` gates registers by the enables written in the RTL.
 A register with a synchronous reset has the reset folded into its gate's enable, because
 otherwise the reset would act only while the enable is high. Each inferred gate gets its SE
-on ``scan_en``. Data port flops load on their valid and are gated the same way, while the
-``cfg_``, ``wake`` and reset port flops load every clock.
+on ``scan_en``. The bank's input port flops load every clock, and the ``rrsp_`` port flop
+loads only for a resolve response. In the spine the wire stations of the data buses load on
+their valid.
 
 Scan
 ----
@@ -417,7 +457,14 @@ Each bank has four chains of equal length (within one flop). The top has eight c
 chain c runs through spine segment c and then through chains 2(c mod 2) and 2(c mod 2)+1 of
 bank c/2 (integer division). The spine's flops are split into eight equal segments, so the top
 chains have the same length within three flops, well inside the 10% limit. Scan ports stand
-in the RTL and ``scan_out`` is tied 0 there, since the chains are stitched in the layout flow.
+in the RTL. The top connects ``scan_in[c]`` through the bank chains of top chain c to
+``scan_out[c]``, and the bank ties its ``scan_out`` to 0, since the chains are stitched in the
+layout flow, which also inserts the spine segment ahead of the bank.
+
+At the bank, ``scan_en``, ``test_mode`` and ``scan_in`` are not captured by port flops.
+``scan_en`` drives the root gate, the leaf gates and the SRAM wrappers directly, since it must
+act in the clock in which it changes. ``test_mode`` and ``scan_in`` have no use in the bank's
+RTL.
 
 Floorplan
 ---------
@@ -650,6 +697,10 @@ One-lane setting
 ``LANES_PER_BANK`` = 1 elaborates but is not the chosen setting and is not simulated. The
 lane then owns 512 pixels with ``idx = {y[4:1], x[5:2], x[0]}``. RGBA uses four 128x64 macros
 (macro ``idx[1:0]``, word ``idx[8:2]``) and revealage one 128x64 (word ``idx[6:0]``, field
-``idx[8:7]``), five macros a bank, and the lane word is 89 bits. The slice then sustains four
-fragments a clock. Note that the two pixels of a pair then share the revealage macro in
-different words, so a resolve at this setting would need two clocks a pair.
+``idx[8:7]``), five macros a bank, and the lane word is 89 bits. The slice would then sustain
+four fragments a clock.
+
+The setting has two limitations. The two pixels of a pair sit in different words of the one
+revealage macro, so the bank reads only the even pixel and returns zeros in
+``rrsp_data[159:80]``. The spine is built for two lanes a bank and does not assemble with
+one. The setting therefore serves only to check that the bank elaborates with five macros.
