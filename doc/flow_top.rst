@@ -1,0 +1,120 @@
+Top-level flow
+==============
+
+The top level holds the spine in a full-height column and the hardened bank four times around
+it. Its flow is Yosys and OpenROAD Tcl, one script per stage with an odb checkpoint each, and
+make redoes a stage when the content of its inputs changes (``make synth-top``,
+``make floorplan-top``, ``make place-top``). Build output is under ``build/mielec_rop``.
+
+Synthesis
+---------
+
+The spine is synthesized with the bank's recipe (``flow/common/synth.tcl``), with ``rop_bank``
+as a black box whose ports come from its RTL. Clock gates take their test enable from
+``scan_en`` and synchronous resets are folded into the gate enables. The parameter list of the
+bank instances is removed from the netlist, because the hardened views have none and the
+netlist reader of OpenROAD takes none.
+
+Bank views
+----------
+
+``make bank-views`` writes the bank's abstract (``write_abstract_lef -bloat_occupied_layers``,
+so that M1 to M6 are blocked over the bank) and one timing model a corner (SS, TT, FF), each in
+its own session, from the bank's placed database. The models are written from a clock-only SDC
+without a driving cell, since the top's constraints give the drivers and the derates.
+
+Floorplan
+---------
+
+The floorplan is a slicing tree with one vertical cut into west banks, spine and east banks,
+and one horizontal cut in each bank column (Floorplanning, "Slicing floorplans" and "Sizing
+algorithm for slicing floorplans"). The bank is a rigid cell, so the shape function of a bank
+column has one point, and the spine is the only flexible cell. Its width is bounded from below
+by the north pins rather than by its area, so the smallest die follows from the narrowest
+spine. Every size is read from the bank LEF and the technology, never typed.
+
+* The 745 north pins (both quad ports and ``clk``) sit on M5 and M7 at two-track spacing, which
+  gives 1/0.096 + 1/0.128 = 18.2 pins per micron. The pin zone is 745 / 18.2 = 40.9 um, rounded
+  up to 41.088 um so that both layers end on a whole slot.
+* The spine is the pin zone plus a halo of 1.08 um at each bank's port edge, 43.248 um.
+* The core margin is four rows (1.08 um) on every side. It keeps the straps out of the pin
+  zones, and it is an odd multiple of half an M4 pitch, so the flipped south banks sit with
+  their flipped edge on the M4 grid while the north banks sit on it unflipped.
+* The channel between the north and south banks of a side is the largest that stays within
+  the specification's 12 um on the row and M4 grids.
+
+With the bank at 79.92 x 129.6 um the die is 205.254 x 273.24 um and the channel 11.88 um.
+The banks are found by their master and placed by the corner in their name.
+
+========== =========== ============= ====================
+instance   orientation lower left    port edge
+========== =========== ============= ====================
+u_bank_ne  R0          124.248 142.56 west, to the spine
+u_bank_se  MX          124.248 1.08   west, to the spine
+u_bank_nw  MY          1.08 142.56    east, to the spine
+u_bank_sw  R180        1.08 1.08      east, to the spine
+========== =========== ============= ====================
+
+The resolve port and the test ports are on the south edge over the spine. The spine's
+decoder and crossbar are drawn to the north half by the quad pins, and the normalizers and
+output buffer to the south half by the resolve pins. Region guides for these groups were tried
+and stopped global placement (GPL-0301), so the flow has none.
+
+Power grid
+----------
+
+M1 and M2 rails and M5 and M6 straps serve the spine and the channels. M7 straps (0.544 um,
+5.12 um pitch) run over the whole core and are joined to the banks' M6 pins by a macro grid.
+M8 and M9 straps are 1.6 um wide at a 10 um pitch, so every 16 um bump pad covers at least one
+strap of its own rail. Via arrays between M6 and M7 use a cut pitch of 0.078 um and between M8
+and M9 of 0.114 um, because the default arrays break the kit's cut spacing.
+
+The supply is fed from bumps, each rail on a 50 um lattice and the VSS lattice offset by half a
+pitch in both axes. Every M9 strap of a pad's rail under the pad gets feed points along its
+length under the pad. The PDN stage writes them to ``build/mielec_rop/power_sources.txt`` in the
+form of ``power.sources`` for the static IR check.
+
+Placement
+---------
+
+Every ``DFFHQN`` is replaced by the ``SDFH`` of the same drive and flavour, except the two
+flops of the reset synchronizer. Global placement is timing driven on four threads. Eight scan
+chains of equal length are then stitched through the spine's flops by location, from
+``scan_in[i]`` to ``scan_out[i]``. The bank chains are not yet part of them. ``repair_design``
+and legalization follow.
+
+Results
+-------
+
+These figures come from the first run on the full RTL, with the bank's placed database as its
+view. Bank timing rests on that view and is an estimate.
+
+============================== ===========================
+item                           result
+============================== ===========================
+spine cells, synthesized       38,552 (planned 18,000)
+spine cells, placed            45,267, taps included
+flops                          7,339 (7,337 scan)
+SLVT share                     0 %
+setup WNS at SS, placed        -177 ps
+setup TNS at SS, placed        -100.4 ns
+failing endpoints              1,416
+synthesis time                 20 min (17 in the reset-fold proof)
+floorplan, grid, placement     10 s, 2 s, 2.5 min
+============================== ===========================
+
+Every failing path is on the resolve side. The last divider stage of each normalizer feeds its
+rounding carry chain and then the write multiplexer of the output buffer's entries in one
+clock, which takes about 1,160 ps of logic at small loads. Wire does not limit these paths.
+
+=========================================== ==========
+start, end                                  endpoints
+=========================================== ==========
+normalizer colour divider, output buffer    600
+normalizer alpha, output buffer             416
+normalizer divider, next divider stage      285
+sequencer response select, normalizer       115
+=========================================== ==========
+
+The placed design misses the target of -52 ps, and the fix belongs to the normalizer's
+pipelining rather than to the layout.

@@ -1,0 +1,90 @@
+# TOP LEVEL
+TOP := mielec_rop
+TOP_BUILD := build/$(TOP)
+TOP_SETTINGS := flow/top/settings.tcl
+TOP_RTL ?= rtl/rop_pkg.sv $(filter-out rtl/rop_pkg.sv,$(sort $(wildcard rtl/*.sv rtl/macros/*.sv)))
+TOP_RTL_INCLUDE ?= rtl
+BANK_VIEWS := build/rop_bank/views
+BANK_VIEW_SOURCE ?= build/rop_bank/place.odb
+TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SETTINGS=$(TOP_SETTINGS) BUILD_DIR=$(TOP_BUILD) \
+	BANK_VIEW_DIR=$(BANK_VIEWS)
+TOP_OPENROAD := openroad -exit -no_init -threads 4
+TOP_STAMP := python3 flow/common/stamp.py
+
+.PHONY: synth-top bank-views floorplan-top pdn-top place-top early-top top-stamp-force
+
+synth-top: $(TOP_BUILD)/synth.v
+bank-views: $(BANK_VIEWS)/rop_bank.lef
+floorplan-top: $(TOP_BUILD)/floorplan.odb
+pdn-top: $(TOP_BUILD)/pdn.odb
+place-top: $(TOP_BUILD)/place.odb
+
+# Run one stage, keep its log and its wall time, and show the log's end on failure.
+define top_stage
+	@mkdir -p $(dir $(TOP_BUILD)/$(1))
+	@start=$$(date +%s); \
+	$(TOP_ENV) $(2) > $(TOP_BUILD)/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/$(1).runtime
+endef
+
+# CONTENT STAMPS
+$(TOP_BUILD)/synth.stamp: top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_RTL) $(TOP_SETTINGS) flow/common/platform.tcl flow/common/synth.tcl \
+		flow/common/fold_reset.v flow/common/clock_gate_map.v flow/common/abc.script \
+		flow/top/drop_parameters.py --value "include=$(TOP_RTL_INCLUDE)"
+
+$(BANK_VIEWS)/views.stamp: top-stamp-force
+	@$(TOP_STAMP) $@ $(BANK_VIEW_SOURCE) flow/common/platform.tcl flow/top/bank_view.tcl \
+		flow/top/bank_view.sdc
+
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v $(BANK_VIEWS)/rop_bank.lef top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/synth.v $(BANK_VIEWS)/rop_bank.lef $(BANK_VIEWS)/rop_bank_SS.lib \
+		$(TOP_SETTINGS) flow/common/platform.tcl flow/top/floorplan.tcl constraints/$(TOP).func.sdc
+
+$(TOP_BUILD)/pdn.stamp: $(TOP_BUILD)/floorplan.odb top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/floorplan.odb $(TOP_SETTINGS) flow/common/platform.tcl flow/top/pdn.tcl
+
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/pdn.odb top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/pdn.odb $(BANK_VIEWS)/rop_bank_SS.lib $(TOP_SETTINGS) \
+		flow/common/platform.tcl flow/common/scan_swap.tcl flow/common/cell_report.py \
+		flow/common/layout_image.py flow/top/place.tcl constraints/$(TOP).func.sdc
+
+top-stamp-force:
+
+# SYNTHESIS
+# The bank stays a black box, its ports from its RTL.
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
+	$(call top_stage,synth,RTL_FILES="$(TOP_RTL)" RTL_INCLUDE="$(TOP_RTL_INCLUDE)" \
+		yosys -c flow/common/synth.tcl)
+	@python3 flow/top/drop_parameters.py $@ rop_bank
+	@python3 flow/common/cell_report.py $(TOP_BUILD)/synth_stat.json | tee $(TOP_BUILD)/synth_cells.txt
+
+# BANK VIEWS
+# The abstract and one timing model a corner, each corner in a session of its own.
+$(BANK_VIEWS)/rop_bank.lef: $(BANK_VIEWS)/views.stamp
+	@mkdir -p $(BANK_VIEWS)
+	@for view in lef SS FF TT; do \
+		VIEW=$$view VIEW_DIR=$(BANK_VIEWS) BANK_ODB=$(BANK_VIEW_SOURCE) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(TOP_OPENROAD) flow/top/bank_view.tcl > $(BANK_VIEWS)/$$view.log 2>&1 \
+		|| { tail -20 $(BANK_VIEWS)/$$view.log; exit 1; }; \
+	done
+	@touch $@
+
+# FLOORPLAN, GRID, PLACEMENT
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
+	$(call top_stage,floorplan,$(TOP_OPENROAD) flow/top/floorplan.tcl)
+	@grep -E '^(floorplan|bank|region)' $(TOP_BUILD)/floorplan.log
+
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.stamp
+	$(call top_stage,pdn,$(TOP_OPENROAD) flow/top/pdn.tcl)
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
+	$(call top_stage,place,$(TOP_OPENROAD) flow/top/place.tcl)
+	@grep -E '^(scan flops|tns|wns|cells:|SLVT)' $(TOP_BUILD)/place.log
+	@klayout -zz -r flow/common/layout_image.py -rd def_file=$(TOP_BUILD)/place.def \
+		-rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BANK_VIEWS)/rop_bank.lef" \
+		-rd image=$(TOP_BUILD)/place.png -rd width=800 -rd height=1060 > $(TOP_BUILD)/image.log 2>&1
+
+# EARLY SIGN-OFF
+early-top: $(TOP_BUILD)/synth.v
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v --out build/signoff_early_top

@@ -1,0 +1,3 @@
+# Bank clock for its timing views. No driving cell and no port delays, because the top's own
+# constraints supply both and the model must not count them twice.
+create_clock -name clk -period 1041.7 [get_ports clk]

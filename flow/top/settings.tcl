@@ -1,0 +1,34 @@
+# DESIGN
+set design mielec_rop
+set macros {}
+set wrappers {rop_clock_gate}
+set blackboxes [concat rop_bank ICGx1_ASAP7_75t_R $wrappers]
+set test_enable scan_en
+set sdc_func constraints/mielec_rop.func.sdc
+set sdc_shift constraints/mielec_rop.shift.sdc
+
+# SYNTHESIS
+set flop_vt LVT
+set map_vts {LVT RVT}
+set clock_period 1041.7
+set clock_gate_min_flops 4
+
+# FLOORPLAN
+set core_inset 1.08                     ;# 4 rows, and half an odd number of M4 pitches
+set bank_halo 1.08
+set channel_limit 12.0
+set north_ports {quad0_* quad1_* clk}
+set south_ports {resolve_* rst_n scan_* test_mode}
+set tap_distance 25
+
+# PLACEMENT
+set repair_vts {LVT RVT SLVT}
+set place_density 0.60
+set threads 4
+set scan_exclude {u_reset.u_reset_sync.*}   ;# the synchronizer stays off the chains
+set scan_chains 8
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
