@@ -1,0 +1,197 @@
+Bank implementation flow
+========================
+
+The bank partition ``rop_bank`` is hardened once and placed four times around the spine. Its flow is
+our own Yosys and OpenROAD Tcl, one script per stage, each leaving a checkpoint under
+``build/rop_bank/``. Make drives it (``flow/bank.mk``), and a stage is redone only when the content of
+its inputs changes: every stage has a stamp file that holds a hash of its scripts, settings and input
+checkpoint, and the stamp is rewritten only when that hash changes. The platform's files are read
+where they lie in ``$FLOW_HOME/platforms/asap7``.
+
+Settings for every stage of the bank are in ``flow/bank/settings.tcl``. Scripts that the top level
+shares are in ``flow/common/`` and take the level's settings file as ``LEVEL_SETTINGS``.
+
+Stages
+------
+
+=========  ============================  ==================  =========
+stage      script                        checkpoint          wall time
+=========  ============================  ==================  =========
+synthesis  ``flow/common/synth.tcl``     ``synth.v``         179 s
+floorplan  ``flow/bank/floorplan.tcl``   ``floorplan.odb``   6 s
+power      ``flow/bank/pdn.tcl``         ``pdn.odb``         12 s
+placement  ``flow/bank/place.tcl``       ``place.odb``       144 s
+=========  ============================  ==================  =========
+
+Targets: ``make synth-bank``, ``floorplan-bank``, ``pdn-bank``, ``place-bank``,
+``check-floorplan-bank``, ``check-floorplan-bank-fault`` and ``early-bank``. Clock tree, routing
+and the hand-off views are not written yet.
+
+Synthesis
+---------
+
+The RTL is read with ``read_slang`` (``rtl/rop_pkg.sv`` first, then every ``rtl/*.sv``) and
+flattened under ``rop_bank``. The macros and the ICG are black boxes from their Liberty files. The
+root clock gate wrapper ``rop_clock_gate`` holds a latch model for simulation, so synthesis keeps it
+as a black box and maps it onto ``ICGx1_ASAP7_75t_R`` (``flow/common/clock_gate_map.v``).
+
+Clock gating below the root comes from ``clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE``,
+run after the fine-grained mapping and ahead of ``dfflibmap``. Every ICG's ``SE`` is then connected to
+``scan_en``.
+
+A register written as ``if (!rst_n) q <= 0; else if (en) q <= d;`` comes out of the coarse passes as a
+``$sdffe``, whose reset overrides the enable. Gating it by ``en`` would leave the reset acting only
+when ``en`` is high. We handle it in two steps:
+
+- ``flow/common/fold_reset.v`` rewrites every ``$sdffe`` as a ``$dffe`` whose enable is ``en | reset``
+  and whose data is ``reset ? value : d``. The script proves this rewrite equal to the original with
+  ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` (10,582 points proved on the current RTL), and
+  stops if any point is unproved.
+- Before ``clockgate`` the script asserts that no ``$_SDFFE_*`` cell is left. What remains is plain
+  enables and ``$_SDFFCE_*`` registers, whose reset acts only under the enable in the RTL too, so a
+  gate driven by that enable keeps their function exactly.
+
+On the current RTL 3,231 of 3,538 flops sit behind 38 gates from ``clockgate`` (at least four flops
+each), plus the root gate.
+
+Flops map to ``DFFHQNx1`` only. ``DFFHQx4``, ``DFFLQx4`` and the other flops without a scan twin are
+``dont_use``, so the placement stage can swap every flop for ``SDFHx1`` with the same inverting
+output. ABC maps with an empty adder map, Kogge-Stone carry trees, Booth multipliers and a
+delay-oriented script (``flow/common/abc.script``) at the 1041.7 ps period.
+
+Results at synthesis: 19,006 standard cells (6,483 LVT, 12,523 RVT), 3,538 flops, 39 clock gates
+and six macros. The report is ``build/rop_bank/synth_cells.txt`` beside Yosys's ``synth_stat.txt``.
+
+Multi-Vt policy
+---------------
+
+- Flops, ties and taps are LVT. Clock gates are ``ICGx1_ASAP7_75t_R``, the cell of the root gate
+  wrapper.
+- ABC maps logic from the LVT and RVT libraries together.
+- SLVT enters only through ``repair_timing``'s Vt swaps at placement.
+- The placement stage counts the share of SLVT in the standard cells (taps aside) and fails when it
+  is over 32%.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist, with every flop counted as its scan flop:
+
+.. code-block:: text
+
+   core = (1.2 x scan cell area + macro area + tap area) / 0.53
+        = (1.2 x 2,700.7 + 1,591.7 + 78.9) / 0.53 = 9,267 um2
+
+The factor 1.2 leaves room for the growth from the scan netlist to the routed design. The die is
+snapped to 2.16 um in x (site 0.054, M3 0.036 and M5 0.048 um) and 8.64 um in y (row 0.27, M4
+0.048 and M6 0.064 um), so mirrored copies keep rows and tracks on the grid. The core is inset by
+1.08 um on every side (20 sites, four rows), which keeps the edge rails whole. We take the smallest
+die whose core holds the area above and whose height is within 2% of 1.6 times its width. An
+aspect of exactly 1.6 would need the width on steps of 10.8 um, and each step adds about 14% of
+area.
+
+============================  =====================
+item                          value
+============================  =====================
+die                           79.92 x 129.60 um
+core                          77.76 x 127.44 um (9,909.7 um2)
+aspect                        1.622
+inner column (lane 0, MY)     x = 46.656 um
+outer column (lane 1, R0)     x = 70.416 um
+channel between the columns   15.40 um
+============================  =====================
+
+The outline follows the RTL, and the floorplan script recomputes it on every run
+(``build/rop_bank/floorplan.rpt``). It is larger than the first estimate of 75.6 x 120.96 um, which
+had no inset and took the die as the core. The inset takes 2.16 um from each side length, and the
+smallest grid step that keeps the aspect within 2% then gives 7% more core than the formula asks
+for (a width of 77.76 um would need a height of 129.6 um, an aspect of 1.67).
+
+The six macros are found by master name, and each macro's lane is read from its hierarchical name
+(the first number after ``lane``). Each lane's column stacks the two 128x64 macros above the 64x64,
+centred in height. Lane 0 stands in the inner column, mirrored (MY) with its pins to the east, and
+lane 1 in the outer column at R0 with its pins to the west, so both face one channel. Macros sit on a
+grid of 0.432 um in x and 2.16 um in y, which puts their M4 pins on track. Rows are cut 2 um around
+every macro, which is the keep-out for standard cells. Taps are placed every 25 um.
+
+Every signal pin is on M4 at the west edge, at a pitch of 0.24 um on the M4 track grid. ``clk`` is
+at the middle of the edge. The north half holds lane 0 and the south half lane 1. Shared ports sit
+nearest the middle, with ``cfg_``, ``wake`` and ``rst_n`` to the north and ``rreq_``, ``scan_`` and
+``test_mode`` to the south. Lane buses are split by bit, so ``rrsp_data[79:0]``, ``frag_data[87:0]``
+and bit 0 of ``frag_valid``, ``credit_return`` and ``credit_idle`` belong to lane 0.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows. M5 (0.12 um) and M6 (0.288 um) straps alternate VDD and VSS every
+2.7 um, in an odd count centred on the die, so the grid looks the same in R0, MX, MY and R180 and
+meets the top's straps in every copy. The supply pins are the M6 straps. The macros' M4 supply bars
+are reached from the M5 straps by a macro grid. The closing notes' ``-cut_pitch`` rules are for the
+M6 to M7 and M8 to M9 connections, which the top level makes over the bank. The bank's grid ends on
+M6 and needs none.
+
+Placement
+---------
+
+``flow/common/scan_swap.tcl`` replaces every ``DFFHQNxN`` by ``SDFHxN`` of the same Vt, keeping its
+name and nets, and connects ``SE`` to ``scan_en``. ``SI`` is left for the chain stitcher. Then:
+timing-driven global placement at a target density of 0.62, ``repair_design``,
+``repair_timing -setup``, detailed placement and mirroring. Signals route on M2 to M6, clocks on M4
+to M6. Timing is read at SS with the functional SDC and ideal clocks. The stage fails on any
+endpoint without a constraint, scan inputs aside until the chains are stitched.
+
+=========================  ===========
+figure                     value
+=========================  ===========
+setup WNS (SS)             -10.2 ps
+setup TNS (SS)             -202.7 ps
+utilization                46.7%
+standard cells             22,403
+taps                       2,046
+SLVT share                 10.6%
+=========================  ===========
+
+The target at placement is a WNS of -52 ps or better, so this run meets it. The worst paths are in
+the lanes' FP16 stages (the one-minus-alpha register into L3, the forwarding select into the L4
+partial sum, and the revealage multiply into L5). Global placement's own ``repair_design`` adds about
+2,900 buffers (7.5% of area), most of them ``BUFx2`` on long or heavily loaded nets.
+
+Port budgets
+------------
+
+Every port of the bank is a port flop, and the spine has one wire station on each bus between its
+logic and a bank. So each crossing of the bank edge is a flop-to-flop path of one period: from the
+wire station through the spine's wires to the bank's port flop, or from the bank's port flop to the
+wire station. We give each side half of the period:
+
+- Input and output delays are 520 ps at most in ``func``, half of 1041.7 ps rounded down. The bank
+  keeps 1041.7 - 520 - 30 = 491.7 ps for the pin-to-flop route and the flop's setup, and the spine
+  keeps the same for the station's clock-to-output and its wires.
+- The minimum delays are 0 ps. The bank then holds its port flops' hold margin on its own, which
+  covers the difference in insertion delay between the ungated port flops and the registers behind
+  the root gate.
+- In ``shift`` the same split of 10 ns gives 5,000 ps.
+
+Budgets count from the mean clock arrival at the bank's registers (``at_mean_arrival clk``). The
+SDCs are ``constraints/rop_bank.func.sdc`` and ``constraints/rop_bank.shift.sdc``.
+
+Checks
+------
+
+``flow/check_floorplan.tcl`` holds a placed database and the settings to the floorplan and scan
+targets: the outline's grid, aspect and inset, utilization, the macros' grid, orientation, columns
+and channel, the keep-outs, the pins' edge, layer and half, the supply pins, the routing layers,
+scan flops and their enables, and the chains once they are stitched. ``make check-floorplan-bank``
+passes on the current placement. ``make check-floorplan-bank-fault`` moves ``frag_valid[0]`` to the
+north edge in the check's own session and expects the check to fail, which it does on the pin rule.
+
+The early sign-off run (``signoff run signoff/rop_bank.toml --early build/rop_bank/place.odb``)
+judges the SDCs, constraints, exceptions and taps. The flow's part of the configuration (modes, port
+budgets and the scan insertion) is ``signoff/rop_bank.flow.toml``.
+
+Not done yet
+------------
+
+- Scan chain stitching (four chains, lengths within 10%), clock tree, routing, hold repair and the
+  hand-off views.
+- Timing at the fast corner, and the shift mode in the flow's own reports.

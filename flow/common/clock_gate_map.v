@@ -1,0 +1,14 @@
+// The clock gate wrapper becomes the kit's ICG, which its RTL model describes.
+module rop_clock_gate (
+    input clk,
+    input enable,
+    input test_enable,
+    output gated_clk
+);
+    ICGx1_ASAP7_75t_R _TECHMAP_REPLACE_ (
+        .CLK(clk),
+        .ENA(enable),
+        .SE(test_enable),
+        .GCLK(gated_clk)
+    );
+endmodule

@@ -1,0 +1,100 @@
+yosys -import
+
+set common_dir [file dirname [info script]]
+source $common_dir/platform.tcl
+source $::env(LEVEL_SETTINGS)
+set build $::env(BUILD_DIR)
+
+# LIBRARIES
+set map_liberty [kit_liberty SS $map_vts]
+set flop_liberty [kit_seq_liberty SS $flop_vt]
+foreach file [concat $map_liberty [macro_liberty $macros]] {
+    read_liberty -lib -overwrite $file
+}
+set dont_use {}
+foreach pattern $kit_dont_use_synth {
+    lappend dont_use -dont_use $pattern
+}
+
+# RTL
+set slang_args [list --top $design --ignore-assertions]
+foreach dir $::env(RTL_INCLUDE) {
+    lappend slang_args -I$dir
+}
+foreach cell $blackboxes {
+    lappend slang_args --blackboxed-module $cell
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+
+# COARSE
+set synth_args [list -top $design -flatten -booth -extra-map +/choices/kogge-stone.v]
+synth {*}$synth_args -run :fine
+techmap -map $common_dir/clock_gate_map.v
+memory_map
+opt -full
+
+# RESET INTO ENABLE
+# A register whose sync reset overrides its enable gets the reset folded into the enable, so that a
+# clock gate built from the enable still opens for the reset. The fold is proved equal before gating.
+design -save coarse
+techmap -map $common_dir/fold_reset.v
+opt_clean
+design -stash folded
+design -copy-from coarse -as gold $design
+design -copy-from folded -as gate $design
+foreach cell $blackboxes {
+    delete gold/t:$cell gate/t:$cell
+}
+equiv_make gold gate equiv
+hierarchy -top equiv
+equiv_simple
+equiv_induct
+equiv_status -assert
+design -load folded
+
+# FINE
+synth {*}$synth_args -run fine:check
+
+# CLOCK GATES
+# Registers whose reset still overrides the enable would be left ungated, so none may remain.
+select -assert-none t:\$_SDFFE_*
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
+yosys cd $design
+foreach gate [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R] {
+    connect -port [lindex [split $gate /] end] SE $test_enable
+}
+yosys cd
+yosys rename -wire t:\$_*DFF*
+
+# FLOPS
+dfflibmap -liberty $flop_liberty {*}$dont_use
+opt
+
+# LOGIC
+set constraints [open $build/abc.constr w]
+puts $constraints "set_driving_cell [kit_cell BUFx2 $flop_vt]"
+puts $constraints "set_load 3.898"
+close $constraints
+set abc_args [list -script $common_dir/abc.script -D $clock_period -constr $build/abc.constr {*}$dont_use]
+foreach file $map_liberty {
+    lappend abc_args -liberty $file
+}
+abc {*}$abc_args
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell [kit_cell TIEHIx1 $flop_vt] H -locell [kit_cell TIELOx1 $flop_vt] L
+opt_clean -purge
+
+# CHECKS AND REPORTS
+tee -o $build/synth_check.txt check -mapped
+check -assert -mapped
+set stat_args {}
+foreach file [concat $map_liberty [macro_liberty $macros]] {
+    lappend stat_args -liberty $file
+}
+tee -q -o $build/synth_stat.txt stat {*}$stat_args
+tee -q -o $build/synth_stat.json stat -json {*}$stat_args
+
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v

@@ -1,0 +1,33 @@
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rop_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rop_bank.shift.sdc"]
+
+# PORT BUDGETS
+# Half the period on each side of the bank edge, from the spine's wire station to the port flop.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in the layout"
