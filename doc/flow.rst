@@ -17,7 +17,7 @@ Stages
 =========  ============================  ==================  =========
 stage      script                        checkpoint          wall time
 =========  ============================  ==================  =========
-synthesis  ``flow/common/synth.tcl``     ``synth.v``         179 s
+synthesis  ``flow/common/synth.tcl``     ``synth.v``         17 s
 floorplan  ``flow/bank/floorplan.tcl``   ``floorplan.odb``   6 s
 power      ``flow/bank/pdn.tcl``         ``pdn.odb``         12 s
 placement  ``flow/bank/place.tcl``       ``place.odb``       144 s
@@ -44,9 +44,11 @@ A register written as ``if (!rst_n) q <= 0; else if (en) q <= d;`` comes out of 
 when ``en`` is high. We handle it in two steps:
 
 - ``flow/common/fold_reset.v`` rewrites every ``$sdffe`` as a ``$dffe`` whose enable is ``en | reset``
-  and whose data is ``reset ? value : d``. The script proves this rewrite equal to the original with
-  ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` (10,582 points proved on the current RTL), and
-  stops if any point is unproved.
+  and whose data is ``reset ? value : d``. Synthesis writes the design before and after the rewrite,
+  and a stage of its own (``make prove-fold-bank``, ``flow/common/prove_fold.tcl``) proves the two
+  equal with ``equiv_make``, ``equiv_simple`` and ``equiv_induct``. It proved 10,582 points on the
+  current RTL in 141 s and fails if any point is unproved. The proof runs in ``make signoff`` and not
+  at every landing, because on the top level it takes about 17 minutes.
 - Before ``clockgate`` the script asserts that no ``$_SDFFE_*`` cell is left. What remains is plain
   enables and ``$_SDFFCE_*`` registers, whose reset acts only under the enable in the RTL too, so a
   gate driven by that enable keeps their function exactly.

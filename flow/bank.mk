@@ -8,7 +8,7 @@ BANK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SETTINGS=$(BANK_SETTINGS) BUILD_D
 BANK_OPENROAD := openroad -exit -no_init -threads 4
 BANK_STAMP := python3 flow/common/stamp.py
 
-.PHONY: synth-bank floorplan-bank pdn-bank place-bank check-floorplan-bank check-floorplan-bank-fault \
+.PHONY: prove-fold-bank synth-bank floorplan-bank pdn-bank place-bank check-floorplan-bank check-floorplan-bank-fault \
 	early-bank bank-stamp-force
 
 synth-bank: $(BANK_BUILD)/synth.v
@@ -78,3 +78,7 @@ check-floorplan-bank-fault: $(BANK_BUILD)/place.odb
 # EARLY SIGN-OFF
 early-bank: $(BANK_BUILD)/place.odb
 	signoff run signoff/$(BANK).toml --early $(BANK_BUILD)/place.odb --out build/signoff_early_bank
+
+# RESET FOLD PROOF
+prove-fold-bank: $(BANK_BUILD)/synth.v
+	$(call bank_stage,prove_fold,yosys -c flow/common/prove_fold.tcl)

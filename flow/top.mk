@@ -11,7 +11,7 @@ TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SETTINGS=$(TOP_SETTINGS) BUILD_DIR
 TOP_OPENROAD := openroad -exit -no_init -threads 4
 TOP_STAMP := python3 flow/common/stamp.py
 
-.PHONY: synth-top bank-views floorplan-top pdn-top place-top early-top top-stamp-force
+.PHONY: prove-fold-top synth-top bank-views floorplan-top pdn-top place-top early-top top-stamp-force
 
 synth-top: $(TOP_BUILD)/synth.v
 bank-views: $(BANK_VIEWS)/rop_bank.lef
@@ -88,3 +88,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 # EARLY SIGN-OFF
 early-top: $(TOP_BUILD)/synth.v
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v --out build/signoff_early_top
+
+# RESET FOLD PROOF
+prove-fold-top: $(TOP_BUILD)/synth.v
+	$(call top_stage,prove_fold,yosys -c flow/common/prove_fold.tcl)

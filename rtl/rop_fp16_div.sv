@@ -3,57 +3,45 @@ module rop_fp16_div (
   input  logic        clk,
   input  logic [4:0]  stage_enable,       // loads the register of each stage
   input  logic [15:0] dividend,
-  input  logic [15:0] divisor,
-  output logic [15:0] quotient            // after the fifth stage register
+  input  logic        divisor_sign,
+  input  logic [10:0] divisor_mantissa,   // shifted up to a leading one unless zero
+  input  logic [4:0]  divisor_exponent,   // 1 for a subnormal
+  input  logic [3:0]  divisor_shift,      // left shift of a subnormal mantissa
+  input  logic        divisor_nan,
+  input  logic        divisor_infinite,
+  input  logic        divisor_zero,
+  output logic [15:0] quotient            // fifth stage register
 );
 
   // CLASSIFY
   logic dividend_nan;
   logic dividend_infinite;
   logic dividend_zero;
-  logic divisor_nan;
-  logic divisor_infinite;
-  logic divisor_zero;
 
   assign dividend_nan = (dividend[14:10] == 5'h1F) && (dividend[9:0] != 10'h0);
   assign dividend_infinite = (dividend[14:0] == 15'h7C00);
   assign dividend_zero = (dividend[14:0] == 15'h0);
-  assign divisor_nan = (divisor[14:10] == 5'h1F) && (divisor[9:0] != 10'h0);
-  assign divisor_infinite = (divisor[14:0] == 15'h7C00);
-  assign divisor_zero = (divisor[14:0] == 15'h0);
 
   // NORMALIZE
-  // Subnormal operands are shifted up to a leading one, and their exponents go below 1.
-  logic [3:0]         dividend_shift;
-  logic [3:0]         divisor_shift;
-  logic [10:0]        dividend_mantissa;
-  logic [10:0]        divisor_mantissa;
-  logic [4:0]         dividend_exponent;
-  logic [4:0]         divisor_exponent;
+  // A subnormal dividend is shifted up to a leading one, and its exponent goes below 1.
+  logic [3:0]  dividend_shift;
+  logic [10:0] dividend_mantissa;
+  logic [4:0]  dividend_exponent;
 
   always_comb begin
     dividend_shift = 4'd0;
-    divisor_shift = 4'd0;
     for (int i = 0; i < 10; i++) begin
       if (dividend[i]) begin
         dividend_shift = 4'(10 - i);
-      end
-      if (divisor[i]) begin
-        divisor_shift = 4'(10 - i);
       end
     end
     if (dividend[14:10] != 5'h0) begin
       dividend_shift = 4'd0;
     end
-    if (divisor[14:10] != 5'h0) begin
-      divisor_shift = 4'd0;
-    end
   end
 
   assign dividend_mantissa = {dividend[14:10] != 5'h0, dividend[9:0]} << dividend_shift;
-  assign divisor_mantissa = {divisor[14:10] != 5'h0, divisor[9:0]} << divisor_shift;
   assign dividend_exponent = (dividend[14:10] == 5'h0) ? 5'd1 : dividend[14:10];
-  assign divisor_exponent = (divisor[14:10] == 5'h0) ? 5'd1 : divisor[14:10];
 
   // STAGE 1
   logic        nan_1;
@@ -72,7 +60,7 @@ module rop_fp16_div (
       nan_1 <= dividend_nan || divisor_nan || (dividend_infinite && divisor_infinite) || (dividend_zero && divisor_zero);
       infinite_1 <= dividend_infinite || divisor_zero;
       zero_1 <= divisor_infinite || dividend_zero;
-      sign_1 <= dividend[15] ^ divisor[15];
+      sign_1 <= dividend[15] ^ divisor_sign;
       dividend_exponent_1 <= dividend_exponent;
       divisor_exponent_1 <= divisor_exponent;
       dividend_shift_1 <= dividend_shift;
@@ -195,6 +183,27 @@ module rop_fp16_div (
     end
   end
 
+  // The subnormal shift and the exponent field are prepared from the exponent, which is
+  // known since stage 2, so that stage 5 only places the last digit and rounds.
+  logic              subnormal_3;
+  logic              overflow_3;
+  logic [3:0]        right_shift_3;
+  logic signed [7:0] exponent_signed_3;
+
+  assign exponent_signed_3 = exponent_3;
+  assign subnormal_3 = (exponent_signed_3 <= 8'sd0);
+  assign overflow_3 = (exponent_signed_3 >= 8'sd31);
+
+  always_comb begin
+    if (!subnormal_3) begin
+      right_shift_3 = 4'd0;
+    end else if (exponent_signed_3 <= -8'sd11) begin
+      right_shift_3 = 4'd12;
+    end else begin
+      right_shift_3 = 4'(8'sd1 - exponent_signed_3);
+    end
+  end
+
   logic [1:0]  digit_4a;
   logic [1:0]  digit_4b;
   logic [10:0] remainder_4a;
@@ -220,7 +229,9 @@ module rop_fp16_div (
   logic        infinite_4;
   logic        zero_4;
   logic        sign_4;
-  logic [7:0]  exponent_4;
+  logic [4:0]  exponent_field_4;
+  logic        overflow_4;
+  logic [3:0]  right_shift_4;
   logic [10:0] divisor_4;
   logic [12:0] triple_4;
   logic [10:0] remainder_4;
@@ -232,7 +243,9 @@ module rop_fp16_div (
       infinite_4 <= infinite_3;
       zero_4 <= zero_3;
       sign_4 <= sign_3;
-      exponent_4 <= exponent_3;
+      exponent_field_4 <= subnormal_3 ? 5'h0 : exponent_3[4:0];
+      overflow_4 <= overflow_3;
+      right_shift_4 <= right_shift_3;
       divisor_4 <= divisor_3;
       triple_4 <= triple_3;
       remainder_4 <= remainder_4b;
@@ -240,11 +253,16 @@ module rop_fp16_div (
     end
   end
 
-  // STAGE 5
-  // The last radix-4 step gives the lowest fraction bit and the guard bit, and the
-  // remainder that is left becomes the sticky bit.
+  // LAST STEP
+  // The last radix-4 step gives the lowest fraction bit and the guard bit. The remainder
+  // is zero exactly when four times the old one equals the chosen multiple, so the sticky
+  // bit comes from equality compares beside the step instead of after it.
   logic [1:0]  digit_5;
-  logic [10:0] remainder_5;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0] remainder_5;                   // zero test taken from the compares
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [13:0] quadruple_4;
+  logic        exact_5;
 
   rop_divide_step u_step_5 (
     .remainder      (remainder_4),
@@ -254,62 +272,37 @@ module rop_fp16_div (
     .remainder_next (remainder_5)
   );
 
-  // The exponent is known since stage 2, so the subnormal shift is prepared here as well.
-  logic              subnormal_4;
-  logic              overflow_4;
-  logic [3:0]        right_shift_4;
-  logic signed [7:0] exponent_signed_4;
-
-  assign exponent_signed_4 = exponent_4;
-  assign subnormal_4 = (exponent_signed_4 <= 8'sd0);
-  assign overflow_4 = (exponent_signed_4 >= 8'sd31);
-
-  always_comb begin
-    if (!subnormal_4) begin
-      right_shift_4 = 4'd0;
-    end else if (exponent_signed_4 <= -8'sd11) begin
-      right_shift_4 = 4'd12;
-    end else begin
-      right_shift_4 = 4'(8'sd1 - exponent_signed_4);
-    end
-  end
-
-  logic        nan_5;
-  logic        infinite_5;
-  logic        zero_5;
-  logic        sign_5;
-  logic [4:0]  exponent_field_5;
-  logic        overflow_5;
-  logic [3:0]  right_shift_5;
-  logic [10:0] bits_5;                        // fraction bits [9:0] and the guard bit
-  logic        sticky_5;
-
-  always_ff @(posedge clk) begin
-    if (stage_enable[4]) begin
-      nan_5 <= nan_4;
-      infinite_5 <= infinite_4;
-      zero_5 <= zero_4;
-      sign_5 <= sign_4;
-      exponent_field_5 <= subnormal_4 ? 5'h0 : exponent_4[4:0];
-      overflow_5 <= overflow_4;
-      right_shift_5 <= right_shift_4;
-      bits_5 <= {bits_4, digit_5};
-      sticky_5 <= (remainder_5 != 11'h0);
-    end
-  end
+  assign quadruple_4 = {1'b0, remainder_4, 2'b00};
+  assign exact_5 = (remainder_4 == 11'h0)
+                || (quadruple_4 == {3'b000, divisor_4})
+                || (quadruple_4 == {2'b00, divisor_4, 1'b0})
+                || (quadruple_4 == {1'b0, triple_4});
 
   // DENORMALIZE
-  // Eleven significand bits and the guard bit are shifted right for a subnormal result, and
-  // what falls out joins the sticky bit.
-  logic [22:0] shifted;
-  logic [9:0]  kept;
-  logic        kept_guard;
-  logic        kept_sticky;
+  // The leading one and the nine fraction bits known from stage 4 are shifted right for a
+  // subnormal result while the last step runs. The two late bits are then placed by the
+  // shift amount, and what falls out joins the sticky bit.
+  logic [22:0] shifted_4;
+  logic [9:0]  kept_4;
+  logic        guard_4;
+  logic        sticky_4;
+  logic [13:0] upper_4;
+  logic [13:0] upper_increment_4;
 
-  assign shifted = 23'({1'b1, bits_5, 12'h0} >> right_shift_5);
-  assign kept = shifted[22:13];
-  assign kept_guard = shifted[12];
-  assign kept_sticky = sticky_5 || (shifted[11:0] != 12'h0);
+  assign shifted_4 = 23'({1'b1, bits_4, 14'h0} >> right_shift_4);
+  assign kept_4 = shifted_4[22:13];
+  assign guard_4 = shifted_4[12];
+  assign sticky_4 = (shifted_4[11:0] != 12'h0);
+  assign upper_4 = {exponent_field_4, kept_4[9:1]};
+  assign upper_increment_4 = upper_4 + 14'd1;
+
+  logic kept_low;
+  logic guard;
+  logic sticky;
+
+  assign kept_low = kept_4[0] || ((right_shift_4 == 4'd0) && digit_5[1]);
+  assign guard = guard_4 || ((right_shift_4 == 4'd0) && digit_5[0]) || ((right_shift_4 == 4'd1) && digit_5[1]);
+  assign sticky = sticky_4 || !exact_5 || ((right_shift_4 != 4'd0) && digit_5[0]) || ((right_shift_4 > 4'd1) && digit_5[1]);
 
   // ROUND AND PACK
   // A carry out of the fraction moves a subnormal to the smallest normal, and the largest
@@ -317,18 +310,20 @@ module rop_fp16_div (
   logic        round_up;
   logic [14:0] rounded;
 
-  assign round_up = kept_guard && (kept_sticky || kept[0]);
-  assign rounded = {exponent_field_5, kept} + {14'h0, round_up};
+  assign round_up = guard && (sticky || kept_low);
+  assign rounded = {(round_up && kept_low) ? upper_increment_4 : upper_4, kept_low ^ round_up};
 
-  always_comb begin
-    if (nan_5) begin
-      quotient = 16'h7E00;
-    end else if (infinite_5 || overflow_5) begin
-      quotient = {sign_5, 15'h7C00};
-    end else if (zero_5) begin
-      quotient = {sign_5, 15'h0};
-    end else begin
-      quotient = {sign_5, rounded};
+  always_ff @(posedge clk) begin
+    if (stage_enable[4]) begin
+      if (nan_4) begin
+        quotient <= 16'h7E00;
+      end else if (infinite_4 || overflow_4) begin
+        quotient <= {sign_4, 15'h7C00};
+      end else if (zero_4) begin
+        quotient <= {sign_4, 15'h0};
+      end else begin
+        quotient <= {sign_4, rounded};
+      end
     end
   end
 

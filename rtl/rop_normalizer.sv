@@ -18,7 +18,6 @@ module rop_normalizer (
   logic        epsilon_nan;
   logic        both_zero;
   logic        alpha_greater;
-  logic [15:0] divisor;
 
   assign alpha = pixel[63:48];
   assign alpha_nan = (alpha[14:0] > 15'h7C00);
@@ -27,7 +26,7 @@ module rop_normalizer (
   assign alpha_key = alpha[15] ? {1'b0, ~alpha[14:0]} : {1'b1, alpha[14:0]};
   assign epsilon_key = epsilon[15] ? {1'b0, ~epsilon[14:0]} : {1'b1, epsilon[14:0]};
   // The key compare is a prefix tree over (greater, equal) pairs, four levels deep, because
-  // it sits in front of the divisor select and normalization in the first stage.
+  // it sits in front of the divisor select in the first stage.
   logic [15:0] key_greater;
   logic [15:0] key_equal;
 
@@ -43,7 +42,53 @@ module rop_normalizer (
   end
 
   assign alpha_greater = !alpha_nan && !epsilon_nan && !both_zero && key_greater[15];
-  assign divisor = alpha_greater ? alpha : epsilon;
+
+  // Both candidates are classified and normalized beside the compare, which then only
+  // selects between them.
+  logic [1:0][15:0] candidate;
+  logic [1:0][10:0] candidate_mantissa;
+  logic [1:0][4:0]  candidate_exponent;
+  logic [1:0][3:0]  candidate_shift;
+  logic [1:0]       candidate_nan;
+  logic [1:0]       candidate_infinite;
+  logic [1:0]       candidate_zero;
+
+  assign candidate = {alpha, epsilon};
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      candidate_shift[k] = 4'd0;
+      for (int i = 0; i < 10; i++) begin
+        if (candidate[k][i]) begin
+          candidate_shift[k] = 4'(10 - i);
+        end
+      end
+      if (candidate[k][14:10] != 5'h0) begin
+        candidate_shift[k] = 4'd0;
+      end
+      candidate_mantissa[k] = {candidate[k][14:10] != 5'h0, candidate[k][9:0]} << candidate_shift[k];
+      candidate_exponent[k] = (candidate[k][14:10] == 5'h0) ? 5'd1 : candidate[k][14:10];
+      candidate_nan[k] = (candidate[k][14:10] == 5'h1F) && (candidate[k][9:0] != 10'h0);
+      candidate_infinite[k] = (candidate[k][14:0] == 15'h7C00);
+      candidate_zero[k] = (candidate[k][14:0] == 15'h0);
+    end
+  end
+
+  logic        divisor_sign;
+  logic [10:0] divisor_mantissa;
+  logic [4:0]  divisor_exponent;
+  logic [3:0]  divisor_shift;
+  logic        divisor_nan;
+  logic        divisor_infinite;
+  logic        divisor_zero;
+
+  assign divisor_sign = alpha_greater ? alpha[15] : epsilon[15];
+  assign divisor_mantissa = candidate_mantissa[alpha_greater];
+  assign divisor_exponent = candidate_exponent[alpha_greater];
+  assign divisor_shift = candidate_shift[alpha_greater];
+  assign divisor_nan = candidate_nan[alpha_greater];
+  assign divisor_infinite = candidate_infinite[alpha_greater];
+  assign divisor_zero = candidate_zero[alpha_greater];
 
   // VALID PIPELINE
   logic [5:1] valid_q;
@@ -67,9 +112,15 @@ module rop_normalizer (
     rop_fp16_div u_div (
       .clk          (clk),
       .stage_enable (stage_enable),
-      .dividend     (pixel[16 * c +: 16]),
-      .divisor      (divisor),
-      .quotient     (out_pixel[16 * c +: 16])
+      .dividend         (pixel[16 * c +: 16]),
+      .divisor_sign     (divisor_sign),
+      .divisor_mantissa (divisor_mantissa),
+      .divisor_exponent (divisor_exponent),
+      .divisor_shift    (divisor_shift),
+      .divisor_nan      (divisor_nan),
+      .divisor_infinite (divisor_infinite),
+      .divisor_zero     (divisor_zero),
+      .quotient         (out_pixel[16 * c +: 16])
     );
   end
 

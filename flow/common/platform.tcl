@@ -54,3 +54,4 @@ set kit_dont_use_synth [concat $kit_dont_use_repair SDF* ICG*]
 
 # ROW GRID
 set kit_row_height 0.27
+set kit_site_width 0.054

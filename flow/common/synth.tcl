@@ -36,22 +36,12 @@ opt -full
 
 # RESET INTO ENABLE
 # A register whose sync reset overrides its enable gets the reset folded into the enable, so that a
-# clock gate built from the enable still opens for the reset. The fold is proved equal before gating.
-design -save coarse
+# clock gate built from the enable still opens for the reset. prove_fold.tcl proves the two designs
+# written here equal, as a stage of its own.
+write_rtlil $build/fold_before.il
 techmap -map $common_dir/fold_reset.v
 opt_clean
-design -stash folded
-design -copy-from coarse -as gold $design
-design -copy-from folded -as gate $design
-foreach cell $blackboxes {
-    delete gold/t:$cell gate/t:$cell
-}
-equiv_make gold gate equiv
-hierarchy -top equiv
-equiv_simple
-equiv_induct
-equiv_status -assert
-design -load folded
+write_rtlil $build/fold_after.il
 
 # FINE
 synth {*}$synth_args -run fine:check

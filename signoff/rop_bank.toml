@@ -1,3 +1,26 @@
+include = "signoff/rop_bank.limits.toml"
+design = "designs/rop_bank.json"
+
+[files]
+synth = "build/rop_bank/synth.v"
+odb = "build/rop_bank/final.odb"
+gds = "build/rop_bank/final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 # MODES
 [[mode]]
 name = "func"

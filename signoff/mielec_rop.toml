@@ -1,0 +1,44 @@
+include = "signoff/mielec_rop.limits.toml"
+design = "designs/mielec_rop.json"
+
+[files]
+synth = "build/mielec_rop/synth.v"
+odb = "build/mielec_rop/final.odb"
+gds = "build/mielec_rop/final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+[[macro]]
+name = "rop_bank"
+lef = "build/rop_bank/views/rop_bank.lef"
+gds = "build/rop_bank/final.gds"
+lib = { slow = "build/rop_bank/views/rop_bank_SS.lib", typical = "build/rop_bank/views/rop_bank_TT.lib", fast = "build/rop_bank/views/rop_bank_FF.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mielec_rop.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mielec_rop.shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in the layout"

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Runs the landing checks in order and prints one closing line.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/check
+passed=0
+failed=0
+names=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@" > "build/check/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        names+=("$name")
+        echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
+        tail -n 30 "build/check/$name.log"
+    fi
+}
+
+
+step model make model-test
+step function-top signoff run signoff/mielec_rop.toml --only lock,design,bench,mutants --out build/check/signoff_function_top -j 8
+step function-bank signoff run signoff/rop_bank.toml --only lock,design,bench,mutants --out build/check/signoff_function_bank -j 8
+step place-bank make place-bank
+step early-bank signoff run signoff/rop_bank.toml --early build/rop_bank/place.odb --out build/check/signoff_early_bank
+step early-top signoff run signoff/mielec_rop.toml --early build/mielec_rop/synth.v --out build/check/signoff_early_top
+step floorplan-bank make check-floorplan-bank
+step floorplan-check-fault make check-floorplan-bank-fault
+
+echo
+if [ $failed -gt 0 ]; then
+    echo "failed: ${names[*]}"
+fi
+echo "checks: $passed passed, $failed failed"
+[ $failed -eq 0 ]
