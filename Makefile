@@ -5,8 +5,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TMPDIR := /tmp
 
-include $(wildcard model/model.mk tb/bench.mk flow/bank.mk flow/top.mk flow/signoff.mk)
+include model/model.mk tb/bench.mk flow/bank.mk flow/top.mk
 
 .PHONY: help
 help:
-	@echo "targets: model-test bench synth-bank place-bank synth-top place-top signoff"
+	@echo "targets: check model-test bench synth-bank place-bank synth-top place-top signoff"
+
+.PHONY: check
+check:
+	bash tests/check.sh

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs the landing checks in order and prints one closing line.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/check
@@ -29,9 +28,10 @@ step function-top signoff run signoff/mielec_rop.toml --only lock,design,bench,m
 step function-bank signoff run signoff/rop_bank.toml --only lock,design,bench,mutants --out build/check/signoff_function_bank -j 8
 step place-bank make place-bank
 step early-bank signoff run signoff/rop_bank.toml --early build/rop_bank/place.odb --out build/check/signoff_early_bank
-step early-top signoff run signoff/mielec_rop.toml --early build/mielec_rop/synth.v --out build/check/signoff_early_top
 step floorplan-bank make check-floorplan-bank
-step floorplan-check-fault make check-floorplan-bank-fault
+step floorplan-bank-fault make check-floorplan-bank-fault
+step place-top make place-top
+step early-top signoff run signoff/mielec_rop.toml --early build/mielec_rop/place.odb --out build/check/signoff_early_top
 
 echo
 if [ $failed -gt 0 ]; then
