@@ -82,7 +82,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 	$(call top_stage,place,$(TOP_OPENROAD) flow/top/place.tcl)
 	@grep -E '^(scan flops|tns|wns|cells:|SLVT)' $(TOP_BUILD)/place.log
 	@klayout -zz -r flow/common/layout_image.py -rd def_file=$(TOP_BUILD)/place.def \
-		-rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BANK_VIEWS)/rop_bank.lef" \
+		-rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(BANK_VIEWS))/rop_bank.lef" \
 		-rd image=$(TOP_BUILD)/place.png -rd width=800 -rd height=1060 > $(TOP_BUILD)/image.log 2>&1
 
 # EARLY SIGN-OFF

@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per run that reached a stage and was read. Timing is setup at SS (0.63 V, 100 C) with 5%
+derates, 30 ps uncertainty and ideal clocks, unless the row says otherwise. Placement reports no
+hold, overflow or DRC figures, so those columns are empty until a run reaches routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells, utilization
+     - record
+   * - P1
+     - RTL of 75d129c
+     - rop_bank
+     - placement
+     - -10.3
+     - -319
+     -
+     -
+     -
+     - 22,394, 46.7%
+     - :doc:`p1_bank_first_placement`
+   * - P2
+     - RTL of 75d129c, early bank view
+     - mielec_rop
+     - placement
+     - -177
+     - -100,400
+     -
+     -
+     -
+     - 45,267 with taps
+     - :doc:`p2_top_normalizer`
+   * - C1
+     - 5d97110
+     - rop_bank
+     - placement
+     - -9.3
+     - -253
+     -
+     -
+     -
+     - 22,624, 46.9%
+     - :doc:`c1_clean_checkout`
+   * - C1
+     - 5d97110
+     - mielec_rop
+     - placement
+     - +15.8
+     - 0
+     -
+     -
+     -
+     - 38,919 (spine)
+     - :doc:`c1_clean_checkout`
