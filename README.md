@@ -1,0 +1,82 @@
+# Mielec-ROP
+
+Mielec-ROP is the weighted blended transparency accumulator of one render output slice of a console
+GPU. It takes shaded fragments on two 370-bit quad ports, accumulates weighted premultiplied color
+and revealage for one 64x32-pixel tile in 24 SRAM macros, and resolves the tile to the memory fabric
+at two RGBA16F pixels per clock. It is built in ASAP7 at 960 MHz as a spine with four copies of one
+hardened bank partition (`rop_bank`, two lanes and six macros) placed R0, MX, MY and R180 around it.
+
+<img src="runs/top_place.png" width="260" alt="placed top level, run C1: spine cells in the middle column, bank outlines on both sides">
+
+The picture is the placed top level of run C1: the spine's cells in the middle column and the four
+bank outlines around it.
+
+**Status: not signed off.** Both levels are placed on their designed floorplans at 960 MHz. Clock
+trees, routing, GDS and the full sign-off run are not done yet, so every layout, timing and deck
+check of `signoff` is open and listed in `signoff/pending`.
+
+## Targets and results
+
+Figures are from run C1 (commit 5d97110, `make check` in a clean clone), recorded in
+`runs/c1_clean_checkout.rst`. Timing at placement uses ideal clocks.
+
+| target | specification | measured | where |
+|---|---|---|---|
+| clock | 960 MHz (1041.7 ps) at SS, 5% OCV, 30 ps uncertainty | bank WNS -9.3 ps, top +15.8 ps at placement | C1 |
+| throughput | at least 7.97 fragments per clock | 7.9948 | C1, bench workload run |
+| resolve | 1,024 clocks a tile | 1,024 | C1, bench workload run |
+| resolve latency | at most 12 edges, every bank | 11 at each of the four banks | C1, bench idle run |
+| bank cells | about 21,000 (ceiling 42,000) | 19,154 at synthesis, 22,624 placed | C1 |
+| top cells | about 18,000 (ceiling 36,000) | 36,535 at synthesis | C1 |
+| SLVT | at most 32% at each level | bank 10.7%, top 0% | C1 |
+| bank utilization | 53% final | 46.9% at placement | C1 |
+| bank aspect | height 1.6 x width | 1.622 (79.92 x 129.60 um) | C1 |
+| channels | at most 12 um | 11.88 um | C1 |
+| idle power | at most 15% of full load | not measured yet | |
+| static IR drop | bank 0.5%, top 2.5% | not measured yet | |
+| hold, FF corner | no violation | not measured yet | |
+| DRC, LVS | clean | not run yet | |
+
+`LANES_PER_BANK` is 2: the bank's 19,154 cells at synthesis are the nearest to the planned 21,000.
+The spine comes out at twice its planned size (see `runs/c1_clean_checkout.rst`).
+
+## Using it
+
+```
+make check          # the landing checks, as CI runs them (about 14 minutes)
+make bench          # the twelve bench runs on the RTL
+make model-test     # the reference model's unit tests
+make place-bank     # bank: synthesis, floorplan, power grid, placement
+make place-top      # top level, after the bank
+make prove-fold-bank prove-fold-top   # proof of the reset fold ahead of clock gating
+```
+
+`.ci/run` installs what the checks need and runs `make check`. `build/` is the output folder; it may
+be a link to a cache folder.
+
+The project needs these tools, as installed on the `chip` machine: `signoff` 1.6 (the sign-off
+command; only its SIGNOFF PASS signs the design off), Yosys 0.69 with `read_slang`, OpenROAD 26Q2,
+Verilator 5.046, Icarus Verilog 13, KLayout 0.30 and Python 3 with numpy. The ASAP7 platform files
+are read where they lie in `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), design review, flow notes |
+| `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the SRAM macro models |
+| `model/` | bit-exact Python reference model and its unit tests |
+| `tb/`, `tests/` | self-checking testbench, case generator and generated cases |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | Yosys and OpenROAD scripts by stage, make fragments, floorplan check |
+| `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
+| `runs/` | table of runs and their records |
+
+## Open items
+
+- Clock tree, routing, fill, GDS and hand-off views at both levels, and the full `signoff run`.
+- The top's scan chains through the bank chains, and the scan shift simulation.
+- Flat timing across both levels, idle power against full load, IR drop at both levels.
+- Coverage is not yet part of CI; a run outside CI gave 100% of lines and 99.4% of branches.
+- The reset-fold proof runs outside CI because it takes about 17 minutes on the top level.
+- RTL freeze is not declared.
