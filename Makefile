@@ -9,7 +9,7 @@ include model/model.mk tb/bench.mk flow/bank.mk flow/top.mk
 
 .PHONY: help
 help:
-	@echo "targets: check model-test bench synth-bank place-bank synth-top place-top signoff"
+	@echo "targets: check model-test bench fourstate synth-bank place-bank synth-top place-top signoff"
 
 .PHONY: check
 check:

@@ -69,6 +69,11 @@ holds valid and data stable from the clock in which it raises valid until the tr
 design does so on ``resolve_*``, and the testbench must do so on ``quad*``. A port with valid
 low or ready low transfers nothing, and data outside a transfer is not read.
 
+``scan_en`` must be 0 outside ``shift``. At an edge with ``scan_en`` at 1 every scan flop takes
+its chain input and every clock gate is open, so the state of the tile is lost and only a reset
+restores operation. The SRAM wrappers block every macro read and write at such an edge, so shift
+leaves the arrays as they were.
+
 .. _interface-packets:
 
 Quad packet
@@ -257,6 +262,12 @@ is sampled high again. ``rst_n`` must stay low for at least 4 periods of ``clk``
 
 These outputs change only at clock edges, including when ``rst_n`` falls. A reset that
 arrives before ``quad*_ready`` has risen again restarts the sequence from its k.
+
+With ``test_mode`` at 1 the synchronizer is bypassed and ``rst_n`` reaches the reset pipeline
+directly, so every edge above comes two clocks earlier. The three outputs are 0 after edge k,
+``quad0_ready`` and ``quad1_ready`` are 1 after edge m+135, and the first transfer can complete
+at m+136. ``test_mode`` may change only while ``rst_n`` has held its level for at least two
+clocks.
 
 Requests that meet
 ------------------
