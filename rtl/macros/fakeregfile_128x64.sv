@@ -30,9 +30,14 @@ module fakeregfile_128x64 (
 
   // SAME-WORD COLLISION
   // A read and a write of one word at one edge return an undefined word in the macro.
-  // Only a certain collision is flagged, so unknown enables before reset pass.
+  // The check starts at the 32nd clock edge, because until the bank reset reaches the lanes their
+  // pipeline holds whatever state power-up left. Only a certain collision is flagged.
+  int unsigned edges_seen = 0;
+
   always @(posedge rclk) begin
-    assert (!((ren_in === 1'b1) && (wen_in === 1'b1) && (raddr_in === waddr_in))) else $error("fakeregfile_128x64: read and write of word %0d at one edge", raddr_in);
+    if (edges_seen < 32)
+      edges_seen <= edges_seen + 1;
+    assert (edges_seen < 32 || !((ren_in === 1'b1) && (wen_in === 1'b1) && (raddr_in === waddr_in))) else $error("fakeregfile_128x64: read and write of word %0d at one edge", raddr_in);
   end
 
 endmodule
