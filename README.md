@@ -80,3 +80,17 @@ are read where they lie in `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow
 - Coverage is not yet part of CI; a run outside CI gave 100% of lines and 99.4% of branches.
 - The reset-fold proof runs outside CI because it takes about 17 minutes on the top level.
 - RTL freeze is not declared.
+
+## Known weaknesses
+
+- Three mutants survive at the top level (27 of 30 caught, 19 of 20 in control logic): `wake_next`
+  stuck at 1 in `rop_bank_wake` (power only, no port changes), the hold input of one wire station's
+  enable mux (it changes `rreq_index` only on clocks without a request) and the `!scan_en` term in
+  `rop_sram_64x64` (the bench never raises `scan_en`, because a clock with `scan_en` at 1 loses the
+  tile state in the netlists). signoff's proof timed out on the first two.
+- The one-lane setting (`LANES_PER_BANK = 1`) elaborates with five macros a bank but does not
+  work: both pixels of a pair sit in different words of the one revealage macro, so the odd pixel is
+  not returned, and the spine assumes two lanes a bank.
+- Icarus cannot compile the RTL's variable indexes into multi-dimensional packed arrays, so the
+  four-state check runs on the RTL as Yosys elaborates it (`make fourstate`).
+- The spine is twice its planned size, and its column is dense for routing.
