@@ -5,11 +5,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TMPDIR := /tmp
 
-include model/model.mk tb/bench.mk flow/bank.mk flow/top.mk
+include model/model.mk tb/bench.mk flow/bank.mk flow/top.mk flow/power.mk
 
 .PHONY: help
 help:
-	@echo "targets: check model-test bench fourstate synth-bank place-bank synth-top place-top signoff"
+	@echo "targets: check model-test bench fourstate idle-power synth-bank place-bank synth-top place-top signoff"
 
 .PHONY: check
 check:
