@@ -14,18 +14,25 @@ shares are in ``flow/common/`` and take the level's settings file as ``LEVEL_SET
 Stages
 ------
 
-=========  ============================  ==================  =========
-stage      script                        checkpoint          wall time
-=========  ============================  ==================  =========
-synthesis  ``flow/common/synth.tcl``     ``synth.v``         17 s
-floorplan  ``flow/bank/floorplan.tcl``   ``floorplan.odb``   6 s
-power      ``flow/bank/pdn.tcl``         ``pdn.odb``         12 s
-placement  ``flow/bank/place.tcl``       ``place.odb``       144 s
-=========  ============================  ==================  =========
+=============  ============================  ===================  =========
+stage          script                        checkpoint           wall time
+=============  ============================  ===================  =========
+synthesis      ``flow/common/synth.tcl``     ``synth.v``          17 s
+floorplan      ``flow/bank/floorplan.tcl``   ``floorplan.odb``    6 s
+power          ``flow/bank/pdn.tcl``         ``pdn.odb``          12 s
+placement      ``flow/bank/place.tcl``       ``place.odb``        178 s
+scan chains    ``flow/bank/scan.tcl``        ``scan.odb``         1 s
+clock tree     ``flow/bank/cts.tcl``         ``cts.odb``          238 s
+routing        ``flow/bank/route.tcl``       ``route.odb``        2,835 s
+final          ``flow/bank/final.tcl``       ``final.odb``, GDS   45 s
+views          ``flow/bank/views.tcl``       ``views/``           57 s
+=============  ============================  ===================  =========
 
-Targets: ``make synth-bank``, ``floorplan-bank``, ``pdn-bank``, ``place-bank``,
-``check-floorplan-bank``, ``check-floorplan-bank-fault`` and ``early-bank``. Clock tree, routing
-and the hand-off views are not written yet.
+Targets: ``make synth-bank``, ``floorplan-bank``, ``pdn-bank``, ``place-bank``, ``scan-bank``,
+``cts-bank``, ``route-bank``, ``final-bank``, ``views-bank``, ``check-floorplan-bank``,
+``check-floorplan-bank-fault``, ``check-chains-bank``, ``early-bank`` and ``signoff-bank``. Each
+stage writes a short report beside its checkpoint (``scan.rpt``, ``cts.rpt``, ``route.rpt``,
+``final.rpt``) and the paths behind it (``cts_timing.rpt``, ``final_timing.rpt``).
 
 Synthesis
 ---------
@@ -145,18 +152,155 @@ endpoint without a constraint, scan inputs aside until the chains are stitched.
 =========================  ===========
 figure                     value
 =========================  ===========
-setup WNS (SS)             -10.2 ps
-setup TNS (SS)             -202.7 ps
-utilization                46.7%
-standard cells             22,403
+setup WNS (SS)             -9.3 ps
+setup TNS (SS)             -253.0 ps
+utilization                46.9%
+standard cells             22,624
 taps                       2,046
-SLVT share                 10.6%
+SLVT share                 10.7%
 =========================  ===========
 
 The target at placement is a WNS of -52 ps or better, so this run meets it. The worst paths are in
 the lanes' FP16 stages (the one-minus-alpha register into L3, the forwarding select into the L4
 partial sum, and the revealage multiply into L5). Global placement's own ``repair_design`` adds about
 2,900 buffers (7.5% of area), most of them ``BUFx2`` on long or heavily loaded nets.
+
+Scan chains
+-----------
+
+``flow/bank/scan.tcl`` stitches the four chains by location on the placed database. The scan flops
+are cut by height into four strips of equal count, chain 0 in the north and chain 3 in the south, so
+the lengths differ by at most one flop (884, 885, 884 and 885 on the current netlist). Each strip
+is walked in bands of about 2.7 um (ten rows), west to east and back. The number of bands in a
+strip is even, so every chain starts and ends at the west edge, near the scan pins. Chain ``k``
+runs from ``scan_in[k]`` through ``SI`` and ``QN`` of each flop to ``scan_out[k]``. The RTL's tie
+cell on ``scan_out`` is removed. The chains take about 5,200 um of wire (Manhattan, flop to flop).
+
+``SDFHx1`` has only ``QN``, so a chain of n flops shows ``scan_in`` at ``scan_out`` n clocks later,
+inverted when n is odd. The order is written to ``build/rop_bank/scan_chains.txt`` for the scan
+shift simulation: a table of chain, length and ports, then one line a flop with chain, position
+(0 next to ``scan_in``) and the flop's name as the netlist writes it.
+
+``SI`` keeps its setup and hold checks when ``scan_en`` is held at 0, so the functional repair after
+the tree also fixes hold between neighbours on a chain. Shift mode has the same hold checks.
+
+Clock tree
+----------
+
+``flow/bank/cts.tcl`` reads the Liberty of SS and FF into one session (``flow/common/corners.tcl``)
+and times and repairs both.
+
+- Port buffers. ``buffer_ports`` puts a ``BUFx2`` behind every input and ahead of every output, so
+  each port has a buffer. ``scan_en`` is under case analysis, which both ``buffer_ports`` and
+  ``repair_design`` skip, so the case is released for this step and ``repair_design`` builds a
+  buffer tree for its 3,580 loads.
+- Macro clocks. The macros' ``rclk`` and ``wclk`` are taken off the gated clock before the tree is
+  built. Left on it, the tree builder gives them a tree of their own, and a first run with them
+  hung on the nearest register leaf instead (12 pins of 25 fF on two nets) clocked them 80 to
+  230 ps after the registers and asked for 8,300 hold buffers (55% utilization).
+- Tree. ``clock_tree_synthesis`` with ``BUFx12`` and ``BUFx12f`` (LVT), wire RC of M5 for clock
+  nets (``set_wire_rc -clock -layer M5``), sink clustering, and no dummy loads, because the builder
+  picks an inverter with no layout in this database for them (CTS-0118).
+- Each macro then gets a ``BUFx12f`` of its own by its clock pins. Its input is the net of the gated
+  tree (above the leaf gates) whose arrival at SS is nearest the registers' mean less 130 ps,
+  weighted by distance. The macros are so clocked 70 to 85 ps (SS) and 40 to 50 ps (FF) ahead of
+  the registers' mean. That covers most of their 50 ps input hold, and their 218 ps read still
+  reaches the capturing registers well after the edge.
+- ``set ::clock_tree_built 1`` and the SDC is read again, so the port budgets count from the
+  register nearest the mean arrival (``at_mean_arrival``).
+- ``repair_timing -setup``, then ``repair_timing -hold -hold_margin 10`` (ps) at both corners, and
+  detailed placement. The margin covers the 10 ps that the port flops need beyond the uncertainty
+  and the few picoseconds by which flat timing reads a block's hold worse.
+
+==============================  ======================  ==================
+figure (placement parasitics)   before repair           after repair
+==============================  ======================  ==================
+setup WNS / TNS (SS)            -110.9 / -16,770 ps     -3.3 / -24.2 ps
+hold WNS / TNS (SS)             -85.3 / -22,656 ps      7.6 / 0 ps
+setup WNS (FF)                  362.3 ps                355.9 ps
+hold WNS / TNS (FF)             -67.3 / -19,531 ps      6.3 / 0 ps
+==============================  ======================  ==================
+
+The tree added 980 cells and repair 4,593, most of them hold buffers (4,504). Utilization is 52.2%
+(standard cells 28,196, SLVT 11.3%). The register mean arrival is 340 ps at SS and 190 ps at FF.
+The ungated port flops arrive about 30 ps after the mean at SS, because the tree balances them to
+the gated registers behind two levels of gates. Most hold buffers sit on the port inputs and the
+chain links, whose minimum delay is close to zero.
+
+Routing
+-------
+
+``flow/bank/route.tcl`` routes signals on M2 to M6 and clocks on M4 to M6, with a global-route
+adjustment of 0.25 on every layer. Global routing runs up to 50 congestion passes and stops with an
+error if any overflow remains. Setup and hold are repaired again on the global routes, and the
+changed nets are rerouted incrementally. The kit's technology LEF has no antenna rules, so there is
+no antenna repair. Detailed routing runs on four threads, and the stage fails on any violation left.
+
+Global routing ended with no overflow after three extra passes (M2 25%, M3 35%, M4 14%, M5 9%, M6
+7% of the resources). Detailed routing took 2,028 s of the stage and ended with no violation
+(5,460, 619, 11 and 0 after the first four passes).
+
+=============================  ===================  ===================
+figure                         global route         after its repair
+=============================  ===================  ===================
+setup WNS / TNS (SS)           -87.6 / -8,920 ps    -40.2 / -372 ps
+hold WNS (SS)                  -1.0 ps              11.1 ps
+setup WNS (FF)                 356.9 ps             356.9 ps
+hold WNS (FF)                  2.2 ps               9.7 ps
+=============================  ===================  ===================
+
+Global-route parasitics read setup about 85 ps worse than the placement estimate. The repair there
+added 206 buffers and 153 hold buffers and resized 1,584 cells, and the extracted routed design
+meets setup with margin (below).
+
+Final database, GDS and views
+-----------------------------
+
+``flow/bank/final.tcl`` places ``FILLER`` and ``FILLERxp5`` (LVT) in every gap, connects supplies,
+and writes ``final.odb``, ``final.def`` and ``final.v`` ahead of extraction. OpenRCX with the
+platform's rules then writes ``final.spef``, which is read for each corner for the final timing
+report. The GDS is streamed by KLayout (``flow/common/stream_gds.py``) from the DEF with the
+platform's layer map and the GDS of the LVT, RVT and SLVT cells. The LEFs are given by absolute path,
+because the platform's ``.lyt`` names them relative to the DEF's folder and a stream from elsewhere
+would lose its vias. The macros have no layout and stay empty cells (``fakeregfile_.*`` is allowed
+empty). ``final.png`` is the layout picture.
+
+=============================  ==========
+figure (extracted, SPEF)       value
+=============================  ==========
+setup WNS (SS)                 7.4 ps
+hold WNS (SS)                  22.8 ps
+setup WNS (FF)                 360.4 ps
+hold WNS (FF)                  6.7 ps
+setup and hold TNS             0 ps
+utilization (fill aside)       52.6%
+standard cells (taps aside)    28,548
+buffers                        10,327
+SLVT share                     15.5%
+router violations              0
+=============================  ==========
+
+The 10 ps hold margin applies only in the repairs, so these hold figures are slack beyond the 8 ps
+uncertainty. The worst hold at FF (6.7 ps) is from ``cfg_clear_rgba[22]`` into its port flop, whose
+clock arrives at 224.7 ps against 160.5 ps at the reference register of the port budgets. The
+extracted routing left that path 3.3 ps short of the margin.
+
+``flow/bank/views.tcl`` writes the hand-off views into ``build/rop_bank/views/``, one openroad
+session each:
+
+=========================  ==================================================================
+view                       content
+=========================  ==================================================================
+``rop_bank.lef``           ``write_abstract_lef -bloat_occupied_layers`` of ``final.odb``
+``rop_bank_SS.lib``,       ``write_timing_model`` with that corner's Liberty only and
+``rop_bank_TT.lib``,       ``final.spef``, from ``flow/bank/views.sdc`` (the clock alone, no
+``rop_bank_FF.lib``        driving cell and no port delays)
+``rop_bank.v``             ``write_verilog`` of ``final.odb``
+``rop_bank.spef``          the extracted parasitics
+``rop_bank.sdc``           the functional SDC as read on the built tree
+=========================  ==================================================================
+
+The top level reads ``rop_bank.lef`` and ``rop_bank_{SS,TT,FF}.lib`` under these names.
 
 Port budgets
 ------------
@@ -183,17 +327,30 @@ Checks
 ``flow/check_floorplan.tcl`` holds a placed database and the settings to the floorplan and scan
 targets: the outline's grid, aspect and inset, utilization, the macros' grid, orientation, columns
 and channel, the keep-outs, the pins' edge, layer and half, the supply pins, the routing layers,
-scan flops and their enables, and the chains once they are stitched. ``make check-floorplan-bank``
-passes on the current placement. ``make check-floorplan-bank-fault`` moves ``frag_valid[0]`` to the
+scan flops and their enables, and the chains once they are stitched: every scan flop on a chain,
+lengths within 10%, and each chain ending at its own ``scan_out``. ``make check-floorplan-bank``
+passes on the current placement, and ``make check-chains-bank`` runs the same check on the
+stitched database. Enables, chains and chain ends are traced through buffers, since port, hold
+and enable buffers lie between the ports and the flops after the clock tree stage, and the check
+passes on ``cts.odb`` too. ``make check-floorplan-bank-fault`` moves ``frag_valid[0]`` to the
 north edge in the check's own session and expects the check to fail, which it does on the pin rule.
 
 The early sign-off run (``signoff run signoff/rop_bank.toml --early build/rop_bank/place.odb``)
 judges the SDCs, constraints, exceptions and taps. The flow's part of the configuration (modes, port
-budgets and the scan insertion) is ``signoff/rop_bank.flow.toml``.
+budgets and the scan insertion) is in ``signoff/rop_bank.toml``.
 
 Not done yet
 ------------
 
-- Scan chain stitching (four chains, lengths within 10%), clock tree, routing, hold repair and the
-  hand-off views.
-- Timing at the fast corner, and the shift mode in the flow's own reports.
+- The shift mode is not timed in the flow's own reports. Its hold checks are those of the
+  functional mode, which the flow repairs, and its setup has 10 ns.
+- A whole sign-off run on ``final.odb`` and ``final.gds`` (``make signoff-bank``) fails static IR
+  drop in the bank's own grid: 1.155% on VDD and 1.738% on VSS against 0.5%, worst at the lane 1
+  revealage macro (74.6, 26.9 um). The macro grid reaches the macros' M4 bars only from the M5
+  straps.
+- The same run's ``rtl`` check finds 604 of 3,556 registers and 42 macro inputs (read address and
+  read enable of every macro) whose next state differs from the RTL from random start states.
+  ``equiv`` (final netlist against ``synth.v``) and ``gatesim`` (every testbench run on the final
+  netlist) pass, so the difference lies between the RTL and synthesis.
+- The ungated port flops arrive about 30 ps after the register mean at SS. Balancing them closer to
+  the mean would cut the hold buffers at the ports.

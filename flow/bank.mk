@@ -7,14 +7,21 @@ BANK_RTL_INCLUDE ?= rtl
 BANK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SETTINGS=$(BANK_SETTINGS) BUILD_DIR=$(BANK_BUILD)
 BANK_OPENROAD := openroad -exit -no_init -threads 4
 BANK_STAMP := python3 flow/common/stamp.py
+BANK_VIEWS_DONE := $(BANK_BUILD)/views/views.done
 
-.PHONY: prove-fold-bank synth-bank floorplan-bank pdn-bank place-bank check-floorplan-bank check-floorplan-bank-fault \
-	early-bank bank-stamp-force
+.PHONY: prove-fold-bank synth-bank floorplan-bank pdn-bank place-bank scan-bank cts-bank route-bank final-bank \
+	views-bank check-floorplan-bank check-floorplan-bank-fault check-chains-bank early-bank signoff-bank \
+	bank-stamp-force
 
 synth-bank: $(BANK_BUILD)/synth.v
 floorplan-bank: $(BANK_BUILD)/floorplan.odb
 pdn-bank: $(BANK_BUILD)/pdn.odb
 place-bank: $(BANK_BUILD)/place.odb
+scan-bank: $(BANK_BUILD)/scan.odb
+cts-bank: $(BANK_BUILD)/cts.odb
+route-bank: $(BANK_BUILD)/route.odb
+final-bank: $(BANK_BUILD)/final.gds
+views-bank: $(BANK_VIEWS_DONE)
 
 # Run one stage, keep its log and its wall time, and show the log's end on failure.
 define bank_stage
@@ -42,6 +49,26 @@ $(BANK_BUILD)/place.stamp: $(BANK_BUILD)/pdn.odb bank-stamp-force
 		flow/common/scan_swap.tcl flow/common/cell_report.py flow/common/layout_image.py \
 		flow/bank/place.tcl constraints/rop_bank.func.sdc
 
+$(BANK_BUILD)/scan.stamp: $(BANK_BUILD)/place.odb bank-stamp-force
+	@$(BANK_STAMP) $@ $(BANK_BUILD)/place.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/bank/scan.tcl
+
+$(BANK_BUILD)/cts.stamp: $(BANK_BUILD)/scan.odb bank-stamp-force
+	@$(BANK_STAMP) $@ $(BANK_BUILD)/scan.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
+		flow/common/cell_report.py flow/bank/cts.tcl constraints/rop_bank.func.sdc
+
+$(BANK_BUILD)/route.stamp: $(BANK_BUILD)/cts.odb bank-stamp-force
+	@$(BANK_STAMP) $@ $(BANK_BUILD)/cts.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
+		flow/bank/route.tcl constraints/rop_bank.func.sdc
+
+$(BANK_BUILD)/final.stamp: $(BANK_BUILD)/route.odb bank-stamp-force
+	@$(BANK_STAMP) $@ $(BANK_BUILD)/route.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
+		flow/common/cell_report.py flow/common/stream_gds.py flow/common/layout_image.py flow/bank/final.tcl \
+		constraints/rop_bank.func.sdc
+
+$(BANK_BUILD)/views.stamp: $(BANK_BUILD)/final.odb bank-stamp-force
+	@$(BANK_STAMP) $@ $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.spef $(BANK_SETTINGS) flow/common/platform.tcl \
+		flow/bank/views.tcl flow/bank/views.sdc
+
 bank-stamp-force:
 
 # STAGES
@@ -61,9 +88,42 @@ $(BANK_BUILD)/place.odb: $(BANK_BUILD)/place.stamp
 	$(call bank_stage,place,$(BANK_OPENROAD) flow/bank/place.tcl)
 	@cat $(BANK_BUILD)/place.rpt
 
+$(BANK_BUILD)/scan.odb: $(BANK_BUILD)/scan.stamp
+	$(call bank_stage,scan,$(BANK_OPENROAD) flow/bank/scan.tcl)
+	@cat $(BANK_BUILD)/scan.rpt
+
+$(BANK_BUILD)/cts.odb: $(BANK_BUILD)/cts.stamp
+	$(call bank_stage,cts,$(BANK_OPENROAD) flow/bank/cts.tcl)
+	@cat $(BANK_BUILD)/cts.rpt
+
+$(BANK_BUILD)/route.odb: $(BANK_BUILD)/route.stamp
+	$(call bank_stage,route,$(BANK_OPENROAD) flow/bank/route.tcl)
+	@cat $(BANK_BUILD)/route.rpt
+
+# The final stage writes the database, DEF, SPEF, netlist, GDS and picture together.
+$(BANK_BUILD)/final.odb $(BANK_BUILD)/final.spef: $(BANK_BUILD)/final.gds
+$(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.stamp
+	$(call bank_stage,final,$(BANK_OPENROAD) flow/bank/final.tcl)
+	@cat $(BANK_BUILD)/final.rpt
+
+# HAND-OFF VIEWS
+# The abstract, and one timing model a corner, each in a session of its own.
+$(BANK_VIEWS_DONE): $(BANK_BUILD)/views.stamp
+	@mkdir -p $(BANK_BUILD)/views
+	@start=$$(date +%s); \
+	for view in lef netlist SS TT FF; do \
+		VIEW=$$view $(BANK_ENV) $(BANK_OPENROAD) flow/bank/views.tcl > $(BANK_BUILD)/views_$$view.log 2>&1 \
+		|| { tail -30 $(BANK_BUILD)/views_$$view.log; exit 1; }; \
+	done; \
+	echo "views $$(( $$(date +%s) - start )) s" | tee $(BANK_BUILD)/views.runtime
+	@touch $@
+
 # FLOORPLAN AND SCAN CHECK
 check-floorplan-bank: $(BANK_BUILD)/place.odb
 	$(BANK_ENV) ODB=$(BANK_BUILD)/place.odb $(BANK_OPENROAD) flow/check_floorplan.tcl
+
+check-chains-bank: $(BANK_BUILD)/scan.odb
+	$(BANK_ENV) ODB=$(BANK_BUILD)/scan.odb $(BANK_OPENROAD) flow/check_floorplan.tcl
 
 # The check must fail on a placed bank with one lane pin moved to the north edge.
 check-floorplan-bank-fault: $(BANK_BUILD)/place.odb
@@ -78,6 +138,10 @@ check-floorplan-bank-fault: $(BANK_BUILD)/place.odb
 # EARLY SIGN-OFF
 early-bank: $(BANK_BUILD)/place.odb
 	signoff run signoff/$(BANK).toml --early $(BANK_BUILD)/place.odb --out build/signoff_early_bank
+
+# SIGN-OFF
+signoff-bank: $(BANK_BUILD)/final.gds
+	signoff run signoff/$(BANK).toml --out build/signoff_bank_full
 
 # RESET FOLD PROOF
 prove-fold-bank: $(BANK_BUILD)/synth.v

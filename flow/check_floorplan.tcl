@@ -208,9 +208,27 @@ result [expr {$max_routing_layer eq "M6" && $high == 0}] routing_layers \
     "signals $min_routing_layer to $max_routing_layer, $high supply shapes above it"
 
 # SCAN
+# Port buffers, the enable's buffer tree and hold buffers on the chains lie between the ports and the
+# flops, so a net counts together with every net that it reaches through buffers.
+proc buffered_nets {net} {
+    set nets {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || $net in $nets} continue
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+            lappend queue [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    return $nets
+}
+
 set plain 0
 set scan_flops {}
-set enable_net [[$block findBTerm $test_enable] getNet]
+set enable_nets [buffered_nets [[$block findBTerm $test_enable] getNet]]
 set loose 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
@@ -219,7 +237,7 @@ foreach inst $cells {
     }]]
     if {[regexp {^(DFF|DHL|DLL)} $master] && !$excluded} { incr plain }
     if {[regexp {^SDF} $master]} { lappend scan_flops $inst }
-    if {[regexp {^(SDF|ICG)} $master] && [[$inst findITerm SE] getNet] ne $enable_net} { incr loose }
+    if {[regexp {^(SDF|ICG)} $master] && [[$inst findITerm SE] getNet] ni $enable_nets} { incr loose }
 }
 result [expr {$plain == 0}] scan_flops "[llength $scan_flops] scan flops, $plain plain flops or latches"
 result [expr {$loose == 0}] scan_enable "$loose scan flops or clock gates with SE off $test_enable"
@@ -232,25 +250,37 @@ if {$stitched == 0} {
     puts "NOTE chains                  not stitched yet, so chain count and lengths are not checked"
 } else {
     set lengths {}
+    set open_ends {}
     foreach bterm [$block getBTerms] {
-        if {![string match "scan_in*" [$bterm getName]]} continue
+        if {![regexp {^scan_in(.*)$} [$bterm getName] -> index]} continue
         set length 0
         set net [$bterm getNet]
         while {1} {
             set next ""
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+            foreach reached [buffered_nets $net] {
+                foreach iterm [$reached getITerms] {
+                    if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+                }
             }
             if {$next eq ""} break
             incr length
             set net [[$next findITerm QN] getNet]
         }
         lappend lengths $length
+        set ends {}
+        foreach reached [buffered_nets $net] {
+            lappend ends {*}[lmap end [$reached getBTerms] {$end getName}]
+        }
+        if {[lsearch -exact $ends "scan_out$index"] < 0} {
+            lappend open_ends "scan_in$index"
+        }
     }
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
     result [expr {[tcl::mathop::+ {*}$lengths] == [llength $scan_flops] \
         && ($longest - $shortest) <= 0.1 * $longest}] chains "lengths $lengths"
+    result [expr {[llength $open_ends] == 0}] chain_ends \
+        "[llength $lengths] chains, [llength $open_ends] not ending at their own scan_out [lrange $open_ends 0 3]"
 }
 
 if {$failures} {

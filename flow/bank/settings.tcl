@@ -47,7 +47,26 @@ set slvt_limit 0.32
 set threads 4
 set scan_exclude {}
 
+# SCAN CHAINS
+set scan_band_height 2.7                ;# serpentine band, ten rows
+
+# CLOCK TREE AND REPAIR
+set corners {SS FF}
+set clock_wire_layer M5
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_pins {rclk wclk}
+set macro_clock_lead 130                ;# ps at SS, feed of a macro's clock buffer before the register mean
+set macro_feed_ps_per_um 0.5            ;# weight of distance against arrival when choosing the feed
+set hold_margin 10                      ;# ps beyond the hold uncertainty, for the port flops and flat timing
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
+set route_adjustment 0.25
+
+# FILL AND VIEWS
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set gds_allow_empty {fakeregfile_.*}    ;# the macros have no layout
+set view_corners {SS TT FF}

@@ -1,0 +1,176 @@
+source [file dirname [info script]]/../common/platform.tcl
+source [file dirname [info script]]/../common/corners.tcl
+source $::env(LEVEL_SETTINGS)
+set build $::env(BUILD_DIR)
+set_thread_count $threads
+
+read_db $build/scan.odb
+read_corner_liberty $corners $repair_vts $macros
+read_sdc $sdc_func
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $kit_dont_use_repair
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+
+# PORT BUFFERS
+# The scan enable is under case analysis, which buffer_ports and repair_design skip. It is released
+# here so that its port gets a buffer and its 3,500 loads a tree, and set again with the SDC below.
+unset_case_analysis [get_ports $test_enable]
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros a tree of their own, balanced apart from the registers.
+# Their clock pins are taken off the net for the build and joined to the register tree after it.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin $macro_clock_pins {
+        set iterm [$inst findITerm $pin]
+        lappend macro_pins [list $inst $pin [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+
+# CLOCK TREE
+# Dummy loads are left out, because the tree builder picks an inverter with no layout in this
+# database for them (CTS-0118).
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -dont_use_dummy_load \
+    -repair_clock_nets
+
+# The macros' clock is the root gate's output, so each macro gets a buffer of its own by its clock
+# pins, fed from the part of the tree between that gate and the leaf gates. The feed is the net whose
+# arrival at SS is nearest the registers' mean less the macro lead, nearer drivers first, so the
+# macros are clocked somewhat ahead of the registers around them. That keeps their 50 ps input hold
+# from asking for hundreds of hold buffers, and their 218 ps read still lands well after the edge.
+proc gated_tree_nets {root} {
+    set nets {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+            lappend queue [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    return $nets
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc pin_arrival {iterm corner} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+set target [expr {[mean_clock_arrival clk SS] - $macro_clock_lead}]
+set dbu [$block getDbUnitsPerMicron]
+set feeds [dict create]
+foreach entry $macro_pins {
+    lassign $entry inst pin root_name
+    if {![dict exists $feeds $root_name]} {
+        set candidates {}
+        foreach net [gated_tree_nets [$block findNet $root_name]] {
+            set driver [net_driver $net]
+            if {$driver eq ""} continue
+            lappend candidates [list $net $driver [pin_arrival $driver SS]]
+        }
+        dict set feeds $root_name $candidates
+    }
+    lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
+    dict lappend macro_groups [$inst getName] [list $pin $root_name $pin_x $pin_y]
+}
+set feed_report {}
+set count 0
+dict for {name pins} $macro_groups {
+    set inst [$block findInst $name]
+    lassign [lindex $pins 0] pin root_name pin_x pin_y
+    set box [$inst getBBox]
+    set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+    set x [expr {$pin_x + $side * ($macro_halo + 0.5) * $dbu}]
+    set best ""
+    foreach candidate [dict get $feeds $root_name] {
+        lassign $candidate net driver arrival
+        lassign [$driver getAvgXY] found x0 y0
+        set cost [expr {abs($arrival - $target) + $macro_feed_ps_per_um * (abs($x0 - $x) + abs($y0 - $pin_y)) / $dbu}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
+    }
+    set feed [lindex $best 1]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clkbuf_macro_$count]
+    $buffer setLocation [expr {int($x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    set clock_net [odb::dbNet_create $block clknet_macro_$count]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $clock_net
+    foreach entry $pins {
+        [$inst findITerm [lindex $entry 0]] connect $clock_net
+    }
+    lappend feed_report [format "%s on %s (%.1f ps at SS, target %.1f)" $name [$feed getName] [lindex $best 2] $target]
+    incr count
+}
+global_connect
+set cells_tree [llength [$block getInsts]]
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets count from the mean clock arrival, so the SDC is read again on the finished tree.
+read_sdc $sdc_func
+estimate_parasitics -placement
+set report [open $build/cts.rpt w]
+foreach line $feed_report {
+    puts $report "macro clock $line"
+}
+puts $report [format "register mean arrival %47s SS %6.1f ps   FF %6.1f ps" "" \
+    [mean_clock_arrival clk SS] [mean_clock_arrival clk FF]]
+foreach entry [lsort -unique [lmap entry $macro_pins {lindex $entry 0}]] {
+    puts $report [format "macro clock arrival %-50s SS %6.1f ps   FF %6.1f ps" [$entry getName] \
+        [pin_arrival [$entry findITerm rclk] SS] [pin_arrival [$entry findITerm rclk] FF]]
+}
+puts $report "before repair"
+corner_summary $report $corners
+
+# TIMING REPAIR
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+puts $report "after repair"
+corner_summary $report $corners
+set cells_after [llength [$block getInsts]]
+puts $report [format "%-24s %10d" "cells added by the tree" [expr {$cells_tree - $cells_before}]]
+puts $report [format "%-24s %10d" "cells added by repair" [expr {$cells_after - $cells_tree}]]
+puts $report [format "%-24s %10.1f %%" "utilization" [cell_list $build/cts_cells.txt]]
+close $report
+exec python3 [file dirname [info script]]/../common/cell_report.py --list --slvt-limit $slvt_limit \
+    $build/cts_cells.txt >> $build/cts.rpt
+
+set paths $build/cts_timing.rpt
+report_clock_skew > $paths
+report_clock_latency >> $paths
+foreach corner $corners {
+    report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 >> $paths
+    report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 >> $paths
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
+
+write_db $build/cts.odb

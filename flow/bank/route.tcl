@@ -1,0 +1,59 @@
+source [file dirname [info script]]/../common/platform.tcl
+source [file dirname [info script]]/../common/corners.tcl
+source $::env(LEVEL_SETTINGS)
+set build $::env(BUILD_DIR)
+set_thread_count $threads
+
+read_db $build/cts.odb
+read_corner_liberty $corners $repair_vts $macros
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $kit_dont_use_repair
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+set report [open $build/route.rpt w]
+
+# GLOBAL ROUTE
+# The router stops with an error if any overflow is left after its congestion passes.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts $report "global route"
+corner_summary $report $corners
+
+# REPAIR ON GLOBAL ROUTES
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+puts $report "after repair"
+corner_summary $report $corners
+puts $report [format "%-24s %10d" "cells added by repair" [expr {[llength [$block getInsts]] - $cells_before}]]
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so there is nothing to repair.
+puts $report "antenna repair skipped: no antenna rules in the technology LEF"
+
+# DETAILED ROUTE
+flush $report
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -droute_end_iter 64 -verbose 1
+set markers 0
+if {[file exists $build/route_drc.rpt]} {
+    set drc [open $build/route_drc.rpt]
+    set markers [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
+    close $drc
+}
+puts $report [format "%-24s %10d" "router violations" $markers]
+close $report
+
+write_db $build/route.odb
+if {$markers > 0} {
+    error "detailed route left $markers violations, see $build/route_drc.rpt"
+}
