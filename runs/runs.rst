@@ -63,3 +63,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      - 38,919 (spine)
      - :doc:`c1_clean_checkout`
+   * - R1
+     - 4455442
+     - rop_bank
+     - GDS, whole sign-off run
+     - +7.4 (SS, extracted)
+     - 0
+     - +22.8 SS, +8.2 FF
+     - 0
+     - 0
+     - 28,548, 52.6%
+     - :doc:`r1_bank_routed`
