@@ -52,7 +52,9 @@ Three items stay open::
   synthesis. Yosys recodes the two-bit forwarding select (``l2_forward``) and drops a constant bit of
   ``l2_one_minus_alpha``, so these registers have no partner, and the random runs start the two
   designs from states that do not correspond. The configuration now lists them as moved by
-  synthesis. This is not yet rerun.
+  synthesis. A rerun of the rtl check with them listed still found 586 of 3,508 registers and 42
+  macro read inputs different (``credit_return`` and ``field_select`` among them), so the cause is
+  elsewhere and not found yet.
 - structure: ``test_mode`` is now allowed as an unread input of the bank.
 
 Not checked in this run: the scan shift simulation through the chains, and timing of the bank inside
