@@ -11,31 +11,33 @@ hardened bank partition (`rop_bank`, two lanes and six macros) placed R0, MX, MY
 The picture is the placed top level of run C1: the spine's cells in the middle column and the four
 bank outlines around it.
 
-**Status: not signed off.** Both levels are placed on their designed floorplans at 960 MHz. Clock
-trees, routing, GDS and the full sign-off run are not done yet, so every layout, timing and deck
-check of `signoff` is open and listed in `signoff/pending`.
+**Status: not signed off.** The bank is routed to GDS and has had one whole `signoff run` (run R1):
+every check passes except its static IR drop and the comparison of its final netlist with the RTL.
+The top level is placed on its designed floorplan at 960 MHz; its clock tree, routing and sign-off
+run are not done yet. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures are from run C1 (commit 5d97110, `make check` in a clean clone), recorded in
-`runs/c1_clean_checkout.rst`. Timing at placement uses ideal clocks.
+Figures are from run C1 (commit 5d97110, `make check` in a clean clone, recorded in
+`runs/c1_clean_checkout.rst`) and run R1 (commit 4455442, the routed bank and its whole sign-off run,
+`runs/r1_bank_routed.rst`). Timing at placement uses ideal clocks.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| clock | 960 MHz (1041.7 ps) at SS, 5% OCV, 30 ps uncertainty | bank WNS -9.3 ps, top +15.8 ps at placement | C1 |
+| clock | 960 MHz (1041.7 ps) at SS, 5% OCV, 30 ps uncertainty | bank +7.4 ps routed and extracted; top +15.8 ps at placement | R1, C1 |
+| hold, SS and FF | no violation | bank +22.8 ps at SS, +8.2 ps at FF; top not routed | R1 |
 | throughput | at least 7.97 fragments per clock | 7.9948 | C1, bench workload run |
 | resolve | 1,024 clocks a tile | 1,024 | C1, bench workload run |
 | resolve latency | at most 12 edges, every bank | 11 at each of the four banks | C1, bench idle run |
 | bank cells | about 21,000 (ceiling 42,000) | 19,154 at synthesis, 22,624 placed | C1 |
 | top cells | about 18,000 (ceiling 36,000) | 36,535 at synthesis | C1 |
-| SLVT | at most 32% at each level | bank 10.7%, top 0% | C1 |
-| bank utilization | 53% final | 46.9% at placement | C1 |
+| SLVT | at most 32% at each level | bank 15.5% routed, top 0% at placement | R1, C1 |
+| bank utilization | 53% final | 52.6% routed | R1 |
 | bank aspect | height 1.6 x width | 1.622 (79.92 x 129.60 um) | C1 |
 | channels | at most 12 um | 11.88 um | C1 |
-| idle power | at most 15% of full load | not measured yet | |
-| static IR drop | bank 0.5%, top 2.5% | not measured yet | |
-| hold, FF corner | no violation | not measured yet | |
-| DRC, LVS | clean | not run yet | |
+| idle power | at most 15% of full load | 3.79% (1.756 of 46.35 mW), an estimate on the placed netlists | `make idle-power` at ddd5009 |
+| static IR drop | bank 0.5%, top 2.5% | bank VDD 1.155%, VSS 1.738% (open); top not measured | R1 |
+| DRC, LVS | clean | bank clean; top not routed | R1 |
 
 `LANES_PER_BANK` is 2: the bank's 19,154 cells at synthesis are the nearest to the planned 21,000.
 The spine comes out at twice its planned size (see `runs/c1_clean_checkout.rst`).
@@ -47,7 +49,10 @@ make check          # the landing checks, as CI runs them (about 14 minutes)
 make bench          # the twelve bench runs on the RTL
 make model-test     # the reference model's unit tests
 make place-bank     # bank: synthesis, floorplan, power grid, placement
+make final-bank     # bank: scan, clock tree, routing, fill, GDS (build/rop_bank/final.gds)
+make views-bank     # bank: LEF, Liberty per corner, netlist and SPEF for the top
 make place-top      # top level, after the bank
+make idle-power     # idle against full-load standard-cell power
 make prove-fold-bank prove-fold-top   # proof of the reset fold ahead of clock gating
 ```
 
@@ -74,9 +79,10 @@ are read where they lie in `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow
 
 ## Open items
 
-- Clock tree, routing, fill, GDS and hand-off views at both levels, and the full `signoff run`.
-- The top's scan chains through the bank chains, and the scan shift simulation.
-- Flat timing across both levels, idle power against full load, IR drop at both levels.
+- The bank's IR drop (its grid reaches the macros' M4 bars only from M5) and its rtl comparison.
+- Clock tree, routing, GDS and the whole `signoff run` of the top level.
+- The scan shift simulation through every chain, flat timing across both levels, idle power on the
+  final netlists, IR drop at the top.
 - Coverage is not yet part of CI; a run outside CI gave 100% of lines and 99.4% of branches.
 - The reset-fold proof runs outside CI because it takes about 17 minutes on the top level.
 - RTL freeze is not declared.
