@@ -11,13 +11,18 @@ TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SETTINGS=$(TOP_SETTINGS) BUILD_DIR
 TOP_OPENROAD := openroad -exit -no_init -threads 4
 TOP_STAMP := python3 flow/common/stamp.py
 
-.PHONY: prove-fold-top synth-top bank-views floorplan-top pdn-top place-top early-top top-stamp-force
+.PHONY: prove-fold-top synth-top bank-views floorplan-top pdn-top place-top early-top top-stamp-force \
+	scan-top cts-top route-top final-top signoff-top
 
 synth-top: $(TOP_BUILD)/synth.v
 bank-views: $(BANK_VIEWS)/rop_bank.lef
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 pdn-top: $(TOP_BUILD)/pdn.odb
 place-top: $(TOP_BUILD)/place.odb
+scan-top: $(TOP_BUILD)/scan.odb
+cts-top: $(TOP_BUILD)/cts.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final.gds
 
 # Run one stage, keep its log and its wall time, and show the log's end on failure.
 define top_stage
@@ -92,3 +97,68 @@ early-top: $(TOP_BUILD)/synth.v
 # RESET FOLD PROOF
 prove-fold-top: $(TOP_BUILD)/synth.v
 	$(call top_stage,prove_fold,yosys -c flow/common/prove_fold.tcl)
+
+# AFTER PLACEMENT
+# Bank timing comes from the bank's own hand-off views once its views stage has run, and until then
+# from views that this flow writes from the bank's database with its clock tree built.
+TOP_AFTER_SETTINGS := flow/top/settings_after_place.tcl
+BANK_TREE_SOURCE ?= build/rop_bank/cts.odb
+BANK_TREE_VIEWS := $(TOP_BUILD)/bank_views
+BANK_TIMING ?= $(if $(wildcard $(BANK_VIEWS)/views.done),$(BANK_VIEWS),$(BANK_TREE_VIEWS))
+TOP_AFTER_ENV := $(TOP_ENV) BANK_TIMING_DIR=$(BANK_TIMING)
+
+$(BANK_TREE_VIEWS)/views.stamp: top-stamp-force
+	@$(TOP_STAMP) $@ $(BANK_TREE_SOURCE) flow/common/platform.tcl flow/top/bank_view_tree.tcl flow/top/bank_view.sdc
+
+$(BANK_TREE_VIEWS)/rop_bank_FF.lib: $(BANK_TREE_VIEWS)/rop_bank_SS.lib
+$(BANK_TREE_VIEWS)/rop_bank_SS.lib: $(BANK_TREE_VIEWS)/views.stamp
+	@for view in SS FF TT; do \
+		VIEW=$$view VIEW_DIR=$(BANK_TREE_VIEWS) BANK_ODB=$(BANK_TREE_SOURCE) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(TOP_OPENROAD) flow/top/bank_view_tree.tcl > $(BANK_TREE_VIEWS)/$$view.log 2>&1 \
+		|| { tail -20 $(BANK_TREE_VIEWS)/$$view.log; exit 1; }; \
+	done
+
+# The placement is an input by content only: it is rebuilt by make place-top alone, so that new bank
+# views do not redo it under a run that has started after it.
+$(TOP_BUILD)/scan.stamp: $(BANK_TIMING)/rop_bank_SS.lib top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/place.odb $(BANK_TIMING)/rop_bank_SS.lib build/rop_bank/scan_chains.txt \
+		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/top/scan.tcl constraints/$(TOP).func.sdc
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
+		top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
+		build/rop_bank/cts.rpt $(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl \
+		flow/common/corners.tcl flow/common/cell_report.py flow/top/cts.tcl constraints/$(TOP).func.sdc
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/cts.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
+		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
+		flow/top/route.tcl constraints/$(TOP).func.sdc
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/route.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
+		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
+		flow/common/cell_report.py flow/common/stream_gds.py flow/common/layout_image.py flow/top/final.tcl \
+		constraints/$(TOP).func.sdc
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp
+	$(call top_stage,scan,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/scan.tcl)
+	@cat $(TOP_BUILD)/scan.rpt
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
+	$(call top_stage,cts,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/cts.tcl)
+	@cat $(TOP_BUILD)/cts.rpt
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
+	$(call top_stage,route,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/route.tcl)
+	@cat $(TOP_BUILD)/route.rpt
+
+# The final stage writes the database, DEF, SPEF, netlist, GDS and picture together.
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.stamp
+	$(call top_stage,final,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/final.tcl)
+	@cat $(TOP_BUILD)/final.rpt
+
+# SIGN-OFF
+signoff-top: $(TOP_BUILD)/final.gds
+	signoff run signoff/$(TOP).toml --out build/signoff_top_full -j 4

@@ -1,0 +1,23 @@
+# SCAN CHAINS
+set bank_chain_report build/rop_bank/scan_chains.txt
+set scan_band_height 2.7                ;# serpentine band, ten rows
+
+# CLOCK TREE AND REPAIR
+set corners {SS FF}
+set clock_wire_layer M5
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L       ;# ahead of the spine tree, to meet the banks' latency
+set delay_chain_limit 40
+set bank_latency_report build/rop_bank/cts.rpt
+set hold_margin 10                      ;# ps beyond the hold uncertainty, as in the bank
+
+# ROUTING
+set route_adjustment 0.25
+set route_threads 4
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set gds_allow_empty {fakeregfile_.*}
+set bank_gds build/rop_bank/final.gds
