@@ -74,3 +74,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - 0
      - 28,548, 52.6%
      - :doc:`r1_bank_routed`
+   * - P3
+     - bb211fa
+     - mielec_rop
+     - global route, failed
+     - +1.1 (after the tree)
+     - 0
+     - -119.7 SS on scan hops
+     - 3,696
+     -
+     - 41,628, spine 86%
+     - :doc:`p3_top_route_overflow`

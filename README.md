@@ -13,8 +13,9 @@ bank outlines around it.
 
 **Status: not signed off.** The bank is routed to GDS and has had one whole `signoff run` (run R1):
 every check passes except its static IR drop and the comparison of its final netlist with the RTL.
-The top level is placed on its designed floorplan at 960 MHz; its clock tree, routing and sign-off
-run are not done yet. Every open item stands in `signoff/pending` with its figure.
+The top level is placed on its designed floorplan at 960 MHz and has its scan chains and clock tree,
+but its global route overflows under the quad pins (run P3), so it has no routed layout or sign-off
+run yet. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -52,6 +53,7 @@ make place-bank     # bank: synthesis, floorplan, power grid, placement
 make final-bank     # bank: scan, clock tree, routing, fill, GDS (build/rop_bank/final.gds)
 make views-bank     # bank: LEF, Liberty per corner, netlist and SPEF for the top
 make place-top      # top level, after the bank
+make cts-top        # top level: scan chains through the banks, clock tree
 make idle-power     # idle against full-load standard-cell power
 make prove-fold-bank prove-fold-top   # proof of the reset fold ahead of clock gating
 ```
@@ -80,7 +82,8 @@ are read where they lie in `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow
 ## Open items
 
 - The bank's IR drop (its grid reaches the macros' M4 bars only from M5) and its rtl comparison.
-- Clock tree, routing, GDS and the whole `signoff run` of the top level.
+- Routing of the top level: global routing overflows in the spine under the quad pin zone (run P3),
+  then GDS and the whole `signoff run`. Hold on the top's scan hops is not repaired.
 - The scan shift simulation through every chain, flat timing across both levels, idle power on the
   final netlists, IR drop at the top.
 - Coverage is not yet part of CI; a run outside CI gave 100% of lines and 99.4% of branches.
