@@ -86,35 +86,25 @@ and legalization follow.
 Results
 -------
 
-These figures come from the first run on the full RTL, with the bank's placed database as its
-view. Bank timing rests on that view and is an estimate.
+These figures come from run C1 (``make check`` in a clean checkout), with the bank's placed
+database as its view. Bank timing rests on that view and is an estimate.
 
 ============================== ===========================
 item                           result
 ============================== ===========================
-spine cells, synthesized       38,552 (planned 18,000)
-spine cells, placed            45,267, taps included
-flops                          7,339 (7,337 scan)
+spine cells, synthesized       36,535 (planned 18,000)
+spine cells, placed            38,919
+flops                          6,927, all but the two synchronizer flops scan
 SLVT share                     0 %
-setup WNS at SS, placed        -177 ps
-setup TNS at SS, placed        -100.4 ns
-failing endpoints              1,416
-synthesis time                 20 min (17 in the reset-fold proof)
-floorplan, grid, placement     10 s, 2 s, 2.5 min
+setup WNS at SS, placed        +15.8 ps
+setup TNS at SS, placed        0
+synthesis time                 44 s (the reset-fold proof runs apart, about 17 min)
+floorplan, grid, placement     6 s, 1 s, 2.5 min
 ============================== ===========================
 
-Every failing path is on the resolve side. The last divider stage of each normalizer feeds its
-rounding carry chain and then the write multiplexer of the output buffer's entries in one
-clock, which takes about 1,160 ps of logic at small loads. Wire does not limit these paths.
+The first placement of the full RTL missed by 177 ps in the normalizer, on a synthesis that had
+started before the divider's last rewrite (run P2). The normalizer now rounds in its fifth stage and
+hands the output buffer registered values.
 
-=========================================== ==========
-start, end                                  endpoints
-=========================================== ==========
-normalizer colour divider, output buffer    600
-normalizer alpha, output buffer             416
-normalizer divider, next divider stage      285
-sequencer response select, normalizer       115
-=========================================== ==========
-
-The placed design misses the target of -52 ps, and the fix belongs to the normalizer's
-pipelining rather than to the layout.
+After placement the spine's scan chains and clock tree are built, but global routing overflows
+under the quad pin zone (run P3).
