@@ -30,8 +30,8 @@ Figures are from run C1 (commit 5d97110, `make check` in a clean clone, recorded
 | throughput | at least 7.97 fragments per clock | 7.9948 | C1, bench workload run |
 | resolve | 1,024 clocks a tile | 1,024 | C1, bench workload run |
 | resolve latency | at most 12 edges, every bank | 11 at each of the four banks | C1, bench idle run |
-| bank cells | about 21,000 (ceiling 42,000) | 19,154 at synthesis, 22,624 placed | C1 |
-| top cells | about 18,000 (ceiling 36,000) | 36,535 at synthesis | C1 |
+| bank cells | about 21,000 (the limits' `cells` is 42,000) | 19,154 at synthesis, 28,548 routed | C1, R1 |
+| top cells | about 18,000 (the limits' `cells` is 36,000; the size check allows 1.5 times it) | 36,535 at synthesis, size check passed | C1 |
 | SLVT | at most 32% at each level | bank 15.5% routed, top 0% at placement | R1, C1 |
 | bank utilization | 53% final | 52.6% routed | R1 |
 | bank aspect | height 1.6 x width | 1.622 (79.92 x 129.60 um) | C1 |
