@@ -55,11 +55,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in the layout"
 
-# SYNTHESIS
-[[retimed]]
-registers = ["g_lane*.u_lane.l2_forward*", "g_lane*.u_lane.l2_one_minus_alpha*"]
-reason = "Yosys recodes the two-bit forwarding select and drops a constant bit of the one-minus-alpha partial result, so these registers have no partner by name"
-
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]

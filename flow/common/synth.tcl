@@ -27,8 +27,15 @@ foreach cell $blackboxes {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# MEMORIES
+# Arrays become flops before the coarse pass. Its opt_mem drops a constant bit lane, and memory_map
+# would then number the remaining bits afresh, so flop names would no longer match the RTL's bits.
+memory_collect
+memory_map
+
 # COARSE
-set synth_args [list -top $design -flatten -booth -extra-map +/choices/kogge-stone.v]
+# FSM recoding is off, so that state registers keep the RTL's encoding and names.
+set synth_args [list -top $design -flatten -booth -nofsm -extra-map +/choices/kogge-stone.v]
 synth {*}$synth_args -run :fine
 techmap -map $common_dir/clock_gate_map.v
 memory_map
