@@ -43,10 +43,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The macros' supply pins are M4 bars across their width, reached from the M5 straps above.
+# The macros' supply pins are M4 bars across their width. Each macro draws about 9 mA, so its bars
+# get M5 straps of their own at a fine pitch, which replace the core straps over it and meet the
+# M6 straps above.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
+    -offset $macro_strap_offset -starts_with POWER
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

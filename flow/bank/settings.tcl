@@ -39,6 +39,9 @@ set tap_distance 25
 set strap_m5_width 0.12
 set strap_m6_width 0.288
 set strap_spacing 2.7                   ;# between straps of alternate nets
+set macro_strap_width 0.12
+set macro_strap_pitch 1.08               ;# per net, VDD and VSS alternate
+set macro_strap_offset 0.3
 
 # PLACEMENT
 set repair_vts {LVT RVT SLVT}
