@@ -24,8 +24,8 @@ step() {
 
 
 step model make model-test
-step function-top signoff run signoff/mielec_rop.toml --only lock,design,bench,mutants --out build/check/signoff_function_top -j 8
-step function-bank signoff run signoff/rop_bank.toml --only lock,design,bench,mutants --out build/check/signoff_function_bank -j 8
+step function-top signoff run signoff/mielec_rop.toml --only lock,design,bench,mutants,coverage --out build/check/signoff_function_top -j 8
+step function-bank signoff run signoff/rop_bank.toml --only lock,design,bench,mutants,coverage --out build/check/signoff_function_bank -j 8
 step fourstate make fourstate
 step fourstate-fault make fourstate-fault
 step place-bank make place-bank
