@@ -1,10 +1,14 @@
 # TOP LEVEL
 TOP := mielec_rop
-TOP_BUILD := build/$(TOP)
-TOP_SETTINGS := flow/top/settings.tcl
+TOP_BUILD ?= build/$(TOP)
+TOP_SETTINGS ?= flow/top/settings.tcl
 TOP_RTL ?= rtl/rop_pkg.sv $(filter-out rtl/rop_pkg.sv,$(sort $(wildcard rtl/*.sv rtl/macros/*.sv)))
 TOP_RTL_INCLUDE ?= rtl
-BANK_VIEWS := build/rop_bank/views
+# The top reads the bank's hand-off views. For an early start, BANK_VIEWS=$(TOP_BUILD)/bank_place_views
+# and TOP_BANK_VIEWS_DEP=$(TOP_BUILD)/bank_place_views/rop_bank.lef take them from the bank's placement.
+BANK_VIEWS ?= build/rop_bank/views
+TOP_BANK_VIEWS_DEP ?= $(BANK_VIEWS_DONE)
+BANK_PLACE_VIEWS := $(TOP_BUILD)/bank_place_views
 BANK_VIEW_SOURCE ?= build/rop_bank/place.odb
 TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SETTINGS=$(TOP_SETTINGS) BUILD_DIR=$(TOP_BUILD) \
 	BANK_VIEW_DIR=$(BANK_VIEWS)
@@ -12,15 +16,16 @@ TOP_OPENROAD := openroad -exit -no_init -threads 4
 TOP_STAMP := python3 flow/common/stamp.py
 
 .PHONY: prove-fold-top synth-top bank-views floorplan-top pdn-top place-top early-top top-stamp-force \
-	scan-top cts-top route-top final-top signoff-top
+	scan-top cts-top groute-top route-top final-top signoff-top
 
 synth-top: $(TOP_BUILD)/synth.v
-bank-views: $(BANK_VIEWS)/rop_bank.lef
+bank-views: $(BANK_PLACE_VIEWS)/rop_bank.lef
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 pdn-top: $(TOP_BUILD)/pdn.odb
 place-top: $(TOP_BUILD)/place.odb
 scan-top: $(TOP_BUILD)/scan.odb
 cts-top: $(TOP_BUILD)/cts.odb
+groute-top: $(TOP_BUILD)/groute.odb
 route-top: $(TOP_BUILD)/route.odb
 final-top: $(TOP_BUILD)/final.gds
 
@@ -38,11 +43,12 @@ $(TOP_BUILD)/synth.stamp: top-stamp-force
 		flow/common/fold_reset.v flow/common/clock_gate_map.v flow/common/abc.script \
 		flow/top/drop_parameters.py --value "include=$(TOP_RTL_INCLUDE)"
 
-$(BANK_VIEWS)/views.stamp: top-stamp-force
+$(BANK_PLACE_VIEWS)/views.stamp: top-stamp-force
+	@mkdir -p $(BANK_PLACE_VIEWS)
 	@$(TOP_STAMP) $@ $(BANK_VIEW_SOURCE) flow/common/platform.tcl flow/top/bank_view.tcl \
 		flow/top/bank_view.sdc
 
-$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v $(BANK_VIEWS)/rop_bank.lef top-stamp-force
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v $(TOP_BANK_VIEWS_DEP) top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/synth.v $(BANK_VIEWS)/rop_bank.lef $(BANK_VIEWS)/rop_bank_SS.lib \
 		$(TOP_SETTINGS) flow/common/platform.tcl flow/top/floorplan.tcl constraints/$(TOP).func.sdc
 
@@ -64,14 +70,14 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 	@python3 flow/top/drop_parameters.py $@ rop_bank
 	@python3 flow/common/cell_report.py $(TOP_BUILD)/synth_stat.json | tee $(TOP_BUILD)/synth_cells.txt
 
-# BANK VIEWS
-# The abstract and one timing model a corner, each corner in a session of its own.
-$(BANK_VIEWS)/rop_bank.lef: $(BANK_VIEWS)/views.stamp
-	@mkdir -p $(BANK_VIEWS)
+# EARLY BANK VIEWS
+# The abstract and one timing model a corner from the bank's placement, each corner in a session of
+# its own. They serve only an early start of the top, apart from the bank's hand-off views.
+$(BANK_PLACE_VIEWS)/rop_bank.lef: $(BANK_PLACE_VIEWS)/views.stamp
 	@for view in lef SS FF TT; do \
-		VIEW=$$view VIEW_DIR=$(BANK_VIEWS) BANK_ODB=$(BANK_VIEW_SOURCE) PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(TOP_OPENROAD) flow/top/bank_view.tcl > $(BANK_VIEWS)/$$view.log 2>&1 \
-		|| { tail -20 $(BANK_VIEWS)/$$view.log; exit 1; }; \
+		VIEW=$$view VIEW_DIR=$(BANK_PLACE_VIEWS) BANK_ODB=$(BANK_VIEW_SOURCE) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(TOP_OPENROAD) flow/top/bank_view.tcl > $(BANK_PLACE_VIEWS)/$$view.log 2>&1 \
+		|| { tail -20 $(BANK_PLACE_VIEWS)/$$view.log; exit 1; }; \
 	done
 	@touch $@
 
@@ -82,6 +88,16 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.stamp
 	$(call top_stage,pdn,$(TOP_OPENROAD) flow/top/pdn.tcl)
+
+# The bump feed points for sign-off's drop analysis follow the grid. The committed copy must equal
+# the one the grid stage writes.
+.PHONY: power-sources-top check-power-sources-top
+power-sources-top: $(TOP_BUILD)/pdn.odb
+	cp $(TOP_BUILD)/power_sources.toml signoff/$(TOP).sources.toml
+
+check-power-sources-top: $(TOP_BUILD)/pdn.odb
+	@cmp $(TOP_BUILD)/power_sources.toml signoff/$(TOP).sources.toml \
+		|| { echo "signoff/$(TOP).sources.toml differs from the grid's feed points: make power-sources-top"; exit 1; }
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 	$(call top_stage,place,$(TOP_OPENROAD) flow/top/place.tcl)
@@ -99,13 +115,14 @@ prove-fold-top: $(TOP_BUILD)/synth.v
 	$(call top_stage,prove_fold,yosys -c flow/common/prove_fold.tcl)
 
 # AFTER PLACEMENT
-# Bank timing comes from the bank's own hand-off views once its views stage has run, and until then
-# from views that this flow writes from the bank's database with its clock tree built.
+# Bank timing comes from the bank's hand-off views. For an early start, BANK_TIMING=$(TOP_BUILD)/bank_views
+# takes views that this flow writes from the bank's database with its clock tree built.
 TOP_AFTER_SETTINGS := flow/top/settings_after_place.tcl
 BANK_TREE_SOURCE ?= build/rop_bank/cts.odb
 BANK_TREE_VIEWS := $(TOP_BUILD)/bank_views
-BANK_TIMING ?= $(if $(wildcard $(BANK_VIEWS)/views.done),$(BANK_VIEWS),$(BANK_TREE_VIEWS))
-TOP_AFTER_ENV := $(TOP_ENV) BANK_TIMING_DIR=$(BANK_TIMING)
+BANK_TIMING ?= $(BANK_VIEWS)
+BANK_LATENCY_REPORT ?= build/rop_bank/cts.rpt
+TOP_AFTER_ENV := $(TOP_ENV) BANK_TIMING_DIR=$(BANK_TIMING) BANK_LATENCY_REPORT=$(BANK_LATENCY_REPORT)
 
 $(BANK_TREE_VIEWS)/views.stamp: top-stamp-force
 	@$(TOP_STAMP) $@ $(BANK_TREE_SOURCE) flow/common/platform.tcl flow/top/bank_view_tree.tcl flow/top/bank_view.sdc
@@ -122,18 +139,23 @@ $(BANK_TREE_VIEWS)/rop_bank_SS.lib: $(BANK_TREE_VIEWS)/views.stamp
 # views do not redo it under a run that has started after it.
 $(TOP_BUILD)/scan.stamp: $(BANK_TIMING)/rop_bank_SS.lib top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/place.odb $(BANK_TIMING)/rop_bank_SS.lib build/rop_bank/scan_chains.txt \
-		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/top/scan.tcl constraints/$(TOP).func.sdc
+		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/top/scan.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
-		build/rop_bank/cts.rpt $(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl \
-		flow/common/corners.tcl flow/common/cell_report.py flow/top/cts.tcl constraints/$(TOP).func.sdc
+		$(BANK_LATENCY_REPORT) $(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl \
+		flow/common/corners.tcl flow/common/cell_report.py flow/top/cts.tcl flow/top/scan_common.tcl \
+		flow/top/scan_order.tcl flow/top/gate_split.tcl constraints/$(TOP).func.sdc
 
-$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb top-stamp-force
+$(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/cts.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/cts.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
-		flow/top/route.tcl constraints/$(TOP).func.sdc
+		flow/top/groute.tcl constraints/$(TOP).func.sdc
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/groute.odb top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/groute.odb $(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl \
+		flow/top/route.tcl
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/route.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
@@ -149,6 +171,10 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_stage,cts,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/cts.tcl)
 	@cat $(TOP_BUILD)/cts.rpt
 
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.stamp
+	$(call top_stage,groute,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/groute.tcl)
+	@cat $(TOP_BUILD)/groute.rpt
+
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	$(call top_stage,route,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/route.tcl)
 	@cat $(TOP_BUILD)/route.rpt
@@ -162,3 +188,25 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.stamp
 # SIGN-OFF
 signoff-top: $(TOP_BUILD)/final.gds
 	signoff run signoff/$(TOP).toml --out build/signoff_top_full -j 4
+
+# The hand-off views come from the bank's views stage.
+$(BANK_VIEWS)/rop_bank.lef $(BANK_VIEWS)/rop_bank_SS.lib $(BANK_VIEWS)/rop_bank_FF.lib: $(TOP_BANK_VIEWS_DEP)
+
+# SHIFT MODE EXCEPTION
+# The hold false path at the synchronizer's first flop in the shift SDC rests on this proof. With
+# test_mode low the same claim must fail.
+.PHONY: prove-reset-bypass prove-reset-bypass-fault
+prove-reset-bypass:
+	@mkdir -p build/proofs
+	@TEST_MODE=1 yosys -c constraints/prove_reset_bypass.tcl > build/proofs/reset_bypass.log 2>&1 \
+		|| { tail -20 build/proofs/reset_bypass.log; exit 1; }
+	@grep -q "no model found: SUCCESS" build/proofs/reset_bypass.log || { echo "reset bypass proof did not succeed"; exit 1; }
+	@echo "reset bypass: rst_sync_n equals rst_n with test_mode high (proved)"
+
+prove-reset-bypass-fault:
+	@mkdir -p build/proofs
+	@if TEST_MODE=0 yosys -c constraints/prove_reset_bypass.tcl > build/proofs/reset_bypass_fault.log 2>&1; then \
+		echo "the bypass proof passed with test_mode low"; exit 1; \
+	elif grep -q "SAT proof finished - model found: FAIL" build/proofs/reset_bypass_fault.log; then \
+		echo "the bypass proof failed with test_mode low, as it must"; \
+	else tail -20 build/proofs/reset_bypass_fault.log; echo "the bypass proof stopped for another reason"; exit 1; fi

@@ -2,6 +2,7 @@ source flow/common/platform.tcl
 source flow/common/corners.tcl
 source $::env(LEVEL_SETTINGS)
 source flow/top/settings_after_place.tcl
+source flow/top/scan_common.tcl
 set out $::env(BUILD_DIR)
 set views $::env(BANK_TIMING_DIR)
 set_thread_count $threads
@@ -70,8 +71,12 @@ foreach inst [$block getInsts] {
   lappend bank_pins $iterm
   $iterm disconnect
 }
+source flow/top/gate_split.tcl
+
+# The builder is left to count each clock gate's own subtree into its arrival, so that gated and
+# free registers come out together. Without that the gated branches ran 150 ps late.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
-  -dont_use_dummy_load -repair_clock_nets -no_insertion_delay
+  -dont_use_dummy_load -repair_clock_nets
 set cells_tree [llength [$block getInsts]]
 
 proc pin_arrival {iterm corner} {
@@ -173,6 +178,9 @@ set cells_clock [llength [$block getInsts]]
 # Port budgets count from the mean clock arrival, so the SDC is read again on the finished tree.
 read_sdc $sdc_func
 estimate_parasitics -placement
+source flow/top/scan_order.tcl
+detailed_placement
+estimate_parasitics -placement
 set report [open $out/cts.rpt w]
 puts $report [format "%-32s SS %6.1f ps   FF %6.1f ps   (%s)" "bank register mean latency" \
   [dict get $bank_register_mean SS] [dict get $bank_register_mean FF] $bank_latency_report]
@@ -187,27 +195,22 @@ puts $report [format "%-32s SS %6.1f ps   FF %6.1f ps" "spine register mean" \
   [mean_clock_arrival clk SS] [mean_clock_arrival clk FF]]
 puts $report [format "%-32s %d x %s, %.1f ps each at SS" "spine delay chain" $chain_count $delay_buffer $chain_step]
 puts $report "bank timing views: $views"
+puts $report [format "%-32s %d gates over %d registers, %d copies" "clock gates split" $gates_split \
+  $gate_split_limit $gate_copies]
+puts $report [format "%-32s %d flops, %d chain buffers removed" "scan order by clock arrival" $reordered $removed_chain_buffers]
 puts $report "before repair"
 corner_summary $report $corners
 flush $report
 
 # TIMING REPAIR
-# Hold on the scan hops (QN to SI) is left out of this repair. With the hops included, repair found
-# 6,083 endpoints and stopped at its buffer limit (RSZ-0060, 8,186 buffers). The exception lives in
-# this session only, and the report gives the slack with the hops apart.
 repair_timing -setup -repair_tns 100
-set scan_pins [get_pins -quiet */SI]
-set_false_path -hold -to $scan_pins
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-puts $report "after repair, scan hops aside"
-corner_summary $report $corners
-unset_path_exceptions -hold -to $scan_pins
-puts $report "after repair, scan hops included"
+puts $report "after repair"
 corner_summary $report $corners
 set cells_after [llength [$block getInsts]]
 puts $report [format "%-32s %10d" "cells added by port buffers" [expr {$cells_ports - $cells_before}]]
@@ -217,15 +220,18 @@ puts $report [format "%-32s %10.1f %%" "utilization" [cell_list $out/cts_cells.t
 close $report
 exec python3 flow/common/cell_report.py --list $out/cts_cells.txt >> $out/cts.rpt
 
-set paths $out/cts_timing.rpt
-report_clock_skew > $paths
-report_clock_latency >> $paths
+write_db $out/cts.odb
+
+sta::redirect_string_begin
+report_clock_skew
+report_clock_latency
 foreach corner $corners {
   report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 >> $paths
+    -fields {slew cap fanout} -digits 1
   report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 >> $paths
+    -fields {slew cap fanout} -digits 1
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
-
-write_db $out/cts.odb
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set paths [open $out/cts_timing.rpt w]
+puts $paths [sta::redirect_string_end]
+close $paths

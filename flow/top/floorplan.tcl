@@ -35,12 +35,12 @@ set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
 
 # SPINE WIDTH
-# The north pins sit on M5 and M7 at two-track spacing over the spine, with no straps there.
+# The north pins sit on M5 and M7 over the spine, with no straps there.
 set north_port_list [get_ports $north_ports]
-set pins_per_um [expr {1.0 / (2 * $m5_pitch) + 1.0 / (2 * $m7_pitch)}]
-set zone_grid [expr {2 * $m7_pitch}]
-while {abs($zone_grid / (2 * $m5_pitch) - round($zone_grid / (2 * $m5_pitch))) > 1e-6} {
-  set zone_grid [expr {$zone_grid + 2 * $m7_pitch}]
+set pins_per_um [expr {1.0 / ($pin_tracks * $m5_pitch) + 1.0 / ($pin_tracks * $m7_pitch)}]
+set zone_grid [expr {$pin_tracks * $m7_pitch}]
+while {abs($zone_grid / ($pin_tracks * $m5_pitch) - round($zone_grid / ($pin_tracks * $m5_pitch))) > 1e-6} {
+  set zone_grid [expr {$zone_grid + $pin_tracks * $m7_pitch}]
 }
 set pin_zone [snap_up [expr {[llength $north_port_list] / $pins_per_um}] $zone_grid]
 set spine_width [expr {$pin_zone + 2 * $bank_halo}]
@@ -99,6 +99,28 @@ foreach inst [$block getInsts] {
 # ROWS AND TAPS
 # Rows stop one halo short of every bank, which leaves room for pin access at the port edges.
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
+
+# CHANNELS
+# The channels between the north and south banks carry wires and straps only, so the rows that
+# cross them are cut back to the spine.
+set dbu [$block getDbUnitsPerMicron]
+set channel_bottom [expr {round(($south_y + $bank_height) * $dbu)}]
+set channel_top [expr {round($north_y * $dbu)}]
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_west [expr {round(ceil(($spine_west + $bank_halo) / $site_width - 1e-9) * $site_dbu)}]
+set row_east [expr {round(floor(($spine_east - $bank_halo) / $site_width + 1e-9) * $site_dbu)}]
+set spine_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $channel_bottom || [$box yMin] >= $channel_top} continue
+  dict set spine_rows [$box yMin] [list [$row getName] [$row getSite] [$row getOrient]]
+  odb::dbRow_destroy $row
+}
+dict for {y row} $spine_rows {
+  lassign $row name site orient
+  odb::dbRow_create $block $name $site $row_west $y $orient HORIZONTAL \
+    [expr {($row_east - $row_west) / $site_dbu}] $site_dbu
+}
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # PINS
@@ -107,6 +129,6 @@ set zone_west [expr {$spine_center - $pin_zone / 2}]
 set zone_east [expr {$spine_center + $pin_zone / 2}]
 set_io_pin_constraint -pin_names $north_port_list -region top:$zone_west-$zone_east
 set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:$zone_west-$zone_east
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance $pin_tracks -min_distance_in_tracks
 
 write_db $out/floorplan.odb

@@ -5,13 +5,15 @@ set scan_band_height 2.7                ;# serpentine band, ten rows
 # CLOCK TREE AND REPAIR
 set corners {SS FF}
 set clock_wire_layer M5
+set gate_split_limit 64                  ;# registers a clock gate may drive, 0 leaves them whole
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set bank_clock_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L       ;# ahead of the spine tree, to meet the banks' latency
 set delay_chain_limit 40
-set bank_latency_report build/rop_bank/cts.rpt
+set bank_latency_report $::env(BANK_LATENCY_REPORT)
 set hold_margin 10                      ;# ps beyond the hold uncertainty, as in the bank
+set hold_buffer_percent 30              ;# scan hops included
 
 # ROUTING
 set route_adjustment 0.25

@@ -1,0 +1,59 @@
+source flow/common/platform.tcl
+source flow/common/corners.tcl
+source $::env(LEVEL_SETTINGS)
+source flow/top/settings_after_place.tcl
+set out $::env(BUILD_DIR)
+set views $::env(BANK_TIMING_DIR)
+set_thread_count $route_threads
+
+read_db $out/cts.odb
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [kit_liberty $corner $repair_vts] [list $views/rop_bank_$corner.lib]] {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $kit_dont_use_repair
+set block [ord::get_db_block]
+set report [open $out/groute.rpt w]
+
+# GLOBAL ROUTE
+# Supplies stay on M8 and M9 as the grid made them. The router stops with an error if overflow is
+# left after its congestion passes, and the report names the crowded region.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+pin_access
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose} message]} {
+  puts $report "global route failed: $message"
+  close $report
+  error "global route left overflow, see $out/congestion.rpt"
+}
+estimate_parasitics -global_routing
+puts $report "global route"
+corner_summary $report $corners
+flush $report
+
+# REPAIR ON THE GLOBAL ROUTES
+# The routes read up to 50 ps slower than the tree stage's estimates, so setup and hold are
+# repaired again, and the changed nets rerouted.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
+estimate_parasitics -global_routing
+puts $report "after repair"
+corner_summary $report $corners
+flush $report
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so there is nothing to repair.
+puts $report "antenna repair skipped: no antenna rules in the technology LEF"
+
+close $report
+write_db $out/groute.odb
