@@ -32,3 +32,9 @@ set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# RESET SYNCHRONIZER
+# test_mode selects rst_n around the synchronizer, whose first stage feeds only its second and is off
+# the chains, so a hold miss there reaches no register that shift or capture reads (make
+# prove-reset-bypass proves the bypass). The path from rst_n through the bypass keeps its checks.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset.u_reset_sync.first_q$_DFF_P_/D}]

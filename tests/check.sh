@@ -28,6 +28,8 @@ step function-top signoff run signoff/mielec_rop.toml --only lock,design,bench,m
 step function-bank signoff run signoff/rop_bank.toml --only lock,design,bench,mutants,coverage --out build/check/signoff_function_bank -j 8
 step fourstate make fourstate
 step fourstate-fault make fourstate-fault
+step reset-bypass make prove-reset-bypass
+step reset-bypass-fault make prove-reset-bypass-fault
 step place-bank make place-bank
 step early-bank signoff run signoff/rop_bank.toml --early build/rop_bank/place.odb --out build/check/signoff_early_bank
 step floorplan-bank make check-floorplan-bank
