@@ -569,8 +569,8 @@ The channel between the north and south bank of each side is 11.832 um, below th
 limit, and carries only wires and straps. The quad ports and ``clk`` are on the north edge
 over the pin zone. The resolve port, ``rst_n`` and the scan and test pins (181 in all) are on
 the south edge over the pin zone. The decoder and crossbar sit in the north half of the spine
-between the north banks' ports, and the sequencer, normalizers and output buffer in the south
-half. The middle of the spine carries about 360 fragment bits south to the south banks and
+between the north banks' ports, and the normalizers and output buffer in the south half. The
+sequencer, which sends requests to all four banks, is left where the placer puts it. The middle of the spine carries about 360 fragment bits south to the south banks and
 about 320 read data bits south from the north banks, on M3, M5 and M7.
 
 Power grid
