@@ -1,4 +1,4 @@
-include = "signoff/mielec_rop.limits.toml"
+include = ["signoff/mielec_rop.limits.toml", "signoff/mielec_rop.sources.toml"]
 design = "designs/mielec_rop.json"
 
 [files]
@@ -37,6 +37,19 @@ name = "shift"
 sdc = ["constraints/mielec_rop.shift.sdc"]
 
 # SCAN
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode selects rst_n around the synchronizer, and the tester drives it on the shift clock's budget"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the asynchronous reset enters only the two-flop synchronizer u_reset.u_reset_sync"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

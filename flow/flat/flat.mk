@@ -1,7 +1,7 @@
 # FLAT TIMING
 FLAT_DIR := build/flat_timing
-FLAT_TOP_RUN ?= build/signoff_top_full
-FLAT_BANK_RUN ?= build/signoff_bank_full
+FLAT_TOP_RUN ?= build/signoff/mielec_rop
+FLAT_BANK_RUN ?= build/signoff/rop_bank
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_BANK_NETLIST ?= $(FLAT_BANK_RUN)/layout/final.v
 FLAT_TOP_SPEF_DIR ?= $(FLAT_TOP_RUN)/parasitics

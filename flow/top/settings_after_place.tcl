@@ -17,7 +17,7 @@ set hold_buffer_percent 30              ;# scan hops included
 
 # ROUTING
 set route_adjustment 0.25
-set route_threads 4
+set route_threads 8
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
