@@ -8,7 +8,7 @@ TOP_RTL_INCLUDE ?= rtl
 # and TOP_BANK_VIEWS_DEP=$(TOP_BUILD)/bank_place_views/rop_bank.lef take them from the bank's placement.
 BANK_VIEWS ?= build/rop_bank/views
 TOP_BANK_VIEWS_DEP ?= $(BANK_VIEWS_DONE)
-BANK_PLACE_VIEWS := $(TOP_BUILD)/bank_place_views
+BANK_PLACE_VIEWS ?= $(TOP_BUILD)/bank_place_views
 BANK_VIEW_SOURCE ?= build/rop_bank/place.odb
 TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SETTINGS=$(TOP_SETTINGS) BUILD_DIR=$(TOP_BUILD) \
 	BANK_VIEW_DIR=$(BANK_VIEWS)
@@ -91,13 +91,22 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.stamp
 
 # The bump feed points for sign-off's drop analysis follow the grid. The committed copy must equal
 # the one the grid stage writes.
-.PHONY: power-sources-top check-power-sources-top
+.PHONY: power-sources-top check-power-sources-top check-power-sources-top-fault
 power-sources-top: $(TOP_BUILD)/pdn.odb
 	cp $(TOP_BUILD)/power_sources.toml signoff/$(TOP).sources.toml
 
+SOURCES_COMMITTED ?= signoff/$(TOP).sources.toml
 check-power-sources-top: $(TOP_BUILD)/pdn.odb
-	@cmp $(TOP_BUILD)/power_sources.toml signoff/$(TOP).sources.toml \
-		|| { echo "signoff/$(TOP).sources.toml differs from the grid's feed points: make power-sources-top"; exit 1; }
+	@cmp $(TOP_BUILD)/power_sources.toml $(SOURCES_COMMITTED) \
+		|| { echo "$(SOURCES_COMMITTED) differs from the grid's feed points: make power-sources-top"; exit 1; }
+	@echo "bump feed points match the grid"
+
+# A copy with one feed point moved must fail the comparison.
+check-power-sources-top-fault: $(TOP_BUILD)/pdn.odb
+	@sed '0,/\["M9", /s//["M9", 1/' signoff/$(TOP).sources.toml > $(TOP_BUILD)/sources_fault.toml
+	@if $(MAKE) -s check-power-sources-top SOURCES_COMMITTED=$(TOP_BUILD)/sources_fault.toml > /dev/null 2>&1; then \
+		echo "a moved feed point passed the comparison"; exit 1; \
+	else echo "a moved feed point failed the comparison, as it must"; fi
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 	$(call top_stage,place,$(TOP_OPENROAD) flow/top/place.tcl)
@@ -187,7 +196,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.stamp
 
 # SIGN-OFF
 signoff-top: $(TOP_BUILD)/final.gds
-	signoff run signoff/$(TOP).toml --out build/signoff_top_full -j 4
+	signoff run signoff/$(TOP).toml -j 4
 
 # The hand-off views come from the bank's views stage.
 $(BANK_VIEWS)/rop_bank.lef $(BANK_VIEWS)/rop_bank_SS.lib $(BANK_VIEWS)/rop_bank_FF.lib: $(TOP_BANK_VIEWS_DEP)

@@ -34,7 +34,13 @@ step place-bank make place-bank
 step early-bank signoff run signoff/rop_bank.toml --early build/rop_bank/place.odb --out build/check/signoff_early_bank
 step floorplan-bank make check-floorplan-bank
 step floorplan-bank-fault make check-floorplan-bank-fault
-step place-top make place-top
+# The bank is not routed here, so the top is placed on views written from the bank's placement.
+early_views="BANK_PLACE_VIEWS=build/rop_bank/views BANK_VIEWS=build/rop_bank/views TOP_BANK_VIEWS_DEP=build/rop_bank/views/rop_bank.lef"
+step place-top make place-top $early_views
+step power-sources make check-power-sources-top $early_views
+step power-sources-fault make check-power-sources-top-fault $early_views
+step floorplan-top make check-floorplan-top
+step floorplan-top-fault make check-floorplan-top-fault
 step early-top signoff run signoff/mielec_rop.toml --early build/mielec_rop/place.odb --out build/check/signoff_early_top
 
 echo
