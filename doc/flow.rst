@@ -38,7 +38,11 @@ Synthesis
 ---------
 
 The RTL is read with ``read_slang`` (``rtl/rop_pkg.sv`` first, then every ``rtl/*.sv``) and
-flattened under ``rop_bank``. The macros and the ICG are black boxes from their Liberty files. The
+flattened under ``rop_bank``. Memories are mapped to flops before the coarse passes, and FSM
+recoding is off. Otherwise ``opt_mem`` drops the constant bit 84 of the lane FIFO's entries and
+``memory_map`` renumbers the bits above it, and the FSM pass recodes ``l2_forward`` to one-hot. In
+both cases registers of the netlist carry the names of other RTL bits, and sign-off's ``rtl``
+check pairs them wrongly (586 registers were reported in run R1). The macros and the ICG are black boxes from their Liberty files. The
 root clock gate wrapper ``rop_clock_gate`` holds a latch model for simulation, so synthesis keeps it
 as a black box and maps it onto ``ICGx1_ASAP7_75t_R`` (``flow/common/clock_gate_map.v``).
 
@@ -60,15 +64,15 @@ when ``en`` is high. We handle it in two steps:
   enables and ``$_SDFFCE_*`` registers, whose reset acts only under the enable in the RTL too, so a
   gate driven by that enable keeps their function exactly.
 
-On the current RTL 3,231 of 3,538 flops sit behind 38 gates from ``clockgate`` (at least four flops
-each), plus the root gate.
+On the current RTL 38 gates from ``clockgate`` (at least four flops each) and the root gate gate
+most of the 3,528 flops.
 
 Flops map to ``DFFHQNx1`` only. ``DFFHQx4``, ``DFFLQx4`` and the other flops without a scan twin are
 ``dont_use``, so the placement stage can swap every flop for ``SDFHx1`` with the same inverting
 output. ABC maps with an empty adder map, Kogge-Stone carry trees, Booth multipliers and a
 delay-oriented script (``flow/common/abc.script``) at the 1041.7 ps period.
 
-Results at synthesis: 19,006 standard cells (6,483 LVT, 12,523 RVT), 3,538 flops, 39 clock gates
+Results at synthesis: 18,943 standard cells (5,903 LVT, 13,040 RVT), 3,528 flops, 39 clock gates
 and six macros. The report is ``build/rop_bank/synth_cells.txt`` beside Yosys's ``synth_stat.txt``.
 
 Multi-Vt policy
@@ -134,8 +138,15 @@ Power grid
 
 M1 and M2 rails follow the rows. M5 (0.12 um) and M6 (0.288 um) straps alternate VDD and VSS every
 2.7 um, in an odd count centred on the die, so the grid looks the same in R0, MX, MY and R180 and
-meets the top's straps in every copy. The supply pins are the M6 straps. The macros' M4 supply bars
-are reached from the M5 straps by a macro grid. The closing notes' ``-cut_pitch`` rules are for the
+meets the top's straps in every copy. The supply pins are the M6 straps.
+
+Each macro draws about 9 mA at sign-off's power (its Liberty's internal power and the
+specification's 1.0 or 1.5 mW) through M4 bars across its width, 18 a net. With the core's M5
+straps every 5.4 um a net, only one or two straps reached a macro's bars, and the drop at the
+macros was 1.16% on VDD and 1.74% on VSS (run R1). A macro grid now puts M5 straps of 0.12 um over
+each macro, VDD and VSS alternating every 0.54 um, joined to the bars below and to the M6 straps
+above, and the core straps stop at the macro's halo. With the macros' power alone the drop fell
+to 0.34% and 0.30%. The closing notes' ``-cut_pitch`` rules are for the
 M6 to M7 and M8 to M9 connections, which the top level makes over the bank. The bank's grid ends on
 M6 and needs none.
 

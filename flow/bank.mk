@@ -54,7 +54,7 @@ $(BANK_BUILD)/scan.stamp: $(BANK_BUILD)/place.odb bank-stamp-force
 
 $(BANK_BUILD)/cts.stamp: $(BANK_BUILD)/scan.odb bank-stamp-force
 	@$(BANK_STAMP) $@ $(BANK_BUILD)/scan.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
-		flow/common/cell_report.py flow/bank/cts.tcl constraints/rop_bank.func.sdc
+		flow/common/cell_report.py flow/common/gate_split.tcl flow/bank/cts.tcl constraints/rop_bank.func.sdc
 
 $(BANK_BUILD)/route.stamp: $(BANK_BUILD)/cts.odb bank-stamp-force
 	@$(BANK_STAMP) $@ $(BANK_BUILD)/cts.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \

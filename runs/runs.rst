@@ -85,3 +85,25 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      - 41,628, spine 86%
      - :doc:`p3_top_route_overflow`
+   * - P4
+     - 4f4d29f, bank views of R1
+     - mielec_rop
+     - global route
+     - +0.8 (repaired on the routes)
+     - 0
+     - +23.7 SS, +4.5 FF (estimated)
+     - 0
+     -
+     - 44,319 with taps, 78.4%
+     - :doc:`p4_top_spine_width`
+   * - R2
+     - f63faf7
+     - rop_bank
+     - GDS, whole sign-off run
+     - +2.5 (SS, extracted)
+     - 0
+     - +20.5 SS, +4.6 FF
+     - 0
+     - 0
+     - 28,432, 52.6%
+     - :doc:`r2_bank_ir_rtl`

@@ -36,6 +36,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+source [file dirname [info script]]/../common/gate_split.tcl
+
 # CLOCK TREE
 # Dummy loads are left out, because the tree builder picks an inverter with no layout in this
 # database for them (CTS-0118).

@@ -30,9 +30,12 @@ proc strap_offsets {length spacing strap_width} {
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-foreach layer {M5 M6} length [list $width $height] strap_width [list $strap_m5_width $strap_m6_width] {
-    lassign [strap_offsets $length $strap_spacing $strap_width] power_offset power_count ground_offset ground_count
-    set pitch [expr {2 * $strap_spacing}]
+# M5 straps stand twice as dense as M6, since cells at the macro columns drew up to 4.8 mV over
+# their M2 rails from straps 2.7 um away (run R2).
+foreach layer {M5 M6} length [list $width $height] strap_width [list $strap_m5_width $strap_m6_width] \
+    spacing [list $strap_m5_spacing $strap_spacing] {
+    lassign [strap_offsets $length $spacing $strap_width] power_offset power_count ground_offset ground_count
+    set pitch [expr {2 * $spacing}]
     add_pdn_stripe -grid core -layer $layer -width $strap_width -pitch $pitch -offset $power_offset \
         -number_of_straps $power_count -nets VDD
     add_pdn_stripe -grid core -layer $layer -width $strap_width -pitch $pitch -offset $ground_offset \

@@ -38,7 +38,8 @@ set tap_distance 25
 # POWER GRID
 set strap_m5_width 0.12
 set strap_m6_width 0.288
-set strap_spacing 2.7                   ;# between straps of alternate nets
+set strap_spacing 2.7                   ;# between M6 straps of alternate nets
+set strap_m5_spacing 1.35               ;# between M5 straps of alternate nets
 set macro_strap_width 0.12
 set macro_strap_pitch 1.08               ;# per net, VDD and VSS alternate
 set macro_strap_offset 0.3
@@ -59,6 +60,7 @@ set clock_wire_layer M5
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_pins {rclk wclk}
+set gate_split_limit 64                  ;# registers a clock gate may drive, 0 leaves them whole
 set macro_clock_lead 130                ;# ps at SS, feed of a macro's clock buffer before the register mean
 set macro_feed_ps_per_um 0.5            ;# weight of distance against arrival when choosing the feed
 set hold_margin 10                      ;# ps beyond the hold uncertainty, for the port flops and flat timing

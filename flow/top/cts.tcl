@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
   lappend bank_pins $iterm
   $iterm disconnect
 }
-source flow/top/gate_split.tcl
+source flow/common/gate_split.tcl
 
 # The builder is left to count each clock gate's own subtree into its arrival, so that gated and
 # free registers come out together. Without that the gated branches ran 150 ps late.

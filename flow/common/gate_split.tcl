@@ -1,8 +1,9 @@
 # CLOCK GATE SPLIT
-# Synthesis gives one gate to each enable, and the largest drive up to 366 registers over 100 um of
-# the spine. Their subtrees ran 70 ps behind the rest, and the quad inputs, which sit on them, took
-# two or three hold buffers each. A gate with more than gate_split_limit registers is copied, and
-# each copy takes one compact part of the registers, found by halving along the longer side.
+# Synthesis gives one gate to each enable, and the largest drive hundreds of registers spread over
+# 100 um. Their subtrees ran 70 ps behind the rest, which costs hold buffers at the inputs and port
+# skew. A gate with more than gate_split_limit registers, and nothing but registers behind it, is
+# copied, and each copy takes one compact part of the registers, found by halving along the longer
+# side.
 proc split_by_location {sinks limit} {
   if {[llength $sinks] <= $limit} { return [list $sinks] }
   set xs {}
@@ -40,6 +41,7 @@ if {$gate_split_limit > 0} {
     set output [[$gate findITerm GCLK] getNet]
     set sinks [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $sinks] <= $gate_split_limit} continue
+    if {[llength [lmap sink $sinks { expr {[string match *DF* [[[$sink getInst] getMaster] getName]] ? [continue] : $sink} }]] > 0} continue
     set parts [split_by_location $sinks $gate_split_limit]
     $gate setLocation {*}[centroid [lindex $parts 0]]
     set index 0
