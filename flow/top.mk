@@ -131,7 +131,9 @@ BANK_TREE_SOURCE ?= build/rop_bank/cts.odb
 BANK_TREE_VIEWS := $(TOP_BUILD)/bank_views
 BANK_TIMING ?= $(BANK_VIEWS)
 BANK_LATENCY_REPORT ?= build/rop_bank/cts.rpt
-TOP_AFTER_ENV := $(TOP_ENV) BANK_TIMING_DIR=$(BANK_TIMING) BANK_LATENCY_REPORT=$(BANK_LATENCY_REPORT)
+BANK_GDS ?= build/rop_bank/final.gds
+TOP_AFTER_ENV := $(TOP_ENV) BANK_TIMING_DIR=$(BANK_TIMING) BANK_LATENCY_REPORT=$(BANK_LATENCY_REPORT) \
+	BANK_GDS=$(BANK_GDS)
 
 $(BANK_TREE_VIEWS)/views.stamp: top-stamp-force
 	@$(TOP_STAMP) $@ $(BANK_TREE_SOURCE) flow/common/platform.tcl flow/top/bank_view_tree.tcl flow/top/bank_view.sdc
@@ -170,7 +172,7 @@ $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/route.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
 		flow/common/cell_report.py flow/common/stream_gds.py flow/common/layout_image.py flow/top/final.tcl \
-		constraints/$(TOP).func.sdc
+		constraints/$(TOP).func.sdc $(BANK_GDS)
 
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp
 	$(call top_stage,scan,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/scan.tcl)

@@ -43,15 +43,18 @@ puts $report [format "%-24s %10.1f %%" "utilization" [cell_list $out/final_cells
 close $report
 exec python3 flow/common/cell_report.py --list $out/final_cells.txt >> $out/final.rpt
 
-set paths $out/final_timing.rpt
-report_clock_skew > $paths
+sta::redirect_string_begin
+report_clock_skew
 foreach corner $corners {
   report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 >> $paths
+    -fields {slew cap fanout} -digits 1
   report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 >> $paths
+    -fields {slew cap fanout} -digits 1
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set paths [open $out/final_timing.rpt w]
+puts $paths [sta::redirect_string_end]
+close $paths
 
 # GDS
 # The bank's own GDS is merged when its final stage has written one. Without it the bank cell stays

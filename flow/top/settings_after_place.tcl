@@ -22,4 +22,4 @@ set route_threads 8
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set gds_allow_empty {fakeregfile_.*}
-set bank_gds build/rop_bank/final.gds
+set bank_gds $::env(BANK_GDS)
