@@ -12,6 +12,9 @@ include tests/scan_shift/scan_shift.mk flow/flat/flat.mk flow/top_checks.mk
 help:
 	@echo "targets: check model-test bench fourstate idle-power synth-bank place-bank synth-top place-top signoff"
 
-.PHONY: check
+.PHONY: check signoff
 check:
 	bash tests/check.sh
+
+signoff:
+	bash tests/signoff.sh

@@ -2,26 +2,8 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/check
-passed=0
-failed=0
-names=()
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    local start=$SECONDS
-    if "$@" > "build/check/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "--- $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        names+=("$name")
-        echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
-        tail -n 30 "build/check/$name.log"
-    fi
-}
-
+log_dir=build/check
+source tests/steps.sh
 
 step model make model-test
 step function-top signoff run signoff/mielec_rop.toml --only lock,design,bench,mutants,coverage --out build/check/signoff_function_top -j 8
@@ -43,9 +25,4 @@ step floorplan-top make check-floorplan-top
 step floorplan-top-fault make check-floorplan-top-fault
 step early-top signoff run signoff/mielec_rop.toml --early build/mielec_rop/place.odb --out build/check/signoff_early_top
 
-echo
-if [ $failed -gt 0 ]; then
-    echo "failed: ${names[*]}"
-fi
-echo "checks: $passed passed, $failed failed"
-[ $failed -eq 0 ]
+summary checks
