@@ -18,10 +18,12 @@ netlist reader of OpenROAD takes none.
 Bank views
 ----------
 
-``make bank-views`` writes the bank's abstract (``write_abstract_lef -bloat_occupied_layers``,
-so that M1 to M6 are blocked over the bank) and one timing model a corner (SS, TT, FF), each in
-its own session, from the bank's placed database. The models are written from a clock-only SDC
-without a driving cell, since the top's constraints give the drivers and the derates.
+The top reads the bank's hand-off views (``build/rop_bank/views``, written by ``make views-bank``):
+the abstract (``write_abstract_lef -bloat_occupied_layers``, so that M1 to M6 are blocked over the
+bank) and one timing model a corner (SS, TT, FF), each written in a session of its own from an SDC
+without a driving cell. For an early start, ``make bank-views`` writes the same views from the
+bank's placement into a folder of the top's own, and CI places the top on those (the variables
+are in ``flow/top.mk``).
 
 Floorplan
 ---------
@@ -33,27 +35,29 @@ column has one point, and the spine is the only flexible cell. Its width is boun
 by the north pins rather than by its area, so the smallest die follows from the narrowest
 spine. Every size is read from the bank LEF and the technology, never typed.
 
-* The 745 north pins (both quad ports and ``clk``) sit on M5 and M7 at two-track spacing, which
-  gives 1/0.096 + 1/0.128 = 18.2 pins per micron. The pin zone is 745 / 18.2 = 40.9 um, rounded
-  up to 41.088 um so that both layers end on a whole slot.
-* The spine is the pin zone plus a halo of 1.08 um at each bank's port edge, 43.248 um.
+* The 745 north pins (both quad ports and ``clk``) sit on M5 and M7 at three-track spacing, which
+  gives 1/0.144 + 1/0.192 = 12.2 pins per micron. The pin zone is 745 / 12.2 = 61.3 um, rounded
+  up to 61.632 um so that both layers end on a whole slot. At two-track spacing (41.1 um) the
+  spine's global route overflowed under the pins (runs P3 and P4).
+* The spine is the pin zone plus a halo of 1.08 um at each bank's port edge, 63.792 um.
 * The core margin is four rows (1.08 um) on every side. It keeps the straps out of the pin
   zones, and it is an odd multiple of half an M4 pitch, so the flipped south banks sit with
   their flipped edge on the M4 grid while the north banks sit on it unflipped.
 * The channel between the north and south banks of a side is the largest that stays within
-  the specification's 12 um on the row and M4 grids.
+  the specification's 12 um on the row and M4 grids. Rows are cut back to the spine there, so the
+  channels carry only wires and straps.
 
-With the bank at 79.92 x 129.6 um the die is 205.254 x 273.24 um and the channel 11.88 um.
+With the bank at 79.92 x 129.6 um the die is 225.828 x 273.24 um and the channel 11.88 um.
 The banks are found by their master and placed by the corner in their name.
 
-========== =========== ============= ====================
-instance   orientation lower left    port edge
-========== =========== ============= ====================
-u_bank_ne  R0          124.248 142.56 west, to the spine
-u_bank_se  MX          124.248 1.08   west, to the spine
+========== =========== ============== ====================
+instance   orientation lower left     port edge
+========== =========== ============== ====================
+u_bank_ne  R0          144.792 142.56 west, to the spine
+u_bank_se  MX          144.792 1.08   west, to the spine
 u_bank_nw  MY          1.08 142.56    east, to the spine
 u_bank_sw  R180        1.08 1.08      east, to the spine
-========== =========== ============= ====================
+========== =========== ============== ====================
 
 The resolve port and the test ports are on the south edge over the spine. The spine's
 decoder and crossbar are drawn to the north half by the quad pins, and the normalizers and
@@ -63,7 +67,7 @@ and stopped global placement (GPL-0301), so the flow has none.
 Power grid
 ----------
 
-M1 and M2 rails and M5 and M6 straps serve the spine and the channels. M7 straps (0.544 um,
+M1 and M2 rails and M5 and M6 straps serve the spine. M7 straps (0.544 um,
 5.12 um pitch) run over the whole core and are joined to the banks' M6 pins by a macro grid.
 M8 and M9 straps are 1.6 um wide at a 10 um pitch, so every 16 um bump pad covers at least one
 strap of its own rail. Via arrays between M6 and M7 use a cut pitch of 0.078 um and between M8
@@ -71,17 +75,51 @@ and M9 of 0.114 um, because the default arrays break the kit's cut spacing.
 
 The supply is fed from bumps, each rail on a 50 um lattice and the VSS lattice offset by half a
 pitch in both axes. Every M9 strap of a pad's rail under the pad gets feed points along its
-length under the pad. The PDN stage writes them to ``build/mielec_rop/power_sources.txt`` in the
-form of ``power.sources`` for the static IR check.
+length under the pad. The grid stage writes them as ``power.sources`` to
+``build/mielec_rop/power_sources.toml``, and ``make power-sources-top`` copies them to
+``signoff/mielec_rop.sources.toml``, which the configuration includes. CI checks that the two
+agree.
 
 Placement
 ---------
 
 Every ``DFFHQN`` is replaced by the ``SDFH`` of the same drive and flavour, except the two
-flops of the reset synchronizer. Global placement is timing driven on four threads. Eight scan
-chains of equal length are then stitched through the spine's flops by location, from
-``scan_in[i]`` to ``scan_out[i]``. The bank chains are not yet part of them. ``repair_design``
-and legalization follow.
+flops of the reset synchronizer. Global placement is timing driven on four threads.
+
+Scan chains
+-----------
+
+Each of the eight chains runs from ``scan_in[i]`` through a spine segment of 865 or 866 flops and
+two chains of one bank to ``scan_out[i]``. Chain i passes bank i/2 and its chains 2(i%2) and
+2(i%2)+1, as the RTL wires them. The scan stage cuts the spine into strips by location and
+stitches each strip in bands. After the clock tree the tree stage walks each segment again, leaf by
+leaf from the latest clock leaf, nearest neighbour within a leaf, so that no hop runs from an early
+leaf to a late one (``flow/top/scan_order.tcl``). Before that, the hops needed 7,419 hold buffers
+(run P4).
+
+Clock tree
+----------
+
+- Clock gates with more than 64 registers, and only registers behind them, are split by location
+  into copies ahead of the tree (``flow/common/gate_split.tcl``, 44 gates into 102 copies).
+- The banks' clock pins are taken off the net, and the tree builder balances the spine's own
+  registers and gates, with each gate's subtree counted into its arrival. With
+  ``-no_insertion_delay`` the gated branches had run 150 ps late (run P3).
+- The banks get a trunk of three BUFx12f: one at the clock pin, one in the middle of the spine and
+  one beside each bank's clock pin.
+- Every path across a bank edge starts or ends at a port flop on the bank's ungated clock, so the
+  spine's mean arrival is brought to the banks' port flops' arrival (the bank pin's arrival plus
+  the view's ``min_clock_tree_path``) by a chain of BUFx4 ahead of the spine's root.
+- The SDC is read again on the built tree, since the port budgets count from the mean arrival.
+  Setup and hold are then repaired together, scan hops included, with a hold margin of 16 ps
+  beyond the uncertainty. Flat timing read up to 9 ps less hold at the banks' input registers than
+  the bank views gave.
+
+Global route
+------------
+
+Global route on M2 to M7 with a 25% adjustment, then setup and hold repair on the routed
+parasitics and an incremental reroute, in a stage of its own (``make groute-top``).
 
 Results
 -------

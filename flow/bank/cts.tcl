@@ -148,7 +148,7 @@ corner_summary $report $corners
 
 # TIMING REPAIR
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 

@@ -25,8 +25,11 @@ puts $report "global route"
 corner_summary $report $corners
 
 # REPAIR ON GLOBAL ROUTES
+# Setup is repaired to a margin here, since the extracted routes have read up to 8 ps slower than
+# the global ones (runs R2 and R3).
+set route_setup_margin 10
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

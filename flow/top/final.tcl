@@ -28,8 +28,8 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # PARASITICS
-define_process_corner -ext_model_index 0 $kit_dir/rcx_patterns.rules
-extract_parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out/final.spef
 foreach corner $corners {
   read_spef -corner $corner $out/final.spef

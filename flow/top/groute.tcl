@@ -24,7 +24,11 @@ set report [open $out/groute.rpt w]
 # GLOBAL ROUTE
 # Supplies stay on M8 and M9 as the grid made them. The router stops with an error if overflow is
 # left after its congestion passes, and the report names the crowded region.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+# Larger adjustments on M2 and M3 (0.4 and 0.3, 0.15 above M4) left overflow under the quad pins
+# after 19 extra iterations, where 25% on every layer cleared it in five.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose} message]} {
   puts $report "global route failed: $message"

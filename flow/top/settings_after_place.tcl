@@ -12,12 +12,12 @@ set bank_clock_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L       ;# ahead of the spine tree, to meet the banks' latency
 set delay_chain_limit 40
 set bank_latency_report $::env(BANK_LATENCY_REPORT)
-set hold_margin 10                      ;# ps beyond the hold uncertainty, as in the bank
+set hold_margin 16                      ;# ps beyond the hold uncertainty, as in the bank
 set hold_buffer_percent 30              ;# scan hops included
 
 # ROUTING
-set route_adjustment 0.25
-set route_threads 8
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_threads 12
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
