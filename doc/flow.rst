@@ -136,9 +136,9 @@ and bit 0 of ``frag_valid``, ``credit_return`` and ``credit_idle`` belong to lan
 Power grid
 ----------
 
-M1 and M2 rails follow the rows. M5 (0.12 um) and M6 (0.288 um) straps alternate VDD and VSS every
-2.7 um, in an odd count centred on the die, so the grid looks the same in R0, MX, MY and R180 and
-meets the top's straps in every copy. The supply pins are the M6 straps.
+M1 and M2 rails follow the rows. M6 straps (0.288 um) alternate VDD and VSS every 2.7 um and M5
+straps (0.12 um) every 1.35 um, each in an odd count centred on the die, so the grid looks the same
+in R0, MX, MY and R180 and meets the top's straps in every copy. The supply pins are the M6 straps.
 
 Each macro draws about 9 mA at sign-off's power (its Liberty's internal power and the
 specification's 1.0 or 1.5 mW) through M4 bars across its width, 18 a net. With the core's M5
@@ -146,7 +146,9 @@ straps every 5.4 um a net, only one or two straps reached a macro's bars, and th
 macros was 1.16% on VDD and 1.74% on VSS (run R1). A macro grid now puts M5 straps of 0.12 um over
 each macro, VDD and VSS alternating every 0.54 um, joined to the bars below and to the M6 straps
 above, and the core straps stop at the macro's halo. With the macros' power alone the drop fell
-to 0.34% and 0.30%. The closing notes' ``-cut_pitch`` rules are for the
+to 0.34% and 0.30%. Sign-off then found the worst drop at cells on the channel between the macro
+columns (0.62% and 0.69%, run R2), 3.6 to 4.1 um along their M2 rails from the nearest M5 strap of
+their net. With the M5 straps at half the spacing the bank passed (run R3). The closing notes' ``-cut_pitch`` rules are for the
 M6 to M7 and M8 to M9 connections, which the top level makes over the bank. The bank's grid ends on
 M6 and needs none.
 
