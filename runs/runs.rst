@@ -107,3 +107,25 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - 0
      - 28,432, 52.6%
      - :doc:`r2_bank_ir_rtl`
+   * - T1
+     - 991c399, bank views of R2
+     - mielec_rop
+     - detailed route, stopped
+     - 0.0 (repaired on the routes)
+     - 0
+     - +12.9 SS, +3.0 FF (global routes)
+     - 0
+     - 147 markers after 13 passes
+     - 44,001 with taps, 78.3%
+     - :doc:`t1_top_first_route`
+   * - R3
+     - aecb54c
+     - rop_bank
+     - GDS, whole sign-off run
+     - -5.0 (SS, extracted)
+     - -6.4
+     - +16.1 SS, +7.0 FF
+     - 0
+     - 0
+     - 52.6%
+     - :doc:`r3_bank_grid_skew`
