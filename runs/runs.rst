@@ -129,3 +129,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - 0
      - 52.6%
      - :doc:`r3_bank_grid_skew`
+   * - R4
+     - 9c06c77
+     - rop_bank
+     - GDS, whole sign-off run
+     - -3.8 (SS, extracted)
+     - -4.3
+     - +15.8 SS, +4.8 FF
+     - 0
+     - 0
+     - 28,274, 52.7%
+     - :doc:`r4_bank_route_margin`
