@@ -352,18 +352,13 @@ The early sign-off run (``signoff run signoff/rop_bank.toml --early build/rop_ba
 judges the SDCs, constraints, exceptions and taps. The flow's part of the configuration (modes, port
 budgets and the scan insertion) is in ``signoff/rop_bank.toml``.
 
-Not done yet
-------------
+Open items
+----------
 
 - The shift mode is not timed in the flow's own reports. Its hold checks are those of the
-  functional mode, which the flow repairs, and its setup has 10 ns.
-- A whole sign-off run on ``final.odb`` and ``final.gds`` (``make signoff-bank``) fails static IR
-  drop in the bank's own grid: 1.155% on VDD and 1.738% on VSS against 0.5%, worst at the lane 1
-  revealage macro (74.6, 26.9 um). The macro grid reaches the macros' M4 bars only from the M5
-  straps.
-- The same run's ``rtl`` check finds 604 of 3,556 registers and 42 macro inputs (read address and
-  read enable of every macro) whose next state differs from the RTL from random start states.
-  ``equiv`` (final netlist against ``synth.v``) and ``gatesim`` (every testbench run on the final
-  netlist) pass, so the difference lies between the RTL and synthesis.
+  functional mode, which the flow repairs, and its setup has 10 ns. Sign-off times it.
+- Setup misses by 3.8 ps at SS on two endpoints of lane 0 (``l4_partial_reveal`` to
+  ``l5_reveal``, twenty cells deep and all SLVT, run R4). The route stage's repair stops at about
+  -40 ps on the global routes. Useful skew on the ``l5_reveal`` leaf is the next step.
 - The ungated port flops arrive about 30 ps after the register mean at SS. Balancing them closer to
   the mean would cut the hold buffers at the ports.
