@@ -14,18 +14,20 @@ shares are in ``flow/common/`` and take the level's settings file as ``LEVEL_SET
 Stages
 ------
 
+Wall times are those of runs R3 (to the tree) and R4 (routing on), on four threads.
+
 =============  ============================  ===================  =========
 stage          script                        checkpoint           wall time
 =============  ============================  ===================  =========
-synthesis      ``flow/common/synth.tcl``     ``synth.v``          17 s
+synthesis      ``flow/common/synth.tcl``     ``synth.v``          18 s
 floorplan      ``flow/bank/floorplan.tcl``   ``floorplan.odb``    6 s
 power          ``flow/bank/pdn.tcl``         ``pdn.odb``          12 s
-placement      ``flow/bank/place.tcl``       ``place.odb``        178 s
+placement      ``flow/bank/place.tcl``       ``place.odb``        148 s
 scan chains    ``flow/bank/scan.tcl``        ``scan.odb``         1 s
-clock tree     ``flow/bank/cts.tcl``         ``cts.odb``          238 s
-routing        ``flow/bank/route.tcl``       ``route.odb``        2,835 s
-final          ``flow/bank/final.tcl``       ``final.odb``, GDS   45 s
-views          ``flow/bank/views.tcl``       ``views/``           57 s
+clock tree     ``flow/bank/cts.tcl``         ``cts.odb``          248 s
+routing        ``flow/bank/route.tcl``       ``route.odb``        3,167 s
+final          ``flow/bank/final.tcl``       ``final.odb``, GDS   58 s
+views          ``flow/bank/views.tcl``       ``views/``           65 s
 =============  ============================  ===================  =========
 
 Targets: ``make synth-bank``, ``floorplan-bank``, ``pdn-bank``, ``place-bank``, ``scan-bank``,
@@ -278,25 +280,24 @@ because the platform's ``.lyt`` names them relative to the DEF's folder and a st
 would lose its vias. The macros have no layout and stay empty cells (``fakeregfile_.*`` is allowed
 empty). ``final.png`` is the layout picture.
 
+These are the figures of run R4.
+
 =============================  ==========
 figure (extracted, SPEF)       value
 =============================  ==========
-setup WNS (SS)                 7.4 ps
-hold WNS (SS)                  22.8 ps
-setup WNS (FF)                 360.4 ps
-hold WNS (FF)                  6.7 ps
-setup and hold TNS             0 ps
-utilization (fill aside)       52.6%
-standard cells (taps aside)    28,548
-buffers                        10,327
-SLVT share                     15.5%
+setup WNS (SS)                 -3.8 ps
+hold WNS (SS)                  15.8 ps
+setup WNS (FF)                 363.2 ps
+hold WNS (FF)                  4.8 ps
+setup TNS (SS)                 -4.3 ps
+utilization (fill aside)       52.7%
+standard cells (taps aside)    28,274
+SLVT share                     18.1%
 router violations              0
 =============================  ==========
 
 The 10 ps hold margin applies only in the repairs, so these hold figures are slack beyond the 8 ps
-uncertainty. The worst hold at FF (6.7 ps) is from ``cfg_clear_rgba[22]`` into its port flop, whose
-clock arrives at 224.7 ps against 160.5 ps at the reference register of the port budgets. The
-extracted routing left that path 3.3 ps short of the margin.
+uncertainty. The extracted routing leaves the worst hold at FF 5 ps short of the margin.
 
 ``flow/bank/views.tcl`` writes the hand-off views into ``build/rop_bank/views/``, one openroad
 session each:
