@@ -17,7 +17,14 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 
 # FILL
-filler_placement $fill_cells
+# Each gap takes a filler of its neighbours' Vt, so every filler kind is given in every flavour.
+set fillers {}
+foreach name $fill_cells {
+  foreach vt $repair_vts {
+    lappend fillers [kit_cell [regsub {_ASAP7_75t_.*$} $name {}] $vt]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
