@@ -28,17 +28,6 @@ proc chain_successor {net spine} {
   return [lindex $found 0]
 }
 
-proc last_hop {bank_pin} {
-  set iterm $bank_pin
-  while {1} {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} { error "scan order: chain input [$bank_pin getName] has no driver" }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return $iterm }
-    set iterm [$inst findITerm A]
-  }
-}
-
 proc clock_arrival {inst} {
   return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
 }
@@ -60,7 +49,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend segment $item
     set net [[$item findITerm QN] getNet]
   }
-  set tail [last_hop $item]
+  set bank_pin $item
   set first_net [[[lindex $segment 0] findITerm SI] getNet]
 
   # Leaves and their mean arrival at SS
@@ -113,8 +102,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts $order_report [format "%d %d %s %.1f" $chain $position [string map {\\ {}} [$inst getName]] $arrival]
     incr position
   }
-  $tail disconnect
-  $tail connect $net
+  # The bank's chain input is joined to the new last flop itself. Moving the last buffer ahead of it
+  # instead would also move any functional load that the buffer drives (run T2).
+  $bank_pin disconnect
+  $bank_pin connect $net
   incr reordered [llength $walk]
 }
 close $order_report
