@@ -121,28 +121,34 @@ Global route
 Global route on M2 to M7 with a 25% adjustment, then setup and hold repair on the routed
 parasitics and an incremental reroute, in a stage of its own (``make groute-top``).
 
+Detailed route and final
+------------------------
+
+The detailed router runs six passes (``flow/top/route.tcl``) and the layout goes on with whatever
+markers remain, which sign-off's routing and drc checks then report. In run T1 the router was still
+at 147 markers after thirteen passes of five to seven minutes each. The final stage places fillers
+of every Vt, writes the database, DEF and netlist ahead of extraction, extracts with OpenRCX, and
+streams the GDS with the bank's GDS merged.
+
 Results
 -------
 
-These figures come from run C1 (``make check`` in a clean checkout), with the bank's placed
-database as its view. Bank timing rests on that view and is an estimate.
+These figures come from run T2 (``runs/t2_top_first_signoff.rst``), on the bank of run R4.
 
 ============================== ===========================
 item                           result
 ============================== ===========================
 spine cells, synthesized       36,535 (planned 18,000)
-spine cells, placed            38,919
+spine cells, routed            43,281 and 3,016 taps
 flops                          6,927, all but the two synchronizer flops scan
-SLVT share                     0 %
-setup WNS at SS, placed        +15.8 ps
-setup TNS at SS, placed        0
-synthesis time                 44 s (the reset-fold proof runs apart, about 17 min)
-floorplan, grid, placement     6 s, 1 s, 2.5 min
+clock gates                    72 from synthesis, 174 after the split
+SLVT share                     0.3 %
+setup WNS / TNS at SS          -51.2 ps / -3,898 ps (extracted)
+hold WNS at SS / FF            +22.7 ps / +7.2 ps (extracted, bank views)
+router markers                 2,502, under the quad pins
+die                            225.828 x 273.24 um
 ============================== ===========================
 
-The first placement of the full RTL missed by 177 ps in the normalizer, on a synthesis that had
-started before the divider's last rewrite (run P2). The normalizer now rounds in its fifth stage and
-hands the output buffer registered values.
-
-After placement the spine's scan chains and clock tree are built, but global routing overflows
-under the quad pin zone (run P3).
+The setup miss and most router markers lie under the quad pins. Global route repaired setup to
+-14.9 ps, and the detailed router's detours there cost the rest. The final netlist also carries a
+fault of the scan reorder, which the script no longer makes (see the run's record).

@@ -140,3 +140,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - 0
      - 28,274, 52.7%
      - :doc:`r4_bank_route_margin`
+   * - T2
+     - f97e6ea, bank views of R3 (R4 at sign-off)
+     - mielec_rop
+     - GDS, whole sign-off run
+     - -51.2 (SS, extracted)
+     - -3,898
+     - +22.7 SS, +7.2 FF
+     - 0
+     - 2,502 router markers
+     - 43,281, 78.6%
+     - :doc:`t2_top_first_signoff`

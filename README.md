@@ -6,65 +6,71 @@ and revealage for one 64x32-pixel tile in 24 SRAM macros, and resolves the tile 
 at two RGBA16F pixels per clock. It is built in ASAP7 at 960 MHz as a spine with four copies of one
 hardened bank partition (`rop_bank`, two lanes and six macros) placed R0, MX, MY and R180 around it.
 
-<img src="runs/top_place.png" width="260" alt="placed top level, run C1: spine cells in the middle column, bank outlines on both sides">
+<img src="runs/top_final.png" width="300" alt="routed top level, run T1: the spine in the middle column and the four banks around it">
 
-The picture is the placed top level of run C1: the spine's cells in the middle column and the four
-bank outlines around it.
+The picture is the routed top level of run T1: the spine in the middle column, with its quad pins
+on the north edge, and the four bank copies around it.
 
-**Status: not signed off.** The bank is routed to GDS and has had one whole `signoff run` (run R1):
-every check passes except its static IR drop and the comparison of its final netlist with the RTL.
-The top level is placed on its designed floorplan at 960 MHz and has its scan chains and clock tree,
-but its global route overflows under the quad pins (run P3), so it has no routed layout or sign-off
-run yet. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** Both levels have a routed GDS and a whole `signoff run` each (runs R4
+and T2), and every miss stands in `signoff/pending` with its figure.
+
+- The bank (`rop_bank`) passes 26 of its 27 checks, among them static drop, DRC, LVS, gate-level
+  simulation and the RTL comparison. Setup misses by 3.8 ps at SS on two endpoints of one lane.
+- The top (`mielec_rop`) stops short: its detailed router left 2,502 markers, setup misses by 51 ps
+  at SS, and the scan reorder after the clock tree moved some functional loads with the chain's last
+  buffer, so the final netlist fails gate-level simulation and equivalence. The flow script is fixed
+  (commit be42921), and the layout needs the top's tree stage and everything after it again.
 
 ## Targets and results
 
-Figures are from run C1 (commit 5d97110, `make check` in a clean clone, recorded in
-`runs/c1_clean_checkout.rst`) and run R1 (commit 4455442, the routed bank and its whole sign-off run,
-`runs/r1_bank_routed.rst`). Timing at placement uses ideal clocks.
+Figures are from runs R4 (the bank, `runs/r4_bank_route_margin.rst`), T2 (the top,
+`runs/t2_top_first_signoff.rst`) and C2 (`make check` in a clean clone, `runs/c2_clean_checkout.rst`).
+The bench figures are those of the RTL and of the bank's final netlist.
 
-| target | specification | measured | where |
+| target | specification | measured | run |
 |---|---|---|---|
-| clock | 960 MHz (1041.7 ps) at SS, 5% OCV, 30 ps uncertainty | bank +7.4 ps routed and extracted; top +15.8 ps at placement | R1, C1 |
-| hold, SS and FF | no violation | bank +22.8 ps at SS, +8.2 ps at FF; top not routed | R1 |
-| throughput | at least 7.97 fragments per clock | 7.9948 | C1, bench workload run |
-| resolve | 1,024 clocks a tile | 1,024 | C1, bench workload run |
-| resolve latency | at most 12 edges, every bank | 11 at each of the four banks | C1, bench idle run |
-| bank cells | about 21,000 (the limits' `cells` is 42,000) | 19,154 at synthesis, 28,548 routed | C1, R1 |
-| top cells | about 18,000 (the limits' `cells` is 36,000; the size check allows 1.5 times it) | 36,535 at synthesis, size check passed | C1 |
-| SLVT | at most 32% at each level | bank 15.5% routed, top 0% at placement | R1, C1 |
-| bank utilization | 53% final | 52.6% routed | R1 |
-| bank aspect | height 1.6 x width | 1.622 (79.92 x 129.60 um) | C1 |
-| channels | at most 12 um | 11.88 um | C1 |
-| idle power | at most 15% of full load | 3.79% (1.756 of 46.35 mW), an estimate on the placed netlists | `make idle-power` at ddd5009 |
-| static IR drop | bank 0.5%, top 2.5% | bank VDD 1.155%, VSS 1.738% (open); top not measured | R1 |
-| DRC, LVS | clean | bank clean; top not routed | R1 |
-
-`LANES_PER_BANK` is 2: the bank's 19,154 cells at synthesis are the nearest to the planned 21,000.
-The spine comes out at twice its planned size (see `runs/c1_clean_checkout.rst`).
+| clock | 960 MHz (1041.7 ps) at SS, 5% OCV, 30 ps uncertainty | bank -3.8 ps on 2 endpoints (open); top -51.2 ps on 228 endpoints (open) | R4, T2 |
+| hold, SS and FF | no violation | bank +4.8 ps at FF; top +7.2 ps at FF (flow's extraction) | R4, T2 |
+| throughput | at least 7.97 fragments per clock | 7.9948 | R4 |
+| resolve | 1,024 clocks a tile | 1,024 | R4 |
+| resolve latency | at most 12 edges, every bank | 11 at each of the four banks | R4 |
+| bank cells | about 21,000 (the limits' `cells` is 42,000) | 18,943 at synthesis, 28,274 routed | R4 |
+| top cells | about 18,000 (the limits' `cells` is 36,000) | 36,535 at synthesis, 43,281 routed | T2 |
+| SLVT | at most 32% at each level | bank 18.1%, top 0.3% (`make check-vt`) | R4, T2 |
+| bank utilization | 53% final | 52.7% | R4 |
+| channels | at most 12 um | 11.88 um (`make check-floorplan-top`) | T2 |
+| idle power | at most 15% of full load | 3.79% on the placed netlists; not measured on the final ones (the top's fails its runs) | `make idle-power` at ddd5009 |
+| static IR drop | bank 0.5%, top 2.5% | bank 0.335%; top not computed (its workload fails) | R4, T2 |
+| DRC, LVS | clean | bank clean; top 2,502 router markers, bank copies misplaced in its GDS | R4, T2 |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.7% (in CI) | R4, T2 |
 
 ## Using it
 
 ```
 make check          # the landing checks, as CI runs them (about 14 minutes)
+make signoff        # both levels to GDS, sign-off at each level and the own checks (hours)
 make bench          # the twelve bench runs on the RTL
 make model-test     # the reference model's unit tests
-make place-bank     # bank: synthesis, floorplan, power grid, placement
-make final-bank     # bank: scan, clock tree, routing, fill, GDS (build/rop_bank/final.gds)
-make views-bank     # bank: LEF, Liberty per corner, netlist and SPEF for the top
-make place-top      # top level, after the bank
-make cts-top        # top level: scan chains through the banks, clock tree
-make idle-power     # idle against full-load standard-cell power
-make prove-fold-bank prove-fold-top   # proof of the reset fold ahead of clock gating
+make views-bank     # bank: synthesis to GDS, then LEF, Liberty per corner, netlist and SPEF
+make signoff-bank   # the bank's whole sign-off run (build/signoff/rop_bank)
+make final-top      # top level: synthesis to GDS, on the bank's views
+make signoff-top    # the top's whole sign-off run (build/signoff/mielec_rop)
+make flat-timing    # both levels timed flat in OpenSTA, every mode at SS and FF
+make scan-shift-bank scan-shift-top   # shift a pattern through every scan chain
+make idle-power POWER_STAGE=final     # idle against full-load power on the final netlists
+make check-floorplan-bank check-floorplan-top check-vt   # floorplan figures and SLVT share
+make prove-fold-bank prove-fold-top prove-reset-bypass   # proofs behind the flow and the SDC
 ```
 
-`.ci/run` installs what the checks need and runs `make check`. `build/` is the output folder; it may
-be a link to a cache folder.
+Each own check has a fault target (`…-fault`) that feeds it a bad input and passes only if the
+check fails on it. `.ci/run` installs what CI needs and runs `make check`. `build/` is the output
+folder; it may be a link to a cache folder. Stages are redone when the content of their inputs
+changes.
 
 The project needs these tools, as installed on the `chip` machine: `signoff` 1.6 (the sign-off
-command; only its SIGNOFF PASS signs the design off), Yosys 0.69 with `read_slang`, OpenROAD 26Q2,
-Verilator 5.046, Icarus Verilog 13, KLayout 0.30 and Python 3 with numpy. The ASAP7 platform files
-are read where they lie in `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
+command; only its SIGNOFF PASS signs a level off), Yosys 0.69 with `read_slang`, OpenROAD 26Q2,
+OpenSTA, Verilator 5.046, Icarus Verilog 13, KLayout 0.30 and Python 3 with numpy. The ASAP7
+platform files are read where they lie in `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 
 ## Layout of the repository
 
@@ -73,33 +79,55 @@ are read where they lie in `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), design review, flow notes |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the SRAM macro models |
 | `model/` | bit-exact Python reference model and its unit tests |
-| `tb/`, `tests/` | self-checking testbench, case generator and generated cases |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD scripts by stage, make fragments, floorplan check |
-| `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
-| `runs/` | table of runs and their records |
+| `tb/`, `tests/` | self-checking testbench, case generator and cases, scan shift bench, check suites |
+| `constraints/` | SDC by level and mode (`func`, `shift`), and the proof behind the shift mode's exception |
+| `flow/` | Yosys and OpenROAD scripts by stage, make fragments, floorplan, SLVT and flat timing checks |
+| `signoff/`, `designs/` | sign-off configurations, locked limits, bump feed points, open items |
+| `runs/` | table of runs, their records, layout pictures and `signoff.csv` |
+
+## RTL freeze
+
+The RTL is frozen at commit 5c667b3, its last change (see the specification, section "RTL freeze").
+After the freeze an RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Open items
 
-- The bank's IR drop (its grid reaches the macros' M4 bars only from M5) and its rtl comparison.
-- Routing of the top level: global routing overflows in the spine under the quad pin zone (run P3),
-  then GDS and the whole `signoff run`. Hold on the top's scan hops is not repaired.
-- The scan shift simulation through every chain, flat timing across both levels, idle power on the
-  final netlists, IR drop at the top.
-- Coverage is not yet part of CI; a run outside CI gave 100% of lines and 99.4% of branches.
-- The reset-fold proof runs outside CI because it takes about 17 minutes on the top level.
-- RTL freeze is not declared.
+Every item below is a row in `signoff/pending`, with its figure.
+
+- Top: rebuild from the clock tree stage with the fixed scan reorder (commit be42921), which
+  clears the gate-level, equivalence, RTL, power and IR misses of run T2.
+- Top: the detailed router leaves 2,502 markers under the quad pins after six passes, and stalled
+  near 150 after thirteen in run T1. The pin zone needs room for the router (fewer cells right under
+  the pins, or pins on fewer tracks a layer); until then setup misses by 51 ps and 69 pins miss the
+  slew limit there.
+- Top: the GDS places the mirrored bank copies away from their database places (lvs).
+- Top: clock slew at TT at 27 clock pins, and the top's hold at the banks' input registers, which
+  flat timing reads 2.5 ps short at FF.
+- Bank: setup misses by 3.8 ps on two endpoints of lane 0 (useful skew on the `l5_reveal` leaf is
+  the next step), which also keeps the top's levels check open.
+- Idle power on the final netlists waits for a top netlist that passes its bench runs.
+
+Own checks that run: flat timing (`make flat-timing`), scan shift at both levels (passes), the
+floorplan checks at both levels (pass), SLVT share (passes), the four-state check (passes, in CI),
+the reset-fold proofs and the reset bypass proof behind the shift mode's hold exception (in CI).
 
 ## Known weaknesses
 
-- Three mutants survive at the top level (27 of 30 caught, 19 of 20 in control logic): `wake_next`
-  stuck at 1 in `rop_bank_wake` (power only, no port changes), the hold input of one wire station's
-  enable mux (it changes `rreq_index` only on clocks without a request) and the `!scan_en` term in
-  `rop_sram_64x64` (the bench never raises `scan_en`, because a clock with `scan_en` at 1 loses the
-  tile state in the netlists). signoff's proof timed out on the first two.
+- Three mutants survive at the top level (27 of 30 caught, 19 of 20 in control logic) and one at
+  the bank (29 of 30). No bench test within the interface kills them: `wake_next` stuck at 1 in
+  `rop_bank_wake` changes power only; one wire station's hold input reloads a bit that the bank
+  reads only with a fresh request; the `!scan_en` term in `rop_sram_64x64` shows only if `scan_en`
+  rises without the reset that the interface requires after a shift; the bank's survivor (a
+  constant in the one-minus-alpha adder's rounding) is equivalent over all 65,536 alpha values.
+  signoff's proofs ran out of time on them, so they count as survivors.
 - The one-lane setting (`LANES_PER_BANK = 1`) elaborates with five macros a bank but does not
   work: both pixels of a pair sit in different words of the one revealage macro, so the odd pixel is
   not returned, and the spine assumes two lanes a bank.
 - Icarus cannot compile the RTL's variable indexes into multi-dimensional packed arrays, so the
   four-state check runs on the RTL as Yosys elaborates it (`make fourstate`).
-- The spine is twice its planned size, and its column is dense for routing.
+- The spine is twice its planned size. Its north pins stand three tracks apart, which makes the
+  spine 63.8 um wide and the die 225.8 x 273.2 um against the plan's 197 x 254 um.
+- The quad inputs' registers sit on the latest clock leaves, about 30 ps after the mean arrival
+  from which the port budgets count, so each input takes about two hold buffers under the pins.
+- The top-level coverage misses one branch (`rop_fp16_sub.sv`, line 46) that no input reaches:
+  the normalizer's subtractor always subtracts from 1.0.
