@@ -704,3 +704,11 @@ The setting has two limitations. The two pixels of a pair sit in different words
 revealage macro, so the bank reads only the even pixel and returns zeros in
 ``rrsp_data[159:80]``. The spine is built for two lanes a bank and does not assemble with
 one. The setting therefore serves only to check that the bank elaborates with five macros.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5c667b3, its last change. No miss of the layout and sign-off runs
+since then at either level is traced to the RTL, and coverage of lines and branches (at least 90%
+at each level) runs in CI with the bench and the mutants. After the freeze an RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit message.
