@@ -151,3 +151,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - 2,502 router markers
      - 43,281, 78.6%
      - :doc:`t2_top_first_signoff`
+   * - C2
+     - 4d8bc89
+     - both
+     - ``make check``, 17 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`c2_clean_checkout`

@@ -47,7 +47,7 @@ The bench figures are those of the RTL and of the bank's final netlist.
 ## Using it
 
 ```
-make check          # the landing checks, as CI runs them (about 14 minutes)
+make check          # the landing checks, as CI runs them (about 15 minutes)
 make signoff        # both levels to GDS, sign-off at each level and the own checks (hours)
 make bench          # the twelve bench runs on the RTL
 make model-test     # the reference model's unit tests
