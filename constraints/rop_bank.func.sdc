@@ -26,7 +26,10 @@ source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
 set spine_inputs [get_ports {frag_* rreq_* cfg_* wake rst_n}]
 set_input_delay {*}$spine -max 520 $spine_inputs
-set_input_delay {*}$spine -min 0 $spine_inputs
+# The hold budget allows for a spine launch up to 18 ps ahead of the port flops and the
+# timing views' 10 ps of error against flat timing.
+set input_hold_budget -28
+set_input_delay {*}$spine -min $input_hold_budget $spine_inputs
 
 # SPINE OUTPUTS
 set spine_outputs [get_ports {credit_* rrsp_*}]
@@ -36,6 +39,6 @@ set_output_delay {*}$spine -min 0 $spine_outputs
 # TEST PORTS
 set test_inputs [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$spine -max 520 $test_inputs
-set_input_delay {*}$spine -min 0 $test_inputs
+set_input_delay {*}$spine -min $input_hold_budget $test_inputs
 set_output_delay {*}$spine -max 520 [get_ports scan_out*]
 set_output_delay {*}$spine -min 0 [get_ports scan_out*]

@@ -29,6 +29,11 @@ module rop_bank #(
   localparam int WORD_BITS = rop_pkg::lane_word_bits(LANES);
   localparam int SELECT_BITS = INDEX_BITS - 7;
 
+  // The resolve response pairs the pixels of two lanes, so no other lane count is built.
+  if (LANES_PER_BANK != 2) begin : g_unsupported
+    $error("rop_bank: only LANES_PER_BANK = 2 is built and tested");
+  end
+
   // Scan chains are stitched in the layout flow; the mode pins have no use in the RTL.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0] test_pins;

@@ -127,6 +127,38 @@ dict for {name pins} $macro_groups {
     incr count
 }
 global_connect
+
+# USEFUL SKEW
+# Registers whose input path is longer than the cycle while their own outputs have slack are
+# clocked one buffer late. The tree builder ignores set_clock_latency on pins, so the buffer is
+# put on each leaf net that feeds them, and kept from resizing.
+set skewed {}
+foreach inst [$block getInsts] {
+    if {![regexp $useful_skew_registers [$inst getName]]} continue
+    dict lappend skewed [[[$inst findITerm CLK] getNet] getName] [$inst findITerm CLK]
+}
+set count 0
+dict for {leaf iterms} $skewed {
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
+        set y [expr {$y + $pin_y / double($dbu) / [llength $iterms]}]
+        lappend pins [sta::find_pin [[$iterm getInst] getName]/CLK]
+    }
+    insert_buffer -buffer_cell $useful_skew_buffer -net [get_nets $leaf] -load_pins $pins \
+        -location [list $x $y] -buffer_name clkbuf_skew_$count -net_name clknet_skew_$count
+    incr count
+}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_skew_* [$inst getName]]} {
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+        set_dont_touch [get_cells [$inst getName]]
+        lappend feed_report "useful skew [$inst getName] on [[[$inst findITerm A] getNet] getName]"
+    }
+}
 set cells_tree [llength [$block getInsts]]
 
 # CONSTRAINTS ON THE BUILT TREE

@@ -48,7 +48,7 @@ set macro_strap_offset 0.3
 set repair_vts {LVT RVT SLVT}
 set place_density 0.62
 set slvt_limit 0.32
-set threads 4
+set threads 8
 set scan_exclude {}
 
 # SCAN CHAINS
@@ -63,6 +63,8 @@ set macro_clock_pins {rclk wclk}
 set gate_split_limit 64                  ;# registers a clock gate may drive, 0 leaves them whole
 set macro_clock_lead 130                ;# ps at SS, feed of a macro's clock buffer before the register mean
 set macro_feed_ps_per_um 0.5            ;# weight of distance against arrival when choosing the feed
+set useful_skew_registers {u_lane\.l5_reveal\\?\[}   ;# launched by the revealage multiply, twenty cells deep
+set useful_skew_buffer BUFx4_ASAP7_75t_L
 set hold_margin 10                      ;# ps beyond the hold uncertainty, for the port flops and flat timing
 
 # ROUTING
