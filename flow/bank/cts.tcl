@@ -137,6 +137,7 @@ foreach inst [$block getInsts] {
     if {![regexp $useful_skew_registers [$inst getName]]} continue
     dict lappend skewed [[[$inst findITerm CLK] getNet] getName] [$inst findITerm CLK]
 }
+estimate_parasitics -placement
 set count 0
 dict for {leaf iterms} $skewed {
     set x 0.0
