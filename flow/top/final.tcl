@@ -65,8 +65,10 @@ close $paths
 
 # GDS
 # The bank's own GDS is merged when its final stage has written one. Without it the bank cell stays
-# empty in the stream, and the report says so.
-set bank_lef $::env(BANK_VIEW_DIR)/rop_bank.lef
+# empty in the stream, and the report says so. The bank LEF is given by absolute path, because
+# KLayout reads a relative LEF path from the DEF's folder and passes over a missing file, which
+# leaves the banks out of the picture.
+set bank_lef [file normalize $::env(BANK_VIEW_DIR)/rop_bank.lef]
 set lefs [concat $kit_tech_lef [kit_lefs $repair_vts] [list $bank_lef]]
 set gds_files [lmap vt $repair_vts { string cat $kit_dir/gds/asap7sc7p5t_28_[dict get $kit_vt_tag $vt]_220121a.gds }]
 set allow_empty $gds_allow_empty
@@ -87,3 +89,5 @@ exec klayout -zz -r flow/common/stream_gds.py -rd def_file=$out/final.def \
 # PICTURE
 exec klayout -zz -r flow/common/layout_image.py -rd def_file=$out/final.def \
   -rd lef_files=$lefs -rd image=$out/final.png -rd width=800 -rd height=1060
+exec klayout -zz -r flow/common/gds_image.py -rd gds_file=$out/final.gds -rd labels=rop_bank \
+  -rd image=$out/final_gds.png -rd width=1200 -rd height=1452
