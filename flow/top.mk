@@ -157,9 +157,9 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(B
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		$(BANK_LATENCY_REPORT) $(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl \
 		flow/common/corners.tcl flow/common/cell_report.py flow/top/cts.tcl flow/top/scan_common.tcl \
-		flow/top/scan_order.tcl flow/common/gate_split.tcl constraints/$(TOP).func.sdc
+		flow/top/scan_order.tcl flow/top/early_clock.tcl flow/common/gate_split.tcl constraints/$(TOP).func.sdc
 
-$(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/cts.odb top-stamp-force
+$(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts_equiv.done top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/cts.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
 		flow/top/groute.tcl constraints/$(TOP).func.sdc
@@ -171,7 +171,7 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/groute.odb top-stamp-force
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/route.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
-		flow/common/cell_report.py flow/common/stream_gds.py flow/common/layout_image.py flow/top/final.tcl \
+		flow/common/cell_report.py flow/common/stream_gds.py flow/common/layout_image.py flow/common/gds_image.py flow/top/final.tcl \
 		constraints/$(TOP).func.sdc $(BANK_GDS)
 
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp
@@ -181,6 +181,19 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_stage,cts,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/cts.tcl)
 	@cat $(TOP_BUILD)/cts.rpt
+
+# EQUIVALENCE BEFORE ROUTING
+# The tree stage restitches the scan chains and moves clock gates, so sign-off's equivalence check
+# must pass on its netlist before routing starts. A miss here is listed as pending, which leaves the
+# run's verdict open, so the check's own status is read.
+$(TOP_BUILD)/cts_equiv.done: $(TOP_BUILD)/cts.odb
+	@signoff run signoff/$(TOP).toml --only equiv -D build=$(TOP_BUILD) -D stage=cts \
+		--out $(TOP_BUILD)/signoff_equiv_cts > $(TOP_BUILD)/cts_equiv.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/cts_equiv.log; exit 1; }
+	@python3 -c "import json, sys; check = json.load(open(sys.argv[1]))['checks']['equiv']; \
+		print('equivalence on the tree stage:', check['status']); sys.exit(check['status'] != 'pass')" \
+		$(TOP_BUILD)/signoff_equiv_cts/report.json
+	@touch $@
 
 $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.stamp
 	$(call top_stage,groute,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/groute.tcl)

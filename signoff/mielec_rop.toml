@@ -1,10 +1,16 @@
 include = ["signoff/mielec_rop.limits.toml", "signoff/mielec_rop.sources.toml"]
 design = "designs/mielec_rop.json"
 
+# The layout is the final stage's; the flow also checks equivalence on the tree stage's database
+# before routing (-D stage=cts), and a trial build folder can stand in for the default one.
+[vars]
+build = "build/mielec_rop"
+stage = "final"
+
 [files]
-synth = "build/mielec_rop/synth.v"
-odb = "build/mielec_rop/final.odb"
-gds = "build/mielec_rop/final.gds"
+synth = "$build/synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/final.gds"
 
 # MACROS
 [[macro]]
