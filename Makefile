@@ -6,11 +6,12 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TMPDIR := /tmp
 
 include model/model.mk tb/bench.mk flow/bank.mk flow/top.mk flow/power.mk
-include tests/scan_shift/scan_shift.mk flow/flat/flat.mk flow/top_checks.mk
+include tests/scan_shift/scan_shift.mk flow/flat/flat.mk flow/top_checks.mk flow/handoff.mk
 
 .PHONY: help
 help:
 	@echo "targets: check model-test bench fourstate idle-power synth-bank place-bank synth-top place-top signoff"
+	@echo "handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of both levels in build/handoff, read back"
 
 .PHONY: check signoff
 check:

@@ -152,6 +152,12 @@ $(TOP_BUILD)/scan.stamp: $(BANK_TIMING)/rop_bank_SS.lib top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/place.odb $(BANK_TIMING)/rop_bank_SS.lib build/rop_bank/scan_chains.txt \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/top/scan.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
 
+# A clean checkout has no placement yet, so it is built first. An existing one is never redone
+# from here.
+ifeq ($(wildcard $(TOP_BUILD)/place.odb),)
+$(TOP_BUILD)/scan.stamp: | $(TOP_BUILD)/place.odb
+endif
+
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
