@@ -59,3 +59,68 @@ fourstate-fault: $(FOURSTATE_DIR)/fourstate.vvp
 	else \
 	  echo "fourstate-fault: the check did not fail without reset"; exit 1; \
 	fi
+
+# PROBE BENCH
+# The bench with probes bound inside the design, which the sign-off bench may not hold: root gates
+# closed in a quiet slice and open after wake, SRAM enables blocked in shift, and bank data pins
+# held between valids. Each fault applies one mutant that no port shows to a copy of the RTL, and
+# must fail in its probe.
+PROBE_DIR := build/probes
+PROBE_FAULTS := wake_next_stuck:idle_gate_probe bank_enable_inverted:idle_gate_probe bank_wake_stuck:wake_gate_probe \
+  sram_scan_en_se:sram_scan_probe sram_scan_en_ne:sram_scan_probe station_hold:station_hold_probe
+
+.PHONY: bench-probes bench-probes-fault
+
+bench-probes:
+	@bash tests/probes/run_probes.sh $(PROBE_DIR)/rtl rtl
+
+# The clean run comes first, or a fault that fails would prove nothing
+bench-probes-fault: bench-probes
+	@for fault in $(PROBE_FAULTS); do \
+	  name=$${fault%%:*}; probe=$${fault##*:}; folder=$(PROBE_DIR)/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
+	  patch -s -d $$folder -p1 < tests/probes/faults/$$name.patch || exit 1; \
+	  if bash tests/probes/run_probes.sh $$folder/run $$folder/rtl > $$folder/probes.log 2>&1; then \
+	    echo "bench-probes-fault: every run passed with $$name"; exit 1; \
+	  fi; \
+	  if ! grep -q ": $$probe:" $$folder/probes.log; then \
+	    tail -5 $$folder/probes.log; echo "bench-probes-fault: $$name failed, but not in $$probe"; exit 1; \
+	  fi; \
+	  echo "$$name: $$(grep -c ': FAIL' $$folder/probes.log) failing runs, first in $$(grep -m 1 ": $$probe:" $$folder/probes.log | sed 's/.*Assertion failed in //')"; \
+	done
+
+# ONE-MINUS-ALPHA ENUMERATION
+# The bank's surviving mutant inverts bit 0 of the constant in the one-minus-alpha rounding's
+# 'partial.exponent - 5'd1'. The bench compares the lane's rounding with the changed one for every
+# alpha. The fault inverts bit 3 of the subnormal exponent field's constant in the same rounding
+# instead, a mutant that the bench catches, so the enumeration must find differences.
+ENUMERATE_DIR := build/one_minus_alpha
+ENUMERATE_SURVIVOR := s/limit = partial.exponent - 5'd1;/limit = partial.exponent - 5'd0;/
+ENUMERATE_FAULT := s/: 5'h0;/: 5'h8;/
+
+define enumerate_one_minus_alpha
+	@mkdir -p $(ENUMERATE_DIR)/$(1)
+	@sed -e 's/^module rop_fp16_add_round (/module rop_fp16_add_round_changed (/' -e "$(2)" \
+	  rtl/rop_fp16_add_round.sv > $(ENUMERATE_DIR)/$(1)/changed.sv
+	@[ $$(diff rtl/rop_fp16_add_round.sv $(ENUMERATE_DIR)/$(1)/changed.sv | grep -c '^>') -eq 2 ] || \
+	  { echo "enumerate: the change $(2) did not apply to exactly one line"; exit 1; }
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module one_minus_alpha_tb \
+	  --Mdir $(ENUMERATE_DIR)/$(1)/obj -o enumerate rtl/rop_pkg.sv rtl/rop_fp16_add_align.sv rtl/rop_fp16_add_round.sv \
+	  $(ENUMERATE_DIR)/$(1)/changed.sv tests/one_minus_alpha/one_minus_alpha_tb.sv > $(ENUMERATE_DIR)/$(1)/build.log 2>&1 || \
+	  { tail -20 $(ENUMERATE_DIR)/$(1)/build.log; exit 1; }
+	@$(ENUMERATE_DIR)/$(1)/obj/enumerate > $(ENUMERATE_DIR)/$(1)/enumerate.log 2>&1; grep '^ENUMERATION' $(ENUMERATE_DIR)/$(1)/enumerate.log
+endef
+
+.PHONY: enumerate-one-minus-alpha enumerate-one-minus-alpha-fault
+
+enumerate-one-minus-alpha:
+	$(call enumerate_one_minus_alpha,survivor,$(ENUMERATE_SURVIVOR))
+	@grep -q '^ENUMERATION PASS' $(ENUMERATE_DIR)/survivor/enumerate.log
+
+enumerate-one-minus-alpha-fault:
+	$(call enumerate_one_minus_alpha,fault,$(ENUMERATE_FAULT))
+	@if grep -q '^ENUMERATION FAIL' $(ENUMERATE_DIR)/fault/enumerate.log; then \
+	  echo "enumerate-one-minus-alpha-fault: the caught mutant differs, as expected"; \
+	else \
+	  echo "enumerate-one-minus-alpha-fault: the enumeration found no difference"; exit 1; \
+	fi

@@ -50,6 +50,7 @@ The bench figures are those of the RTL and of the bank's final netlist.
 make check          # the landing checks, as CI runs them (about 15 minutes)
 make signoff        # both levels to GDS, sign-off at each level and the own checks (hours)
 make bench          # the twelve bench runs on the RTL
+make bench-probes   # the same runs and a scan run, with probes bound inside the design
 make model-test     # the reference model's unit tests
 make views-bank     # bank: synthesis to GDS, then LEF, Liberty per corner, netlist and SPEF
 make signoff-bank   # the bank's whole sign-off run (build/signoff/rop_bank)
@@ -60,6 +61,7 @@ make scan-shift-bank scan-shift-top   # shift a pattern through every scan chain
 make idle-power POWER_STAGE=final     # idle against full-load power on the final netlists
 make check-floorplan-bank check-floorplan-top check-vt   # floorplan figures and SLVT share
 make prove-fold-bank prove-fold-top prove-reset-bypass   # proofs behind the flow and the SDC
+make enumerate-one-minus-alpha        # the bank's surviving mutant against every alpha value
 ```
 
 Each own check has a fault target (`…-fault`) that feeds it a bad input and passes only if the
@@ -109,17 +111,37 @@ Every item below is a row in `signoff/pending`, with its figure.
 
 Own checks that run: flat timing (`make flat-timing`), scan shift at both levels (passes), the
 floorplan checks at both levels (pass), SLVT share (passes), the four-state check (passes, in CI),
-the reset-fold proofs and the reset bypass proof behind the shift mode's hold exception (in CI).
+the reset-fold proofs and the reset bypass proof behind the shift mode's hold exception (in CI),
+the probe bench and the one-minus-alpha enumeration (pass, outside CI).
 
 ## Known weaknesses
 
-- Three mutants survive at the top level (27 of 30 caught, 19 of 20 in control logic) and one at
-  the bank (29 of 30). No bench test within the interface kills them: `wake_next` stuck at 1 in
-  `rop_bank_wake` changes power only; one wire station's hold input reloads a bit that the bank
-  reads only with a fresh request; the `!scan_en` term in `rop_sram_64x64` shows only if `scan_en`
-  rises without the reset that the interface requires after a shift; the bank's survivor (a
-  constant in the one-minus-alpha adder's rounding) is equivalent over all 65,536 alpha values.
-  signoff's proofs ran out of time on them, so they count as survivors.
+- Mutants survive at both levels. The top catches 27 of 30 and 19 of 20 in control logic, the
+  bank 29 of 30 and 18 of 20 in control logic. None of the survivors shows at the ports in any
+  bench run, and the ports are all that the sign-off bench may watch (its rules refuse a `bind` or
+  a path into `dut`). signoff's proofs ran out of time on the top's survivors and on the bank's
+  rounding constant. For the bank's two root-gate mutants the proof, which takes any inputs,
+  found a difference.
+  - `wake_next` stuck at 1 in `rop_bank_wake`, and at the bank `frag_valid_q != '0` inverted and
+    `wake_q` stuck at 0 in the root gate's enable, change only the clocks in which the root gate
+    is open.
+  - The `!scan_en` term of one revealage macro's read enable in `rop_sram_64x64` (a different
+    macro in each draw) shows only if `scan_en` rises without the reset that the interface
+    requires after a shift.
+  - Bit 4 of the hold input of one request wire station (`gen_station[1].u_request`) reloads a
+    bit that the bank reads only with a fresh request.
+  - The bank's survivor in the draw over all modules inverts bit 0 of the constant in
+    `partial.exponent - 5'd1` of the lane's one-minus-alpha rounding. It is equivalent, since
+    `make enumerate-one-minus-alpha` compares that rounding with the changed one for all 65,536
+    alpha values and finds no difference.
+
+  The probe bench (`make bench-probes`) runs the bench with checks bound inside the design. Every
+  root gate's enable must be low after 100 quiet clocks, the gate must be open in the clock after
+  `wake` is sampled high, no SRAM enable may be high at a macro edge with `scan_en` high (in a scan
+  run that shifts in mid-traffic and then resets), and the bank's data pins must hold their word
+  while their valid is low. `make bench-probes-fault` applies each of the six other survivors to a
+  copy of the RTL, and each one fails its probe. None of these targets is part of `make check`,
+  and signoff's mutants check still counts these mutants as survivors.
 - The one-lane setting (`LANES_PER_BANK = 1`) elaborates with five macros a bank but does not
   work: both pixels of a pair sit in different words of the one revealage macro, so the odd pixel is
   not returned, and the spine assumes two lanes a bank.
