@@ -48,6 +48,89 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The spine and test inputs hold 28 ps less than the mean arrival: the spine launches up to 18 ps
+# ahead of the port flops, and the timing views are 10 ps optimistic against flat timing.
+
+[[timing.port]]
+name = "frag_*"
+modes = ["func"]
+input_ns = [-0.028, 0.520]
+
+[[timing.port]]
+name = "rreq_*"
+modes = ["func"]
+input_ns = [-0.028, 0.520]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [-0.028, 0.520]
+
+[[timing.port]]
+name = "wake"
+modes = ["func"]
+input_ns = [-0.028, 0.520]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.028, 0.520]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.028, 0.520]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [-0.028, 0.520]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [-0.028, 0.520]
+
+[[timing.port]]
+name = "frag_*"
+modes = ["shift"]
+input_ns = [-0.028, 5.0]
+
+[[timing.port]]
+name = "rreq_*"
+modes = ["shift"]
+input_ns = [-0.028, 5.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [-0.028, 5.0]
+
+[[timing.port]]
+name = "wake"
+modes = ["shift"]
+input_ns = [-0.028, 5.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [-0.028, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.028, 5.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [-0.028, 5.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [-0.028, 5.0]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
