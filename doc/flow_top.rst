@@ -89,10 +89,11 @@ flops of the reset synchronizer. Global placement is timing driven on four threa
 Scan chains
 -----------
 
-Each of the eight chains runs from ``scan_in[i]`` through a spine segment of 865 or 866 flops and
-two chains of one bank to ``scan_out[i]``. Chain i passes bank i/2 and its chains 2(i%2) and
-2(i%2)+1, as the RTL wires them. The scan stage cuts the spine into strips by location and
-stitches each strip in bands. After the clock tree the tree stage walks each segment again, leaf by
+Each of the eight chains runs from ``scan_in[i]`` through two chains of one bank and then a spine
+segment of 865 or 866 flops to ``scan_out[i]``. Chain i passes bank i/2 and its chains 2(i%2) and
+2(i%2)+1, as the RTL wires them, so the bank inputs keep their synthesized nets. The scan stage
+cuts the spine into strips by location and stitches each strip in bands, from the bank's scan pins
+outward. After the clock tree the tree stage walks each segment again, leaf by
 leaf from the latest clock leaf, nearest neighbour within a leaf, so that no hop runs from an early
 leaf to a late one (``flow/top/scan_order.tcl``). Before that, the hops needed 7,419 hold buffers
 (run P4).

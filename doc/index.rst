@@ -8,4 +8,5 @@ Weighted blended transparency accumulator of one render output slice, 960 MHz in
 
    plan
    interface
+   integration
    design_review

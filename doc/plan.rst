@@ -454,12 +454,14 @@ later, inverted when n is odd. The SRAM wrappers hold their read and write enabl
 ``scan_en`` is 1, so shift does not write the arrays.
 
 Each bank has four chains of equal length (within one flop). The top has eight chains. Top
-chain c runs through spine segment c and then through chains 2(c mod 2) and 2(c mod 2)+1 of
-bank c/2 (integer division). The spine's flops are split into eight equal segments, so the top
+chain c runs through chains 2(c mod 2) and 2(c mod 2)+1 of bank c/2 (integer division) and then
+through spine segment c. The spine's flops are split into eight equal segments, so the top
 chains have the same length within three flops, well inside the 10% limit. Scan ports stand
 in the RTL. The top connects ``scan_in[c]`` through the bank chains of top chain c to
 ``scan_out[c]``, and the bank ties its ``scan_out`` to 0, since the chains are stitched in the
-layout flow, which also inserts the spine segment ahead of the bank.
+layout flow, which also inserts the spine segment between the bank and ``scan_out[c]``. The bank's
+chain inputs thus stay on the ports that the RTL gives them, and in functional mode only the
+``scan_out`` ports differ from the synthesized netlist.
 
 At the bank, ``scan_en``, ``test_mode`` and ``scan_in`` are not captured by port flops.
 ``scan_en`` drives the root gate, the leaf gates and the SRAM wrappers directly, since it must
@@ -484,61 +486,95 @@ placement figure does. Cell area grows 8 to 24% from the scan netlist to the rou
 
     core = (1.2 x scan-netlist cell area + macro area + tap area) / 0.53
 
+The inputs are those of the first full-size synthesis (run P1), with every flop counted as the
+scan flop that replaces it.
+
 .. list-table::
    :header-rows: 1
    :widths: 55 45
 
-   * - Input (planned)
+   * - Input (run P1)
      - um2
-   * - Cells, 21,000 at about 0.13 um2
-     - 2,700
+   * - Cells of the scan netlist
+     - 2,700.7
    * - Macros, 4 x 8.36 x 33.6 + 2 x 8.36 x 28.0
      - 1,591.7
-   * - Taps and end caps, 448 rows x about 6 x 0.029 um2
-     - 80
+   * - Taps and end caps
+     - 78.9
    * - Core from the formula
-     - 9,270
+     - 9,267
 
-The outline must sit on the grid so that mirrored copies keep their tracks: the width is a
-multiple of the 0.054 um site and the 0.048 um M5 pitch (0.432 um), and the height a multiple
-of the 0.27 um row and of the M4 and M6 pitches (4.32 um). With the height exactly 1.6 times
-the width, the outlines on this grid are 10.8b x 17.28b um. The planned outline is b = 7,
-75.6 x 120.96 um (9,144.6 um2). At the planned figures the formula asks 1.3% more than that,
-which is inside the accuracy of the cell estimate. The outline holds b = 7 while the scan
-netlist stays at or below 2,646 um2 of cells, and b = 8 (86.4 x 138.24 um) takes it up to
-about 3,880 um2. The flow computes the formula from the synthesized scan netlist and takes the
-smallest b that holds it.
+The outline must sit on the grid so that mirrored copies keep their rows and tracks. The die
+width is a multiple of 2.16 um, which is a whole number of sites (0.054 um) and of M3 and M5
+pitches (0.036 and 0.048 um). The height is a multiple of 8.64 um, the smallest length that is
+a whole number of rows (0.27 um) and of M4 and M6 pitches (0.048 and 0.064 um). The core is
+inset 1.08 um (20 sites, four rows) on every side, so the edge rails stay whole. On this grid
+a height of exactly 1.6 times the width needs width steps of 10.8 um, each about 14% more
+area, so we take the smallest die whose core holds the formula's area and whose height is
+within 2% of 1.6 times its width.
+
+A die 77.76 um wide needs a core 122.6 um high, which rounds up to a die height of 129.6 um,
+an aspect of 1.67. One step wider, at 79.92 um, the core needs 119.2 um, the same 129.6 um
+gives an aspect of 1.62, and that is inside the tolerance. The bank is therefore
+79.92 x 129.6 um (10,357.6 um2), with a core of 77.76 x 127.44 um (9,909.7 um2), 7% more
+than the formula asks. The outline is fixed at RTL freeze, and the limits hold it to at most
+10,360 um2. The routed bank of run R4 fills 52.7% of its core.
 
 In its R0 view the bank has all signal pins on M4 on its west edge, lane 0 in the north half
 and lane 1 in the south half, with ``clk`` at the middle of the edge. At two lanes that is
 444 pins: 2 x 89 fragment inputs, 4 credit outputs, 9 request inputs, 160 response outputs,
-80 clear inputs, ``wake`` and 12 clock, reset and scan pins. They use a third of the edge's
-2,520 M4 tracks at two-track spacing.
+80 clear inputs, ``wake`` and 12 clock, reset and scan pins. The north half takes 253 of
+them. They stand 0.24 um apart (five M4 tracks), the widest spacing on the track grid that
+fits the north half, and cover the edge from 19.2 to 125.5 um.
 
 Inside, the slicing tree is a vertical cut into the logic region and the macro block. The
-macro block is two macro columns around a channel of 15 um. Each column stacks one lane's
-three macros (33.6 + 33.6 + 28.0 = 95.2 um, 8.36 um wide). The outer column stands at the east
-edge at R0 with its pins to the west. The inner column is mirrored with its pins to the east.
-Both face the channel, which holds the memory-side registers of both lanes. Lane 0's macros
-are in the inner column and lane 1's in the outer one. The macro block is 31.7 um wide and
-leaves about 43 um by the full height for the logic, plus rows above and below the columns.
+macro block is two macro columns around a channel of about 15 um (15.4 um on the macro grid).
+Each column stacks one lane's three macros (33.6 + 33.6 + 28.0 = 95.2 um, 8.36 um wide). The
+outer column stands at the east edge at R0 with its pins to the west. The inner column is
+mirrored with its pins to the east. Both face the channel, which holds the memory-side
+registers of both lanes. Lane 0's macros are in the inner column and lane 1's in the outer
+one. The inner column stands at x = 46.656 um, which leaves about 44 um by the full height
+for the logic, after the 2 um keep-out, plus rows above and below the columns.
 
 Top
 ~~~
 
 The top's slicing tree is a vertical cut into the west pair, the spine and the east pair.
 Each pair is a horizontal cut into a north bank, a channel and a south bank, so its shape
-function is the point 75.6 x (2 x 120.96 + channel). The spine must hold the 745 north-edge
-pins (``quad0_*``, ``quad1_*`` and ``clk``) on M5 and M7 at two-track spacing, which gives
-W/0.096 + W/0.128 pin slots over a width W, so W is at least 40.9 um. Its cells (18,000 at
-about 0.13 um2, with the same growth) would need only about 21 um over the full height. The
-pin bound therefore sets the spine, and the sizing picks its break point at a 42.0 um pin
-zone (437 M5 and 328 M7 slots), with a 1.896 um halo on each side towards the banks for pin
-access. No straps run in the pin zone.
+function is the single point 79.92 x (2 x 129.6 + channel) um. The spine is the only flexible
+cell, and its width has two lower bounds.
 
-The die is 196.992 x 253.8 um (456 x 0.432 um by 940 rows), about 0.05 mm2, which matches
-the planned estimate of 197 x 254 um. The banks are placed on the M4 grid. A copy mirrored in
-y needs its origin at 24 nm modulo 0.048 um to keep its M4 pins on track.
+* Cells. The spine holds about 37,000 cells (36,535 at synthesis and 38,919 placed in run
+  C1, 43,281 routed in run T2), twice the 18,000 first planned, because it holds the skid
+  entries, a 16-slot crossbar, the wire stations, six correctly rounded FP16 dividers and a
+  13-beat output buffer. At about 0.13 um2 a cell and the bank's growth of 1.2, even a
+  utilization of 53% would need only about 10,900 um2, or 40 um over the core height of
+  271.08 um.
+* Pins. The 745 north-edge pins (``quad0_*``, ``quad1_*`` and ``clk``) sit on M5 (pitch
+  0.048 um) and M7 (pitch 0.064 um), with no straps in the pin zone. With pins t tracks apart,
+  a zone of width W holds W / (0.048 t) + W / (0.064 t) pins. At two tracks W would be at
+  least 40.9 um, but the global route overflowed under pins that close (runs P3 and P4). At
+  three tracks the zone holds 1 / 0.144 + 1 / 0.192 = 12.15 pins a micron, so W is at least
+  745 / 12.15 = 61.3 um. We round it up to a multiple of 0.576 um, where the slots of both
+  layers end together, which gives a zone of 61.632 um with 428 M5 and 321 M7 slots.
+
+The pin bound is the larger, so the spine is the pin zone plus a halo of 1.08 um towards each
+bank's port edge, 63.792 um. In run T2 the spine's cells cover 32.4% of the area outside the
+banks, so the room left under the quad pins is a choice of the floorplan rather than what
+placement happens to leave.
+
+The die follows from the spine. The core is 2 x 79.92 + 63.792 = 223.632 um wide, rounded up
+to the site (223.668 um), and a margin of four rows (1.08 um) on every side keeps the core's
+straps out of the pin zones, so the die is 225.828 um wide. Its height is the largest on the
+row grid that keeps the channel within 12 um. The sum 2 x 129.6 + 12 + 2 x 1.08 = 273.36 um
+rounds down to 273.24 um (1,012 rows), and the channel between the north and south banks of
+each side is 11.88 um. The die is therefore 225.828 x 273.24 um (61,705 um2), against the
+first estimate of 197 x 254 um. It is fixed at RTL freeze, and the limits hold it to at most
+61,710 um2.
+
+The banks are placed on the M4 grid. The margin is an odd multiple of half an M4 pitch, so a
+copy mirrored in y (SE and SW) has its flipped edge on the grid, with its origin at 24 nm
+modulo 0.048 um, while the north copies sit on the grid unflipped.
 
 .. list-table::
    :header-rows: 1
@@ -546,32 +582,33 @@ y needs its origin at 24 nm modulo 0.048 um to keep its M4 pins on track.
 
    * - Instance
      - Orientation
-     - Origin (um)
+     - Lower left (um)
      - Port edge
    * - ``u_bank_ne``
      - R0
-     - (121.392, 132.816)
+     - (144.792, 142.56)
      - west, facing the spine
    * - ``u_bank_se``
      - MX
-     - (121.392, 0.024)
+     - (144.792, 1.08)
      - west
    * - ``u_bank_nw``
      - MY
-     - (0, 132.816)
+     - (1.08, 142.56)
      - east
    * - ``u_bank_sw``
      - R180
-     - (0, 0.024)
+     - (1.08, 1.08)
      - east
 
-The channel between the north and south bank of each side is 11.832 um, below the 12 um
-limit, and carries only wires and straps. The quad ports and ``clk`` are on the north edge
-over the pin zone. The resolve port, ``rst_n`` and the scan and test pins (181 in all) are on
-the south edge over the pin zone. The decoder and crossbar sit in the north half of the spine
-between the north banks' ports, and the normalizers and output buffer in the south half. The
-sequencer, which sends requests to all four banks, is left where the placer puts it. The middle of the spine carries about 360 fragment bits south to the south banks and
-about 320 read data bits south from the north banks, on M3, M5 and M7.
+The channels carry only wires and straps. The quad ports and ``clk`` are on the north edge
+over the pin zone (x = 82.08 to 143.712 um). The resolve port, ``rst_n`` and the scan and test
+pins (181 in all) are on the south edge over the same zone, also three tracks apart. The
+decoder and crossbar sit in the north half of the spine between the north banks' ports, and
+the normalizers and output buffer in the south half. The sequencer, which sends requests to
+all four banks, is left where the placer puts it. The middle of the spine carries about 360
+fragment bits south to the south banks and about 320 read data bits south from the north
+banks, on M3, M5 and M7.
 
 Power grid
 ----------
@@ -597,7 +634,8 @@ The 3% static drop a rail is split between the levels, because their drops add.
        8 mW at full rate.
    * - Top
      - 2.5%
-     - 24 macros at 32 mW on 0.05 mm2, and 1.4 to 1.6 W/mm2 in all.
+     - 24 macros at 32 mW, about 0.5 W/mm2 over the die's 0.062 mm2 before the standard
+       cells.
 
 The macro figures (1.5 mW a 128x64 and 1.0 mW a 64x64 at full rate) are estimates, since the
 SRAM model is typical only.
@@ -612,11 +650,23 @@ Budgets
    * - Item
      - Budget
    * - Cells, bank
-     - 21,000 planned, six macros
+     - 21,000 planned, six macros (18,943 at synthesis and 28,274 routed in run R4, ceiling
+       42,000 in the limits)
    * - Cells, top
-     - 18,000 planned, so about 102,000 cells and 24 macros in all
-   * - Area
-     - bank 75.6 x 120.96 um, die 196.992 x 253.8 um (recomputed from the synthesized netlist)
+     - about 37,000 since trial synthesis, against 18,000 first planned (36,535 at synthesis
+       and 43,281 routed in run T2, ceiling 36,000 in the limits, whose size check passes up to
+       1.5 times that), so about 112,000 cells at synthesis and 24 macros in all
+   * - Bank outline
+     - 79.92 x 129.6 um, at most 10,360 um2, for 53% utilization with the height 1.62 times
+       the width (1.6 within 2%) on the row and track grid
+   * - Die
+     - 225.828 x 273.24 um, at most 61,710 um2, from four banks, the pin-bound spine of
+       63.792 um and channels of 11.88 um (12 um at most)
+   * - North pins
+     - 745 on M5 and M7, three tracks apart, in a 61.632 um zone over the spine
+   * - Bank port timing
+     - 520 ps of the period outside the bank on every port, and an input hold budget of
+       -28 ps on the spine and test inputs (below)
    * - SLVT
      - at most 32% of the cells at each level
    * - Throughput
@@ -652,18 +702,36 @@ registers.
      - Inside the bank
    * - inputs ``frag_*``, ``rreq_*``, ``cfg_*``, ``wake``, ``rst_n``
      - 520
-     - 0
+     - -28
      - pin to port flop with setup in 491.7 ps
-   * - outputs ``credit_*``, ``rrsp_data``
+   * - test inputs ``scan_in``, ``scan_en``, ``test_mode``
+     - 520
+     - -28
+     - as the inputs
+   * - outputs ``credit_*``, ``rrsp_data``, ``scan_out``
      - 520
      - 0
      - port flop to pin in 491.7 ps
 
+In ``shift`` the maximum is 5,000 ps, half of 10 ns, and the minimum the same as in ``func``.
+
 The port flops sit on the ungated branch of the bank's tree, while most registers are behind
-the root gate and arrive later by its delay. To keep hold margin at the ports, the tree puts
-the port flops within 30 ps of the mean arrival, and the bank closes hold at its port flops
-with 10 ps beyond the 8 ps uncertainty. The margin also covers the few picoseconds by which
-flat timing reads hold inside a block worse than block-level timing.
+the root gate and arrive later by its delay. The tree balances the port flops to the gated
+registers, and sign-off holds them within 52.1 ps (5% of the period) of the mean arrival. Run
+R4 gave 45.8 ps at SS.
+
+The minimum input delay of -28 ps means that the bank closes hold at its input port flops for
+data that changes up to 28 ps before the mean clock arrival. The budget has two parts, both
+taken from run T2:
+
+* Spine launch. In run T2's clock tree the banks' port flops were taken to arrive at 235.0 ps
+  at FF (the bank pin plus the shortest clock path of the bank's timing view), and the
+  earliest leaf that launches a wire station at 217.3 ps, 17.7 ps ahead. We allow 18 ps.
+* Timing views. Flat timing of run T2 read hold at FF as -2.5 ps at
+  ``u_bank_nw/rreq_index_q[5]``, where the bank's views gave +7.2 ps, an error of 9.7 ps. We
+  allow 10 ps.
+
+Hold repair in the bank keeps a further 10 ps beyond the 8 ps uncertainty at every endpoint.
 
 Rates
 ~~~~~
@@ -694,16 +762,17 @@ banks (wake, reset and ``cfg_`` port flops and the leaf gates) and leakage.
 One-lane setting
 ----------------
 
-``LANES_PER_BANK`` = 1 elaborates but is not the chosen setting and is not simulated. The
-lane then owns 512 pixels with ``idx = {y[4:1], x[5:2], x[0]}``. RGBA uses four 128x64 macros
-(macro ``idx[1:0]``, word ``idx[8:2]``) and revealage one 128x64 (word ``idx[6:0]``, field
-``idx[8:7]``), five macros a bank, and the lane word is 89 bits. The slice would then sustain
-four fragments a clock.
+``LANES_PER_BANK`` = 1 is not the chosen setting. The bank's RTL stops elaboration with an
+error at any value other than 2, because the resolve response pairs the pixels of two lanes.
 
-The setting has two limitations. The two pixels of a pair sit in different words of the one
-revealage macro, so the bank reads only the even pixel and returns zeros in
+The RTL still holds the one-lane mapping. The lane would own 512 pixels with
+``idx = {y[4:1], x[5:2], x[0]}``. RGBA would use four 128x64 macros (macro ``idx[1:0]``, word
+``idx[8:2]``) and revealage one 128x64 (word ``idx[6:0]``, field ``idx[8:7]``), five macros a
+bank, and the lane word would be 89 bits. The slice would then sustain four fragments a
+clock. The mapping has two limitations. The two pixels of a pair sit in different words of
+the one revealage macro, so the bank would read only the even pixel and return zeros in
 ``rrsp_data[159:80]``. The spine is built for two lanes a bank and does not assemble with
-one. The setting therefore serves only to check that the bank elaborates with five macros.
+one.
 
 RTL freeze
 ----------

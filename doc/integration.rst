@@ -1,0 +1,627 @@
+Integration notes
+=================
+
+``mielec_rop`` is a rectangular hard block of 225.828 x 273.24 um. Its spine runs down the
+middle of the die and carries every signal pin, on the north and south edges. Four copies of
+the hardened bank ``rop_bank`` stand around the spine, and the supply comes from the chip's
+bumps on M9. The block has one clock, ``clk``, at 960 MHz in the functional mode (``func``)
+and at 100 MHz in scan shift (``shift``). The ports and their protocol are in
+:doc:`interface`, and the sizes and budgets used here are derived in :doc:`plan`.
+
+Each figure names the run that produced it. Runs R4 (bank) and T2 (top) are the latest whole
+sign-off runs. Neither level is signed off yet (see Limitations).
+
+Pins
+----
+
+Every signal pin of the top lies in one zone over the spine, from x = 82.08 to 143.712 um
+(run T2), on the north or the south edge. The east and west edges have no pins. The flow
+fixes the edge, the layers and the spacing of each group. The order along an edge is left to
+the pin placer, which orders by wire length, so the order to use is the one in the hand-off
+LEF. In run T2 the placer interleaved the bits of the two quad ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 10 12 24
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layers
+     - Spacing
+   * - ``quad0_valid``, ``quad0_ready``, ``quad0_data[369:0]``, the same of ``quad1``, and
+       ``clk``
+     - 745
+     - north
+     - M5, M7
+     - three tracks (0.144 um on M5, 0.192 um on M7)
+   * - ``resolve_valid``, ``resolve_ready``, ``resolve_data[159:0]``, ``rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 181
+     - south
+     - M5, M7
+     - three tracks
+
+In run T2 the north edge used 424 of its 428 M5 slots and all 321 M7 slots, with ``clk`` on
+M5 at x = 143.58 um. On the south edge the resolve port and ``rst_n`` were on M7 and the scan
+and test pins on M5. No straps run in the pin zone.
+
+The bank has every signal pin on M4 on its port edge, 0.24 um apart (five tracks), each pin
+0.192 um deep. In the bank's R0 view the port edge is the west edge, with ``clk`` at its
+middle. The shared ports stand nearest ``clk``, and each lane's ports lie beyond them, lane 0
+to the north and lane 1 to the south. Within a bus the lowest bit is nearest ``clk``. The
+positions below are those of run R4. They follow from the outline and the pin count, both
+frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 12 32
+
+   * - Ports, from ``clk`` outward
+     - Side
+     - y in R0 (um)
+   * - ``clk``
+     - middle
+     - 64.812
+   * - ``cfg_clear_reveal[15:0]``, ``cfg_clear_rgba[63:0]``
+     - north
+     - 65.052 to 84.012
+   * - ``wake``, ``rst_n``
+     - north
+     - 84.252, 84.492
+   * - lane 0: ``rrsp_data[79:0]``, ``credit_idle[0]``, ``credit_return[0]``,
+       ``frag_data[87:0]``, ``frag_valid[0]``
+     - north
+     - 84.732 to 125.532
+   * - ``rreq_index[7:0]``, ``rreq_valid``
+     - south
+     - 64.572 to 62.652
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``, ``test_mode``
+     - south
+     - 62.412 to 60.252
+   * - lane 1: ``rrsp_data[159:80]``, ``credit_idle[1]``, ``credit_return[1]``,
+       ``frag_data[175:88]``, ``frag_valid[1]``
+     - south
+     - 60.012 to 19.212
+
+The supply pins are the bank's M6 straps of VDD and VSS, which are symmetric about the bank's
+centre lines, so every orientation meets the top's M7 grid. The copies stand as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 26 20 20
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+     - Port edge
+     - Lane 0 half
+   * - ``u_bank_ne``
+     - R0
+     - (144.792, 142.56)
+     - west
+     - north
+   * - ``u_bank_se``
+     - MX
+     - (144.792, 1.08)
+     - west
+     - south
+   * - ``u_bank_nw``
+     - MY
+     - (1.08, 142.56)
+     - east
+     - north
+   * - ``u_bank_sw``
+     - R180
+     - (1.08, 1.08)
+     - east
+     - south
+
+Budgets
+-------
+
+Every functional port of the bank has a port flop, and the spine puts one wire station on
+every bus to and from a bank, with the same count for every bank.
+Each crossing of the bank edge is therefore a flop-to-flop path of one period, and we give
+520 ps of it to the spine. The bank keeps 1041.7 - 520 - 30 = 491.7 ps for the pin-to-flop
+route and the flop's setup, or for the flop-to-pin route. Delays count from the mean clock
+arrival at the level's registers. The mode SDCs of both levels drive the inputs with
+``BUFx4_ASAP7_75t_R`` and load the outputs with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 13 13 13 13
+
+   * - Bank ports
+     - Dir
+     - func max (ps)
+     - func min (ps)
+     - shift max (ps)
+     - shift min (ps)
+   * - ``frag_valid``, ``frag_data``
+     - in
+     - 520
+     - -28
+     - 5,000
+     - -28
+   * - ``rreq_valid``, ``rreq_index``
+     - in
+     - 520
+     - -28
+     - 5,000
+     - -28
+   * - ``cfg_clear_rgba``, ``cfg_clear_reveal``, ``wake``, ``rst_n``
+     - in
+     - 520
+     - -28
+     - 5,000
+     - -28
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - in
+     - 520
+     - -28
+     - 5,000
+     - -28
+   * - ``credit_return``, ``credit_idle``, ``rrsp_data``
+     - out
+     - 520
+     - 0
+     - 5,000
+     - 0
+   * - ``scan_out``
+     - out
+     - 520
+     - 0
+     - 5,000
+     - 0
+
+The -28 ps input hold budget lets the spine's data change up to 28 ps before the bank's mean
+clock arrival. It holds 18 ps for a wire station launched ahead of the bank's port flops
+(17.7 ps at FF in run T2's tree) and 10 ps for the error of the bank's timing views against
+flat timing (9.7 ps in run T2). ``scan_en`` and ``test_mode`` are under case analysis in both
+modes, so their budgets time nothing.
+
+The top meets these budgets in three ways:
+
+- With one wire station on every bus, the spine's 520 ps hold only the station's
+  clock-to-output or setup and the wire to the bank pin.
+- The spine's register mean is brought to the banks' port flop arrival, as the top's tree
+  takes it (see Clock), by a chain of ``BUFx4_ASAP7_75t_L`` ahead of the spine tree's root
+  (two buffers of 22.5 ps at SS in run T2).
+- Hold is repaired at the top on the bank's views with 16 ps beyond the 8 ps uncertainty,
+  scan hops included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - Across the bank edge
+     - Figure
+     - Run
+   * - hold at FF, bank views
+     - +7.2 ps
+     - T2
+   * - hold at FF, flat timing
+     - -2.5 ps at 11 bank input registers (``u_bank_nw/rreq_index_q[5]``), on bank views
+       built with a 0 ps input hold budget
+     - T2
+   * - setup at SS, flat timing
+     - -51.2 ps in the spine (quad input to crossbar) and -3.8 ps inside every bank copy, none
+       on a path across the edge
+     - T2
+   * - output setup at SS
+     - -4.0 ps at ``scan_out[4]``, from ``u_bank_nw/scan_out[1]``
+     - T2
+
+The top's own ports have these budgets towards the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 17 17 18
+
+   * - Top ports
+     - Dir
+     - func max (ps)
+     - func min (ps)
+     - shift max / min (ps)
+   * - ``quad*_valid``, ``quad*_data``
+     - in
+     - 520
+     - 0
+     - 4,000 / 0
+   * - ``quad*_ready``
+     - out
+     - 520
+     - 0
+     - 4,000 / 0
+   * - ``resolve_ready``
+     - in
+     - 470
+     - 0
+     - 4,000 / 0
+   * - ``resolve_valid``, ``resolve_data``
+     - out
+     - 470
+     - 0
+     - 4,000 / 0
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 520
+     - 0
+     - 4,000 / 0
+   * - ``scan_out``
+     - out
+     - 520
+     - 0
+     - 4,000 / 0
+   * - ``rst_n``
+     - in
+     - 520 from the pin, without clock latency
+     - not checked
+     - 4,000 / 0
+
+``rst_n`` is asynchronous in ``func`` and enters only the reset synchronizer, so it has a
+maximum delay and no hold check. In ``shift`` it is timed like the other inputs, except into
+the synchronizer's first flop, which feeds only the second one (``make prove-reset-bypass``
+proves the bypass behind that exception).
+
+Clock
+-----
+
+The clock enters at the top's ``clk`` pin on the north edge. The banks get a trunk of three
+``BUFx12f_ASAP7_75t_L``, one at the pin, one in the middle of the spine and one beside each
+bank's ``clk`` pin. The spine's own tree is built by the tree builder, with the clock gates
+of more than 64 registers split by location (44 gates into 102 copies in run T2), and the
+delay chain above ahead of its root. Inside the bank the tree is the bank's own, and its
+timing view carries the clock paths from its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - Clock arrival
+     - SS (ps)
+     - FF (ps)
+     - Run
+   * - top ``clk`` pin to the bank ``clk`` pins
+     - 163.4 to 171.3
+     - 112.5 to 119.7
+     - T2, clock tree
+   * - bank ``clk`` pin to its earliest clock sink (the view's shortest clock path)
+     - 206.0
+     - 118.9
+     - T2, on the views of R3
+   * - the banks' port flops as the top's tree takes them (the two above summed, mean of
+       the four banks)
+     - 373.3
+     - 235.0
+     - T2, clock tree
+   * - spine register mean
+     - 376.2
+     - 227.2
+     - T2, clock tree
+   * - spine register mean, extracted
+     - 371.3
+     - 228.1
+     - T2, sign-off
+   * - bank register mean from its ``clk`` pin, extracted
+     - 318.4
+     - 179.7
+     - R4, sign-off
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 34 14 16
+
+   * - Level
+     - Clock skew
+     - Port register skew, SS / FF (at most 52.1 ps)
+     - Clock slew at TT
+     - Run
+   * - top
+     - 61.5 ps
+     - 32.2 / 19.9 ps
+     - 127.6 ps (at most 60)
+     - T2
+   * - bank
+     - 70.5 ps
+     - 45.8 / 38.1 ps
+     - 45.4 ps
+     - R4
+
+The clock gates near each partition's root are these:
+
+- Each bank has a root gate, ``u_root_gate`` (``rop_clock_gate``, mapped onto
+  ``ICGx1_ASAP7_75t_R``), next to its ``clk`` pin. Its enable is formed on the ungated clock
+  from the ``wake`` port flop, the reset port flop, the sweep-running flops and "bank not
+  empty", and its test enable is ``scan_en``. The port flops and the wake logic sit ahead of
+  it on the ungated clock. Below it, Yosys leaf gates gate registers by their enables.
+- The spine has no root gate. Its 72 gates from synthesis (174 after the split in run T2) are
+  leaf gates, and the tree builder counts each gate's subtree into its arrival, so gated and
+  free registers come out together.
+
+The root gate and the gated tree below it put most bank registers behind more cells than
+the port flops, and the bank's tree balances the port flops to the gated registers within the
+port skew above. The spine's tree aims its mean at the banks' earliest clock sink instead, so
+a wire station can launch before the port flop that captures its data. That is the hold risk
+at the bank's inputs. The top's hold repair covers it on the bank's views, and the bank's
+-28 ps input hold budget adds 18 ps for the spine's early leaves (17.7 ps at FF in run T2)
+and 10 ps for the views' error against flat timing. The port flops stay on the ungated clock
+while the root gate is closed, so the hold checks at the ports are the same whatever the
+gate's state. With all four root gates closed (the idle run), the top's tree, the banks'
+ungated branches and leakage remain.
+
+Reset
+-----
+
+``rst_n`` enters ``rop_reset_sync`` in the spine, two flops without an asynchronous clear, so
+both of its edges are synchronized. The synchronizer is not on a scan chain. The synchronized
+reset runs down a pipeline and reaches each bank's ``rst_n`` pin through one wire station, as
+a synchronous reset. Let k be the first edge at which the top samples ``rst_n`` low and m the
+first at which it samples it high. At the bank pin, j (first low sample) is k+4 and b (first
+high sample) is m+4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Reset
+     - Minimum
+     - During reset
+     - After reset
+   * - ``rst_n`` at the top
+     - 4 periods of ``clk`` low
+     - ``quad0_ready``, ``quad1_ready`` and ``resolve_valid`` are 0 after edge k+2, and
+       transfers that complete up to k+2 are discarded. The logic behind the ports is reset
+       from k+3. The tile is lost.
+     - ``quad*_ready`` is 1 after m+137, and the first transfer can complete at m+138.
+       ``resolve_valid`` stays 0 until the next resolve's first beat. The configuration holds
+       its reset values, the error flag is 0 and every pixel holds accumulation +0.0 and
+       revealage 1.0.
+   * - ``rst_n`` at a bank pin
+     - 2 clocks low
+     - The bank's logic is reset at edges j+1 to b. ``credit_return`` is 0 from j+1, and
+       ``credit_idle`` is 0 after edges j+1 to b+129.
+     - The clear sweep writes word w at b+2+w. ``credit_idle`` is 1 after b+130, and no
+       fragment or request may reach the bank before that.
+   * - ``rst_n`` with ``test_mode`` at 1
+     - 4 periods, as at the top
+     - The synchronizer is bypassed, so every edge comes two clocks earlier. The three
+       outputs are 0 after edge k.
+     - ``quad*_ready`` is 1 after m+135, and the first transfer can complete at m+136.
+
+``test_mode`` may change only while ``rst_n`` has held its level for at least two clocks. A
+reset that arrives before ``quad*_ready`` has risen again restarts the sequence from its k.
+
+Scan
+----
+
+Every flop but the two of the reset synchronizer is an ``SDFHx1`` scan flop,
+which has only an inverting output, so a chain of odd length inverts its pattern. Top chain c
+runs from ``scan_in[c]`` through chains 2(c mod 2) and 2(c mod 2)+1 of bank c/2 and then
+through spine segment c to ``scan_out[c]``. Chains 0 and 1 therefore pass ``u_bank_ne``, 2
+and 3 ``u_bank_se``, 4 and 5 ``u_bank_nw``, and 6 and 7 ``u_bank_sw``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 52 22
+
+   * - Level
+     - Chains
+     - Length (flops)
+     - Run
+   * - top
+     - 8
+     - 2,630 on chains 0 to 4 and 2,629 (inverting) on chains 5 to 7, a spine segment of
+       866 or 865 and two bank chains each
+     - T2
+   * - bank
+     - 4
+     - 882 each, none inverting
+     - R4
+
+The shift mode runs ``clk`` at 10 ns with ``scan_en`` and ``test_mode`` held at 1. Every
+clock gate is open, since its test enable is ``scan_en``. The SRAM wrappers hold the macros'
+read and write enables low while ``scan_en`` is 1, so shift leaves the arrays as they were.
+The state of the tile is lost, and a reset must follow a shift before functional traffic.
+The shift SDCs keep the uncertainty of ``func`` and set the port budgets in the tables above.
+The top's shift SDC has one exception, the hold check into the synchronizer's first flop. No capture
+mode is constrained.
+
+``test_mode`` bypasses the reset synchronizer at the top. The bank does not read it, and it
+stands at the bank only so that the top and every bank share one test interface. In ``func``
+both ``scan_en`` and ``test_mode`` must be 0.
+
+The scan shift simulation passed on the final netlists of runs R4 and T2 (``make
+scan-shift-bank`` and ``make scan-shift-top``), with no mismatch, no unknown after the fill and
+no SRAM enable at 1.
+
+Power
+-----
+
+The bank's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The
+top's grid has M1 and M2 rails and M5 and M6 straps in the spine, M7 straps over the whole
+core joined to the banks' M6 pins, and M8 and M9 straps of 1.6 um at a 10 um pitch. The bumps
+stand on one lattice a rail at a 50 um pitch, through the die's centre for VDD and offset by
+half a pitch in both axes for VSS. Each bump is a 16 um pad and feeds every M9 strap of its
+rail under it, at points 3.5 um apart along the strap. The feed points are committed in
+``signoff/mielec_rop.sources.toml``, which the grid stage writes and CI compares with the
+grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - Rail
+     - Pad centres (um)
+     - Pads
+     - Feed points
+   * - VDD
+     - x = 12.914 + 50i (i = 0 to 4), y = 36.62 + 50j (j = 0 to 4)
+     - 25
+     - 250, on two M9 straps a pad
+   * - VSS
+     - x = 37.914 + 50i (i = 0 to 3), y = 11.62 + 50j (j = 0 to 5)
+     - 24
+     - 224. The top row reaches past the ends of the M9 straps and has three points a strap.
+
+The 3% static drop a rail is shared between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 52 24
+
+   * - Level
+     - Share
+     - Static drop
+     - Run
+   * - bank
+     - 0.5%
+     - 0.335% on VDD (2.35 mV) and 0.302% on VSS (2.11 mV), fed over its own M6 pins, worst
+       at lane 1's revealage macro
+     - R4
+   * - top
+     - 2.5%
+     - not computed, because the workload fails on the top's final netlist
+     - T2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Power (all estimates)
+     - Figure
+   * - macros at full rate, specification
+     - 1.5 mW a 128x64 and 1.0 mW a 64x64, 8 mW a bank, 32 mW in all
+   * - bank in the workload at TT, sign-off
+     - 53.05 mW, of which 39.9 mW in the macros (their Liberty's internal power with the
+       specification's figures), run R4
+   * - top in the workload at TT
+     - not computed, run T2 (the workload fails on the final netlist)
+   * - idle against full load, standard cells, both levels
+     - 1.756 mW against 46.35 mW, 3.79%, on the placed netlists without a clock tree
+       (``make idle-power`` at commit ddd5009)
+   * - idle against full load on the final netlists
+     - not measured, run T2 (the top's bench runs fail on its final netlist)
+
+Views
+-----
+
+``make handoff`` collects the views of both levels in ``build/handoff/<level>/`` and then
+reads every one back. Each level gets the same set of files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content
+   * - ``<level>.gds``
+     - The final GDS. At the top, the bank's GDS is merged for its four copies. The SRAM
+       macros have no layout and stay empty cells.
+   * - ``<level>.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` of the final database, so the layers
+       that the block uses are blocked over its whole area.
+   * - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - ``write_timing_model``, one corner a session with that corner's Liberty only and the
+       extracted parasitics, from an SDC that holds the clock alone, with no driving cell and
+       no port delays. The top's models time the banks with the bank's model of the same
+       corner.
+   * - ``<level>.v``
+     - The final netlist.
+   * - ``<level>.spef``
+     - The extracted parasitics of the final database.
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - The mode's SDC, read on the built tree and written out again, so the reference pin of
+       the mean clock arrival is fixed and the file needs none of the flow's scripts.
+
+The read-back (``flow/handoff/read_back.py``) is being written, and no set of views has been
+read back yet. It checks each view with a tool an integrator would use:
+
+- LEF with each Liberty in OpenROAD: the cell's name and class, the same pins with the same
+  directions in both, setup, hold and clock-to-output arcs in every corner, clock-to-output
+  slowest at SS and fastest at FF, and the top's LEF size against the die in its DEF.
+- Netlist, SPEF and each mode's SDC in OpenSTA: a Liberty for every instance but the
+  physical-only cells, four bank copies at the top, parasitics on every driver, a clock, and
+  no warning while reading.
+- The top's GDS in KLayout against its DEF: the top cell, the die outline, every master as a
+  cell with layout, the instance counts, each bank copy at its place and orientation, and the
+  merged bank against the bank's own GDS.
+
+``make handoff-read-back-fault`` feeds the read-back a top SS Liberty cut in half and passes
+only if the read-back fails on that view.
+
+Limitations
+-----------
+
+- Figures that rest on the SRAM model, which is typical only, are estimates. They are the
+  macros' timing (218 ps to read data, 50 ps setup and hold, timed with a 10% derate), the
+  bank's resolve path through the macros, the macro power, and with it the power and static
+  drop of both levels.
+- The resolve is blocking. At 960 MHz the slice delivers 119 of the product's 123 blended
+  layers a pixel at 3840x2160 and 60 Hz, and 123 would need 988 MHz.
+- Only ``LANES_PER_BANK`` = 2 is built. Any other value stops the bank's elaboration with an
+  error, because the resolve response pairs the pixels of two lanes.
+- The design is not signed off. These classes stand open in the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 56 16
+
+   * - Level
+     - Check
+     - Figure and cause
+     - Run
+   * - top
+     - gatesim, equiv, rtl
+     - Every bench run fails on the final netlist, and 20 (equiv) or 24 (rtl) registers and
+       8 bank ``scan_in`` pins differ. The scan reorder moved functional loads with the
+       chain's last buffer. The script is fixed, and the layout is not rebuilt yet.
+     - T2
+   * - top
+     - power, ir
+     - Not computed, because the workload fails on the final netlist.
+     - T2
+   * - top
+     - slack
+     - Setup -51.2 ps at SS on 228 of 15,119 endpoints (quad input to crossbar), and output
+       setup -4.0 ps at ``scan_out[4]``, after the detailed router's detours under the quad
+       pins.
+     - T2
+   * - top
+     - electrical
+     - Slew over 0.32 ns at 69 pins at SS, up to 0.433 ns.
+     - T2
+   * - top
+     - clocks
+     - Clock slew 127.6 ps at TT against 60 ps at 27 of 6,927 clock pins.
+     - T2
+   * - top
+     - routing, drc
+     - 2,502 router markers after six passes, nearly all under the quad pins, and 220 DRC
+       markers there in the 255 of the die's 1,271 windows that the deck ran on.
+     - T2
+   * - top
+     - lvs, drc
+     - The GDS places the MX, MY and R180 bank copies away from their places in the
+       database, so connections were not traced.
+     - T2
+   * - top
+     - levels
+     - The bank's own run fails (its slack below).
+     - R4
+   * - both
+     - flat timing
+     - Setup -51.2 ps at SS at the top and -3.8 ps in every bank copy, and hold -2.5 ps at FF
+       at 11 bank input registers in both modes.
+     - T2
+   * - both
+     - idle power
+     - Not measured on the final netlists, because the top's bench runs fail on its final
+       netlist.
+     - T2
+   * - bank
+     - slack
+     - Setup -3.8 ps at SS on 2 of 7,740 endpoints in lane 0 (``l4_partial_reveal`` to
+       ``l5_reveal``), twenty cells deep and all SLVT.
+     - R4
