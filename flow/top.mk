@@ -58,7 +58,7 @@ $(TOP_BUILD)/pdn.stamp: $(TOP_BUILD)/floorplan.odb top-stamp-force
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/pdn.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/pdn.odb $(BANK_VIEWS)/rop_bank_SS.lib $(TOP_SETTINGS) \
 		flow/common/platform.tcl flow/common/scan_swap.tcl flow/common/cell_report.py \
-		flow/common/layout_image.py flow/top/place.tcl constraints/$(TOP).func.sdc
+		flow/common/layout_image.py flow/top/place.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
 
 top-stamp-force:
 
@@ -168,7 +168,7 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(B
 $(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts_equiv.done top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/cts.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
-		flow/top/groute.tcl constraints/$(TOP).func.sdc
+		flow/top/groute.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/groute.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/groute.odb $(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl \
@@ -177,7 +177,7 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/groute.odb top-stamp-force
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/route.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
-		flow/common/cell_report.py flow/common/stream_gds.py flow/common/layout_image.py flow/common/gds_image.py flow/top/final.tcl \
+		flow/common/cell_report.py flow/common/stream_gds.py flow/common/layout_image.py flow/common/gds_image.py flow/top/final.tcl flow/top/scan_common.tcl \
 		constraints/$(TOP).func.sdc $(BANK_GDS)
 
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp

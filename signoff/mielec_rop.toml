@@ -60,4 +60,4 @@ reason = "the asynchronous reset enters only the two-flop synchronizer u_reset.u
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in the layout"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in the layout, with a spine segment after each bank"

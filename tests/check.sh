@@ -10,6 +10,8 @@ step function-top signoff run signoff/mielec_rop.toml --only lock,design,bench,m
 step function-bank signoff run signoff/rop_bank.toml --only lock,design,bench,mutants,coverage --out build/check/signoff_function_bank -j 8
 step fourstate make fourstate
 step fourstate-fault make fourstate-fault
+step enumerate make enumerate-one-minus-alpha
+step enumerate-fault make enumerate-one-minus-alpha-fault
 step reset-bypass make prove-reset-bypass
 step reset-bypass-fault make prove-reset-bypass-fault
 step place-bank make place-bank

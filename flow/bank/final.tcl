@@ -18,6 +18,12 @@ foreach name $fill_cells {
     }
 }
 filler_placement $fillers
+
+# global_connect passes over cells held by dont_touch, the useful-skew buffers among them, so the
+# hold is released first.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
 global_connect
 check_placement -verbose
 

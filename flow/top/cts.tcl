@@ -29,6 +29,20 @@ set cells_before [llength [$block getInsts]]
 # here so that its port gets a buffer and its loads a tree, and set again with the SDC below.
 unset_case_analysis [get_ports $test_enable]
 buffer_ports -inputs -outputs
+
+# The quad ports each feed two entry registers. Their input buffers would sit under the north pins,
+# where the pins' own via stacks need the rows, so they are taken out again.
+if {!$quad_input_buffers} {
+  set quad_buffers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^quad[01]_} [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match input* [[$iterm getInst] getName]]} { lappend quad_buffers [[$iterm getInst] getName] }
+    }
+  }
+  if {[llength $quad_buffers]} { remove_buffers {*}$quad_buffers }
+  puts "quad input buffers removed: [llength $quad_buffers], port names released: [release_port_names $block]"
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -76,6 +90,7 @@ source flow/common/gate_split.tcl
 # The builder is left to count each clock gate's own subtree into its arrival, so that gated and
 # free registers come out together. Without that the gated branches ran 150 ps late.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -dont_use_dummy_load -repair_clock_nets
 set cells_tree [llength [$block getInsts]]
 
@@ -171,6 +186,18 @@ while {$chain_count < $delay_chain_limit && $spine_mean < $target - $chain_step 
   puts [format "spine delay chain %d buffers, spine mean %.1f ps, target %.1f ps" $chain_count $spine_mean $target]
   if {$chain_step < 1.0} break
 }
+
+# TRUNK RULE
+# The bank trunk and the spine delay chain run up to 130 um on their own, so they get double width
+# and spacing. The tree builder gives its own root nets double spacing.
+create_ndr -name clock_trunk {*}$trunk_rule
+foreach net [$block getNets] {
+  if {[regexp {^clkbuf_(bank|spine_delay)_.*_out$} [$net getName]] || $net eq $port_net} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
+source flow/top/early_clock.tcl
 global_connect
 set cells_clock [llength [$block getInsts]]
 
@@ -198,6 +225,9 @@ puts $report "bank timing views: $views"
 puts $report [format "%-32s %d gates over %d registers, %d copies" "clock gates split" $gates_split \
   $gate_split_limit $gate_copies]
 puts $report [format "%-32s %d flops, %d chain buffers removed" "scan order by clock arrival" $reordered $removed_chain_buffers]
+foreach line $early_report {
+  puts $report $line
+}
 puts $report "before repair"
 corner_summary $report $corners
 flush $report
@@ -220,6 +250,7 @@ puts $report [format "%-32s %10.1f %%" "utilization" [cell_list $out/cts_cells.t
 close $report
 exec python3 flow/common/cell_report.py --list $out/cts_cells.txt >> $out/cts.rpt
 
+release_port_names [ord::get_db_block]
 write_db $out/cts.odb
 
 sta::redirect_string_begin

@@ -2,6 +2,7 @@ source flow/common/platform.tcl
 source flow/common/corners.tcl
 source $::env(LEVEL_SETTINGS)
 source flow/top/settings_after_place.tcl
+source flow/top/scan_common.tcl
 set out $::env(BUILD_DIR)
 set views $::env(BANK_TIMING_DIR)
 set_thread_count $threads
@@ -30,6 +31,7 @@ check_placement -verbose
 
 # CHECKPOINT
 # The database and DEF are written ahead of extraction, which drops the router's patches.
+release_port_names [ord::get_db_block]
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v

@@ -2,6 +2,7 @@ source flow/common/platform.tcl
 source flow/common/corners.tcl
 source $::env(LEVEL_SETTINGS)
 source flow/top/settings_after_place.tcl
+source flow/top/scan_common.tcl
 set out $::env(BUILD_DIR)
 set views $::env(BANK_TIMING_DIR)
 set_thread_count $route_threads
@@ -60,4 +61,5 @@ flush $report
 puts $report "antenna repair skipped: no antenna rules in the technology LEF"
 
 close $report
+release_port_names [ord::get_db_block]
 write_db $out/groute.odb

@@ -1,5 +1,6 @@
 source flow/common/platform.tcl
 source flow/common/scan_swap.tcl
+source flow/top/scan_common.tcl
 source $::env(LEVEL_SETTINGS)
 set out $::env(BUILD_DIR)
 set_thread_count $threads
@@ -25,8 +26,31 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
 }
 
+# PIN BAND
+# The north pins' via stacks come down from M5 and M7 into the rows below them, so a band under the
+# pin zone is held to a low density.
+set dbu [$block getDbUnitsPerMicron]
+set north_x {}
+foreach bterm [$block getBTerms] {
+  foreach pattern $north_ports {
+    if {[string match $pattern [$bterm getName]]} { lappend north_x {*}[lmap box [[lindex [$bterm getBPins] 0] getBoxes] {$box xMin}] }
+  }
+}
+set core [$block getCoreArea]
+set band [list [expr {[tcl::mathfunc::min {*}$north_x] / double($dbu)}] \
+  [expr {[$core yMax] / double($dbu) - $pin_band_height}] \
+  [expr {[tcl::mathfunc::max {*}$north_x] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+set blockages_before [$block getBlockages]
+create_blockage -region $band -max_density $pin_band_density
+puts [format "pin band %.3f %.3f %.3f %.3f at %d%%" {*}$band $pin_band_density]
+
 # GLOBAL PLACEMENT
+# The band only steers the global placer. The legalizer would take it for a hard blockage and fail
+# the taps and end caps in its rows, so it is removed again.
 global_placement -timing_driven -density $place_density
+foreach blockage [$block getBlockages] {
+  if {$blockage ni $blockages_before} { odb::dbBlockage_destroy $blockage }
+}
 
 # SCAN STITCHING
 # Eight chains of equal length, each a horizontal band of the spine walked as a snake, from
@@ -60,6 +84,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $scan_out disconnect
   $scan_out connect $previous
 }
+puts "port names released: [release_port_names $block]"
 foreach inst [$block getInsts] {
   if {[string match TIE* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm L] getNet]

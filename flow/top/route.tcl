@@ -8,11 +8,8 @@ read_db $out/groute.odb
 set report [open $out/route.rpt w]
 
 # DETAILED ROUTE
-# The router stalled near 150 markers after 13 passes of five to seven minutes each (run T1), so
-# the top stops after five passes and takes what is left to sign-off.
-set droute_end_iter 5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
 set markers 0
 if {[file exists $out/route_drc.rpt]} {
   set drc [open $out/route_drc.rpt]

@@ -118,7 +118,10 @@ foreach half {north south} {
 
 # STITCHING
 # The placement stage chained the spine alone from scan_in to scan_out. Every SI is taken off
-# those nets, and buffers that then drive nothing are removed below.
+# those nets, and buffers that then drive nothing are removed below. Each bank chain input stays on
+# its scan_in port, as the RTL wires it, and the spine segment follows the bank, from the bank's
+# scan pins outward to the scan_out port. In functional mode the bank inputs then equal the
+# synthesized netlist, and only the scan_out ports are rewired.
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
@@ -139,24 +142,24 @@ foreach walk $walks pass $bank_passes {
   set bank [$block findInst $bank_name]
   set bank_in [$bank findITerm "scan_in\[$first\]"]
   if {[$bank_in getNet] ne "NULL"} { $bank_in disconnect }
-  set net [port_net $block "scan_in\[$chain\]"]
-  foreach entry $walk {
+  $bank_in connect [port_net $block "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {[$scan_out getNet] ne "NULL"} { $scan_out disconnect }
+  set bank_out [$bank findITerm "scan_out\[$last\]"]
+  set net [$bank_out getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_out_${chain}_bank"]
+    $bank_out connect $net
+  }
+  foreach entry [lreverse $walk] {
     set inst [lindex $entry 3]
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
   }
-  $bank_in connect $net
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  if {[$scan_out getNet] ne "NULL"} { $scan_out disconnect }
-  set bank_out [$bank findITerm "scan_out\[$last\]"]
-  set out_net [$bank_out getNet]
-  if {$out_net eq "NULL"} {
-    set out_net [odb::dbNet_create $block "scan_out_${chain}_chain"]
-    $bank_out connect $out_net
-  }
-  $scan_out connect $out_net
+  $scan_out connect $net
   incr chain
 }
+puts "port names released: [release_port_names $block]"
 
 # Buffers and ties left without a load by the old chains
 set removed [remove_unloaded_buffers $block]
@@ -187,14 +190,14 @@ puts $report ""
 puts $report "chain position flop"
 set chain 0
 foreach walk $walks pass $bank_passes {
-  set position 0
-  foreach entry $walk {
+  lassign $pass bank_name first last
+  puts $report "$chain 0 $bank_name chain $first ([lindex $bank_lengths $first] flops)"
+  puts $report "$chain 1 $bank_name chain $last ([lindex $bank_lengths $last] flops)"
+  set position 2
+  foreach entry [lreverse $walk] {
     puts $report "$chain $position [string map {\\ {}} [lindex $entry 2]]"
     incr position
   }
-  lassign $pass bank_name first last
-  puts $report "$chain $position $bank_name chain $first ([lindex $bank_lengths $first] flops)"
-  puts $report "$chain [expr {$position + 1}] $bank_name chain $last ([lindex $bank_lengths $last] flops)"
   incr chain
 }
 close $report
@@ -230,4 +233,5 @@ if {$stitched != $total || ($longest - $shortest) > 0.1 * $shortest} {
   error "chains are incomplete or unequal: $lengths, $stitched of $total stitched"
 }
 
+release_port_names [ord::get_db_block]
 write_db $out/scan.odb

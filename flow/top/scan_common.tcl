@@ -27,3 +27,17 @@ proc remove_unloaded_buffers {block} {
   }
   return $removed
 }
+
+# A net keeps the name of the port that was taken off it, scan_out[0] say, and write_verilog then
+# writes it as that port's bit beside the port's own assign, which shorts the two nets in every
+# reader of the netlist (run T2). Such nets are renamed.
+proc release_port_names {block} {
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net eq "NULL" || [$bterm getNet] eq $net} continue
+    $net rename "[string map {[ _ ] {}} [$bterm getName]]_released"
+    incr renamed
+  }
+  return $renamed
+}

@@ -3,29 +3,17 @@
 # hops from an early to a late leaf then fail hold by as much. Once the tree is built, each spine
 # segment is walked again leaf by leaf, the latest leaf first, and nearest neighbour within a leaf.
 # Every hop then stays on one leaf or runs from a later leaf to an earlier one.
-proc chain_successor {net spine} {
-  set front [list $net]
-  set found {}
-  while {[llength $front] > 0} {
-    set net [lindex $front 0]
-    set front [lrange $front 1 end]
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      set inst [$load getInst]
-      set pin [[$load getMTerm] getName]
-      if {$pin eq "SI" && [dict exists $spine [$inst getName]]} {
-        lappend found [list flop $inst]
-      } elseif {[[$inst getMaster] getName] eq "rop_bank" && [string match scan_in* $pin]} {
-        lappend found [list bank $load]
-      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        lappend front [[$inst findITerm Y] getNet]
-      }
+proc chain_driver {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
     }
+    if {$driver eq ""} { error "scan order: nothing drives [$net getName]" }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return $driver }
+    set net [[$inst findITerm A] getNet]
   }
-  if {[llength $found] != 1} {
-    error "scan order: [llength $found] chain successors found where one is expected"
-  }
-  return [lindex $found 0]
 }
 
 proc clock_arrival {inst} {
@@ -41,15 +29,17 @@ set order_report [open $out/scan_order.txt w]
 puts $order_report "chain position flop leaf_arrival_ps"
 set reordered 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # The segment runs from the bank's scan_out pin to the scan_out port. It is traced back from the port.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$port getNet]
   set segment {}
   while {1} {
-    lassign [chain_successor $net $spine] kind item
-    if {$kind eq "bank"} break
-    lappend segment $item
-    set net [[$item findITerm QN] getNet]
+    set inst [[chain_driver $net] getInst]
+    if {[[$inst getMaster] getName] eq "rop_bank"} break
+    if {![dict exists $spine [$inst getName]]} { error "scan order: [$inst getName] drives chain $chain" }
+    set segment [linsert $segment 0 $inst]
+    set net [[$inst findITerm SI] getNet]
   }
-  set bank_pin $item
   set first_net [[[lindex $segment 0] findITerm SI] getNet]
 
   # Leaves and their mean arrival at SS
@@ -102,11 +92,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts $order_report [format "%d %d %s %.1f" $chain $position [string map {\\ {}} [$inst getName]] $arrival]
     incr position
   }
-  # The bank's chain input is joined to the new last flop itself. Moving the last buffer ahead of it
-  # instead would also move any functional load that the buffer drives (run T2).
-  $bank_pin disconnect
-  $bank_pin connect $net
+  # The port is joined to the new last flop itself. Moving the last buffer ahead of it instead would
+  # also move any functional load that the buffer drives (run T2).
+  $port disconnect
+  $port connect $net
   incr reordered [llength $walk]
 }
 close $order_report
+release_port_names $block
 set removed_chain_buffers [remove_unloaded_buffers $block]

@@ -25,6 +25,8 @@ set tap_distance 25
 # PLACEMENT
 set repair_vts {LVT RVT SLVT}
 set place_density 0.60
+set pin_band_height 8.64                ;# 32 rows under the north pins
+set pin_band_density 40                 ;# percent, so that the pins' via stacks land on open rows
 set threads 4
 set scan_exclude {u_reset.u_reset_sync.*}   ;# the synchronizer stays off the chains
 set scan_chains 8

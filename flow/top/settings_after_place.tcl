@@ -9,6 +9,14 @@ set gate_split_limit 64                  ;# registers a clock gate may drive, 0 
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set cts_cluster_size 16
+set cts_cluster_diameter 25              ;# um; a leaf over 70 um reached 128 ps of slew at TT (run T2)
+set trunk_rule {-width {*2} -spacing {*2}}   ;# bank trunk and spine delay chain
+set early_clock_registers {^u_quad_input[01]\.entry_(slots|type)}
+set early_clock_lead 30                  ;# ps at SS ahead of the spine mean, inside the port skew limit
+set early_clock_buffer BUFx12f_ASAP7_75t_L
+set early_buffer_delay 20                ;# ps at SS, the root buffer with the gates as its load
+set quad_input_buffers 0                 ;# the quad ports keep no input buffer under the pins
 set delay_buffer BUFx4_ASAP7_75t_L       ;# ahead of the spine tree, to meet the banks' latency
 set delay_chain_limit 40
 set bank_latency_report $::env(BANK_LATENCY_REPORT)
@@ -17,7 +25,7 @@ set hold_buffer_percent 30              ;# scan hops included
 
 # ROUTING
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set route_threads 12
+set route_threads 10
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
