@@ -141,7 +141,7 @@ early-bank: $(BANK_BUILD)/place.odb
 
 # SIGN-OFF
 signoff-bank: $(BANK_BUILD)/final.gds
-	signoff run signoff/$(BANK).toml -j 4
+	signoff run signoff/$(BANK).toml -j 4 $(SIGNOFF_FLAGS)
 
 # RESET FOLD PROOF
 prove-fold-bank: $(BANK_BUILD)/synth.v

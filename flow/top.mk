@@ -217,7 +217,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.stamp
 
 # SIGN-OFF
 signoff-top: $(TOP_BUILD)/final.gds
-	signoff run signoff/$(TOP).toml -j 4
+	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_FLAGS)
 
 # The hand-off views come from the bank's views stage.
 $(BANK_VIEWS)/rop_bank.lef $(BANK_VIEWS)/rop_bank_SS.lib $(BANK_VIEWS)/rop_bank_FF.lib: $(TOP_BANK_VIEWS_DEP)

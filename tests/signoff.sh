@@ -10,8 +10,8 @@ step bank make views-bank
 step top make final-top
 
 # SIGN-OFF
-step signoff-bank make signoff-bank
-step signoff-top make signoff-top
+step signoff-bank make signoff-bank SIGNOFF_FLAGS=--record
+step signoff-top make signoff-top SIGNOFF_FLAGS=--record
 
 # OWN CHECKS
 step flat-timing make flat-timing

@@ -36,8 +36,15 @@ proc release_port_names {block} {
   foreach bterm [$block getBTerms] {
     set net [$block findNet [$bterm getName]]
     if {$net eq "NULL" || [$bterm getNet] eq $net} continue
-    $net rename "[string map {[ _ ] {}} [$bterm getName]]_released"
+    set base "[string map {[ _ ] {}} [$bterm getName]]_released"
+    set name $base
+    for {set copy 1} {[$block findNet $name] ne "NULL"} {incr copy} { set name "${base}_$copy" }
+    $net rename $name
     incr renamed
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && [$bterm getNet] ne $net} { error "net [$net getName] keeps the name of a port that it does not carry" }
   }
   return $renamed
 }
