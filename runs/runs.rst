@@ -140,6 +140,17 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - 0
      - 28,274, 52.7%
      - :doc:`r4_bank_route_margin`
+   * - R5
+     - f526029
+     - rop_bank
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +1.9 (SS, extracted)
+     - 0
+     - +16.0 SS, +7.2 FF
+     - 0
+     - 0
+     - 28,962, 53.2%
+     - :doc:`r5_bank_signed_off`
    * - T2
      - f97e6ea, bank views of R3 (R4 at sign-off)
      - mielec_rop

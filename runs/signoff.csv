@@ -35,15 +35,15 @@ rop_bank,bench_resolve_latency_bank1,11
 rop_bank,bench_resolve_latency_bank2,11
 rop_bank,bench_resolve_latency_bank3,11
 rop_bank,bench_resolve_latency_edges,11
-rop_bank,cell_area_um2,3571.37
+rop_bank,cell_area_um2,3619.06
 rop_bank,core_area_um2,9909.73
 rop_bank,die_area_um2,10357.6
 rop_bank,excepted_endpoints,0
 rop_bank,exceptions,4
-rop_bank,hold_slack_ns,0.004844
+rop_bank,hold_slack_ns,0.007199
 rop_bank,period_ns,1.0417
-rop_bank,power_mw,53.0501
-rop_bank,setup_slack_ns,-0.003833
+rop_bank,power_mw,53.2049
+rop_bank,setup_slack_ns,0.001862
 rop_bank,synth_cells,18943
 rop_bank,timed_endpoints,15804
-rop_bank,wire_length_um,128531
+rop_bank,wire_length_um,133455
