@@ -189,10 +189,12 @@ while {$chain_count < $delay_chain_limit && $spine_mean < $target - $chain_step 
 
 # TRUNK RULE
 # The bank trunk and the spine delay chain run up to 130 um on their own, so they get double width
-# and spacing. The tree builder gives its own root nets double spacing.
+# and spacing. The tree builder gives its own root nets double spacing. The short feeds at the
+# bank clock pins keep the default rule, since their wide wires left no track for the bank's own
+# scan links beside the pin (global route overflow in run T3).
 create_ndr -name clock_trunk {*}$trunk_rule
 foreach net [$block getNets] {
-  if {[regexp {^clkbuf_(bank|spine_delay)_.*_out$} [$net getName]] || $net eq $port_net} {
+  if {[regexp {^clkbuf_(bank_trunk|bank_middle|spine_delay_[0-9]+)_out$} [$net getName]] || $net eq $port_net} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
