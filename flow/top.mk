@@ -177,7 +177,7 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/groute.odb top-stamp-force
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/route.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
-		flow/common/cell_report.py flow/common/stream_gds.py flow/common/layout_image.py flow/common/gds_image.py flow/top/final.tcl flow/top/scan_common.tcl \
+		flow/common/cell_report.py flow/common/stream_gds.py flow/common/layout_image.py flow/common/gds_image.py flow/common/zone_image.py flow/top/final.tcl flow/top/scan_common.tcl \
 		constraints/$(TOP).func.sdc $(BANK_GDS)
 
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp

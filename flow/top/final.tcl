@@ -93,3 +93,19 @@ exec klayout -zz -r flow/common/layout_image.py -rd def_file=$out/final.def \
   -rd lef_files=$lefs -rd image=$out/final.png -rd width=800 -rd height=1060
 exec klayout -zz -r flow/common/gds_image.py -rd gds_file=$out/final.gds -rd labels=rop_bank \
   -rd image=$out/final_gds.png -rd width=1200 -rd height=1452
+
+# The band under the north pins, fill and taps left out
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
+set north_x {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach pattern $north_ports {
+    if {[string match $pattern [$bterm getName]]} { lappend north_x [[[lindex [$bterm getBPins] 0] getBBox] xMin] }
+  }
+}
+set window [list [expr {[tcl::mathfunc::min {*}$north_x] / double($dbu) - 2}] \
+  [expr {[$die yMax] / double($dbu) - 28}] [expr {[tcl::mathfunc::max {*}$north_x] / double($dbu) + 2}] \
+  [expr {[$die yMax] / double($dbu)}]]
+exec klayout -zz -r flow/common/zone_image.py -rd def_file=$out/final.def -rd lef_files=$lefs \
+  -rd image=$out/pin_zone.png -rd window=$window -rd width=1400 -rd height=600 \
+  -rd hide=[list FILLER TAPCELL DECAP] >@ stdout 2>@ stderr
