@@ -162,6 +162,17 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - 2,502 router markers
      - 43,281, 78.6%
      - :doc:`t2_top_first_signoff`
+   * - U1
+     - f526029, bank views of R4
+     - mielec_rop
+     - tree stage, equivalence gate
+     - +0.2 (SS, placement estimate)
+     - 0
+     - +30.0 SS, +15.8 FF
+     -
+     -
+     - 41,425, 78.4%
+     - :doc:`u1_top_netlist_short`
    * - C2
      - 4d8bc89
      - both

@@ -72,3 +72,7 @@ of those are repair buffers that also drive functional loads: ``wire5597`` drive
 ``u_bank_ne/scan_in[2]`` and crossbar data. Those loads were moved to another flop with it. The
 script now joins the bank pin to the new last flop directly (commit be42921). The layout of this run
 keeps the fault, and the next top run needs the tree stage again.
+
+Trial U1 later showed a second fault behind the same failures, present from the placement stage
+on: nets left with the names of the ``scan_out`` ports after the ports moved, which the written
+netlist shorts to the ports' own assigns (:doc:`u1_top_netlist_short`).
