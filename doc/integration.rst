@@ -8,8 +8,9 @@ bumps on M9. The block has one clock, ``clk``, at 960 MHz in the functional mode
 and at 100 MHz in scan shift (``shift``). The ports and their protocol are in
 :doc:`interface`, and the sizes and budgets used here are derived in :doc:`plan`.
 
-Each figure names the run that produced it. Runs R4 (bank) and T2 (top) are the latest whole
-sign-off runs. Neither level is signed off yet (see Limitations).
+Each figure names the run that produced it. The bank is signed off with run R5, which passed
+all 28 checks of its whole sign-off run. Run T2 is the top's latest whole sign-off run, and the
+top is not signed off yet (see Limitations).
 
 Pins
 ----
@@ -46,12 +47,21 @@ In run T2 the north edge used 424 of its 428 M5 slots and all 321 M7 slots, with
 M5 at x = 143.58 um. On the south edge the resolve port and ``rst_n`` were on M7 and the scan
 and test pins on M5. No straps run in the pin zone.
 
+The rows under the north pins also carry the pins' via stacks from M5 and M7, so the flow keeps
+logic out of them where it can:
+
+- The quad input ports have no input buffer in the layout. Each port bit drives its loads in
+  the port's two-entry skid buffer directly, for a data bit its two entry registers.
+- A band 8.64 um deep (32 rows) under the north pin zone is held at 40% density during global
+  placement. The band steers only the global placer and is removed before legalization, which
+  would otherwise treat it as a hard blockage and fail the taps in its rows.
+
 The bank has every signal pin on M4 on its port edge, 0.24 um apart (five tracks), each pin
 0.192 um deep. In the bank's R0 view the port edge is the west edge, with ``clk`` at its
 middle. The shared ports stand nearest ``clk``, and each lane's ports lie beyond them, lane 0
 to the north and lane 1 to the south. Within a bus the lowest bit is nearest ``clk``. The
-positions below are those of run R4. They follow from the outline and the pin count, both
-frozen.
+positions below are read from the final DEF of run R5 and are the same as in run R4. They follow
+from the outline and the pin count, both frozen.
 
 .. list-table::
    :header-rows: 1
@@ -206,12 +216,16 @@ The top meets these budgets in three ways:
        built with a 0 ps input hold budget
      - T2
    * - setup at SS, flat timing
-     - -51.2 ps in the spine (quad input to crossbar) and -3.8 ps inside every bank copy, none
-       on a path across the edge
+     - -51.2 ps in the spine (quad input to crossbar) and -3.8 ps inside every copy of run R4's
+       bank, none on a path across the edge
      - T2
    * - output setup at SS
      - -4.0 ps at ``scan_out[4]``, from ``u_bank_nw/scan_out[1]``
      - T2
+
+The bank's own side of these budgets is met in run R5. Its worst setup slack is +1.9 ps at SS
+and its worst hold slack +7.2 ps at FF, both on paths inside the bank, and its outputs have
++249.9 ps of setup slack at SS (``rrsp_data[64]``).
 
 The top's own ports have these budgets towards the chip.
 
@@ -272,8 +286,28 @@ The clock enters at the top's ``clk`` pin on the north edge. The banks get a tru
 ``BUFx12f_ASAP7_75t_L``, one at the pin, one in the middle of the spine and one beside each
 bank's ``clk`` pin. The spine's own tree is built by the tree builder, with the clock gates
 of more than 64 registers split by location (44 gates into 102 copies in run T2), and the
-delay chain above ahead of its root. Inside the bank the tree is the bank's own, and its
-timing view carries the clock paths from its pin.
+delay chain above ahead of its root. The builder clusters at most 16 sinks within 25 um, to
+avoid the long leaves behind the top's clock slew in run T2.
+
+The trunk and the delay chain run up to 130 um on their own, so the clock port's net, the trunk
+up to the buffers beside the banks and the delay chain are routed with a rule of double width
+and double spacing. The short feeds from those buffers to the bank ``clk`` pins keep the default
+rule, because wide wires there left no track for the banks' own scan links beside the pin.
+
+The quad entry registers (``entry_slots`` and ``entry_type`` of ``u_quad_input0`` and
+``u_quad_input1``) take the quad ports and launch the crossbar's longest paths, so they are
+clocked early. Their 32 clock gates are fed from one root buffer (``clkbuf_early_root``,
+``BUFx12f_ASAP7_75t_L``) amid the gates, whose input is taken from a net earlier in the spine
+tree. The flow picks that net so that the entry registers' mean arrival lies about 30 ps at SS
+ahead of the spine's register mean, which keeps them within the port register skew limit below.
+The paths out of them gain that time, and their input hold at the quad ports needs less repair
+under the pins.
+
+Inside the bank the tree is the bank's own, and its timing view carries the clock paths from
+its pin. Since run R5 it includes four useful-skew buffers (``BUFx4_ASAP7_75t_L``, named
+``clkbuf_skew_*``), one on each leaf net that clocks the ``l5_reveal`` registers of the two
+lanes. They clock those registers one buffer late, because the path into them from
+``l4_partial_reveal`` is twenty cells deep while the paths out of them have slack to spare.
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +339,9 @@ timing view carries the clock paths from its pin.
      - 228.1
      - T2, sign-off
    * - bank register mean from its ``clk`` pin, extracted
-     - 318.4
-     - 179.7
-     - R4, sign-off
+     - 318.9
+     - 179.9
+     - R5, sign-off
 
 .. list-table::
    :header-rows: 1
@@ -324,10 +358,10 @@ timing view carries the clock paths from its pin.
      - 127.6 ps (at most 60)
      - T2
    * - bank
-     - 70.5 ps
-     - 45.8 / 38.1 ps
-     - 45.4 ps
-     - R4
+     - 69.8 ps
+     - 45.7 / 40.4 ps
+     - 32.6 ps
+     - R5
 
 The clock gates near each partition's root are these:
 
@@ -400,7 +434,11 @@ Every flop but the two of the reset synchronizer is an ``SDFHx1`` scan flop,
 which has only an inverting output, so a chain of odd length inverts its pattern. Top chain c
 runs from ``scan_in[c]`` through chains 2(c mod 2) and 2(c mod 2)+1 of bank c/2 and then
 through spine segment c to ``scan_out[c]``. Chains 0 and 1 therefore pass ``u_bank_ne``, 2
-and 3 ``u_bank_se``, 4 and 5 ``u_bank_nw``, and 6 and 7 ``u_bank_sw``.
+and 3 ``u_bank_se``, 4 and 5 ``u_bank_nw``, and 6 and 7 ``u_bank_sw``. Each bank chain input
+stays on its ``scan_in`` port, as the RTL wires it, and the spine segment is stitched from the
+bank's scan pins outward to the ``scan_out`` port. The bank inputs then match the synthesized
+netlist, and only the ``scan_out`` ports are rewired. Run T2 still had the spine segment ahead
+of the bank.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +456,7 @@ and 3 ``u_bank_se``, 4 and 5 ``u_bank_nw``, and 6 and 7 ``u_bank_sw``.
    * - bank
      - 4
      - 882 each, none inverting
-     - R4
+     - R5
 
 The shift mode runs ``clk`` at 10 ns with ``scan_en`` and ``test_mode`` held at 1. Every
 clock gate is open, since its test enable is ``scan_en``. The SRAM wrappers hold the macros'
@@ -434,7 +472,7 @@ both ``scan_en`` and ``test_mode`` must be 0.
 
 The scan shift simulation passed on the final netlists of runs R4 and T2 (``make
 scan-shift-bank`` and ``make scan-shift-top``), with no mismatch, no unknown after the fill and
-no SRAM enable at 1.
+no SRAM enable at 1. It has not been run on the final netlist of run R5 yet.
 
 Power
 -----
@@ -463,7 +501,8 @@ grid.
    * - VSS
      - x = 37.914 + 50i (i = 0 to 3), y = 11.62 + 50j (j = 0 to 5)
      - 24
-     - 224. The top row reaches past the ends of the M9 straps and has three points a strap.
+     - 224, with three points a strap in the top row, which reaches past the ends of the M9
+       straps
 
 The 3% static drop a rail is shared between the levels, because their drops add.
 
@@ -479,7 +518,7 @@ The 3% static drop a rail is shared between the levels, because their drops add.
      - 0.5%
      - 0.335% on VDD (2.35 mV) and 0.302% on VSS (2.11 mV), fed over its own M6 pins, worst
        at lane 1's revealage macro
-     - R4
+     - R5
    * - top
      - 2.5%
      - not computed, because the workload fails on the top's final netlist
@@ -494,8 +533,8 @@ The 3% static drop a rail is shared between the levels, because their drops add.
    * - macros at full rate, specification
      - 1.5 mW a 128x64 and 1.0 mW a 64x64, 8 mW a bank, 32 mW in all
    * - bank in the workload at TT, sign-off
-     - 53.05 mW, of which 39.9 mW in the macros (their Liberty's internal power with the
-       specification's figures), run R4
+     - 53.20 mW, of which 39.9 mW in the macros (their Liberty's internal power with the
+       specification's figures), run R5
    * - top in the workload at TT
      - not computed, run T2 (the workload fails on the final netlist)
    * - idle against full load, standard cells, both levels
@@ -535,8 +574,8 @@ reads every one back. Each level gets the same set of files.
      - The mode's SDC, read on the built tree and written out again, so the reference pin of
        the mean clock arrival is fixed and the file needs none of the flow's scripts.
 
-The read-back (``flow/handoff/read_back.py``) is being written, and no set of views has been
-read back yet. It checks each view with a tool an integrator would use:
+The read-back (``flow/handoff/read_back.py``) checks each view with a tool an integrator would
+use, and a missing file, a failed session or a warning fails it:
 
 - LEF with each Liberty in OpenROAD: the cell's name and class, the same pins with the same
   directions in both, setup, hold and clock-to-output arcs in every corner, clock-to-output
@@ -551,6 +590,14 @@ read back yet. It checks each view with a tool an integrator would use:
 ``make handoff-read-back-fault`` feeds the read-back a top SS Liberty cut in half and passes
 only if the read-back fails on that view.
 
+The hand-off rules and the read-back were run on copies of the final layouts of runs R4 and T2.
+T2's GDS was merged again with the current stream script, because its own GDS places the
+mirrored bank copies away from their places. The read-back passed on these views. It failed,
+as it must, on a top SS Liberty cut in half, on the SS Liberty in place of the FF one, on T2's
+own GDS with the misplaced copies, on a truncated GDS, on a missing shift SDC and on an SDC
+that names a missing port. ``make handoff`` has not been run on the final layouts yet, so no
+views of run R5 or of a later top run have been read back.
+
 Limitations
 -----------
 
@@ -560,9 +607,11 @@ Limitations
   drop of both levels.
 - The resolve is blocking. At 960 MHz the slice delivers 119 of the product's 123 blended
   layers a pixel at 3840x2160 and 60 Hz, and 123 would need 988 MHz.
-- Only ``LANES_PER_BANK`` = 2 is built. Any other value stops the bank's elaboration with an
-  error, because the resolve response pairs the pixels of two lanes.
-- The design is not signed off. These classes stand open in the pending list.
+- Only ``LANES_PER_BANK`` = 2 is built, because the resolve response pairs the pixels of two
+  lanes. Any other value stops the bank's elaboration at an ``$error``. Yosys, Verilator and
+  Icarus each stop at one lane and elaborate two (run R5).
+- The bank is signed off (run R5, 28 checks passed). The top is not, and its sign-off run T2
+  left these classes open.
 
 .. list-table::
    :header-rows: 1
@@ -575,8 +624,10 @@ Limitations
    * - top
      - gatesim, equiv, rtl
      - Every bench run fails on the final netlist, and 20 (equiv) or 24 (rtl) registers and
-       8 bank ``scan_in`` pins differ. The scan reorder moved functional loads with the
-       chain's last buffer. The script is fixed, and the layout is not rebuilt yet.
+       8 bank ``scan_in`` pins differ. Nets left with the names of the ``scan_out`` ports, after
+       the stitching moved the ports, were written as the ports' bits and shorted them to flop
+       nets (trial U1), and a spine segment stood between each ``scan_in`` port and its bank.
+       Both are fixed in the flow, to be shown by the next top run.
      - T2
    * - top
      - power, ir
@@ -604,24 +655,18 @@ Limitations
    * - top
      - lvs, drc
      - The GDS places the MX, MY and R180 bank copies away from their places in the
-       database, so connections were not traced.
+       database, so connections were not traced. The merge is fixed in the flow, to be shown
+       by the next top run.
      - T2
-   * - top
-     - levels
-     - The bank's own run fails (its slack below).
-     - R4
    * - both
      - flat timing
      - Setup -51.2 ps at SS at the top and -3.8 ps in every bank copy, and hold -2.5 ps at FF
-       at 11 bank input registers in both modes.
+       at 11 bank input registers in both modes, on run R4's bank. Run R5's bank meets its
+       own setup and is built with the -28 ps input hold budget, to be shown flat by the next
+       top run.
      - T2
    * - both
      - idle power
      - Not measured on the final netlists, because the top's bench runs fail on its final
        netlist.
      - T2
-   * - bank
-     - slack
-     - Setup -3.8 ps at SS on 2 of 7,740 endpoints in lane 0 (``l4_partial_reveal`` to
-       ``l5_reveal``), twenty cells deep and all SLVT.
-     - R4

@@ -49,7 +49,7 @@ extracted routes +1.9 ps. The worst path is now another, ``l3_accumulated[42]`` 
      - 0.335%
    * - power
      - 53.05 mW
-     - 53.21 mW
+     - 53.20 mW
    * - clock slew at TT, port skew at SS
      - 45.4 ps, 45.8 ps
      - 32.6 ps, 45.7 ps
