@@ -184,3 +184,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      -
      - :doc:`c2_clean_checkout`
+   * - C3
+     - af8ffc2
+     - both
+     - ``make check``, 19 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`c3_clean_checkout`
