@@ -173,6 +173,17 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      - 41,425, 78.4%
      - :doc:`u1_top_netlist_short`
+   * - T3
+     - 4933b44, bank views of R5
+     - mielec_rop
+     - GDS, whole sign-off run
+     - -80.4 (SS, extracted)
+     - -5,892
+     - +21.7 SS, +2.4 FF
+     - 0
+     - 42 router markers, 27 DRC
+     - 41,233, 78.3%
+     - :doc:`t3_top_pin_zone`
    * - C2
      - 4d8bc89
      - both

@@ -110,4 +110,5 @@ Own checks on the final layouts
       idle_power_pct 8.13 (limit 15), 486 s
       IDLE POWER PASS
 
-- The scan shift flush of the top's final netlist was still running when this record was written.
+- The scan shift flush of the top's final netlist (``make scan-shift-top``) passed with the new
+  chain order: ``SCAN SHIFT PASS: 8 chains, 7906 shift cycles``, in 1,059 s.
