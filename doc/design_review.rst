@@ -133,3 +133,77 @@ testbench and to the sign-off checks.
      - Both edges of ``rst_n`` synchronized, no asynchronous clear. The registered result
        clears the ready and valid flops and the logic behind them one clock later.
      - Reset run (ready and valid change only at clock edges) and the four-state check.
+
+Review of the first layouts
+---------------------------
+
+The first whole sign-off runs of both levels (runs R4 and T2) were reviewed against their
+reports, the router's marker map and the congestion report. Each row names the run that showed
+the fault and the run or test that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-01
+     - 2,502 router markers, most of the 51 ps setup miss and the slew misses lay within 10 um
+       of the north pins. 742 port buffers and 2,240 hold buffers filled the band under the
+       pins to 66 to 87% (run T2), because the quad entry registers hung on leaves 30 ps after
+       the mean arrival from which the input budgets count.
+     - serious
+     - The entry registers' 32 clock gates are fed from one buffer earlier in the spine tree,
+       25 to 30 ps ahead of the mean. The quad ports keep no input buffer, and a 40% density cap
+       holds the 8.64 um band under the pins during global placement.
+     - The tree stage's report (registers 370.5 to 327.9 ps at SS in run T3), the band's density
+       after placement (4 to 15%), and run T3's 42 router markers, few of them under the pins.
+   * - LR-02
+     - Flat timing read -2.5 ps hold at FF on 11 bank input registers where the bank's views gave
+       +7.2 ps (run T2). The bank budgeted its inputs at 0 ps from the mean arrival.
+     - serious
+     - The spine and test inputs of the bank hold -28 ps: a wire station leaf 17.7 ps ahead of
+       the port flops and 9.7 ps of view error. The bank closes hold against it.
+     - The bank's sign-off run (run R5), and flat timing of run T3, where hold is met in both
+       modes at FF (+7.2 ps in every bank copy).
+   * - LR-03
+     - Clock slew at TT reached 127.6 ps against 60 ps at 27 crossbar leaves. One leaf net of
+       nine sinks spanned 27 x 70 um (run T2).
+     - moderate
+     - The tree builder clusters at most 16 sinks within 25 um. The bank trunk and the spine
+       delay chain route at double width and spacing, the feeds at the bank pins on the default
+       rule.
+     - The clocks check of run T3, which still fails (128.6 ps at 30 pins), so the clustering
+       did not reach the cause. The trunk's double width broke M4.W.3 there and is dropped.
+   * - LR-04
+     - Two bank endpoints (``l4_partial_reveal`` to ``l5_reveal``, lane 0) missed setup by
+       3.8 ps at SS, with the capture clock 28 ps ahead of the launch (run R4).
+     - moderate
+     - One buffer after the tree on each leaf net of ``l5_reveal``, whose paths out had 70 ps of
+       slack.
+     - The bank's sign-off run (run R5, +1.9 ps at SS), and flat timing in every bank copy.
+   * - LR-05
+     - The MX, MY and R180 bank copies lay away from their database places in the merged GDS,
+       because KLayout read no bank LEF (run T2).
+     - serious
+     - The stream gives KLayout every LEF by absolute path and checks each block copy's box
+       against the DEF.
+     - The stream's own check (it fails on T2's transform and on a shifted bank origin), lvs of
+       run T3, and the picture of the merged GDS.
+   * - LR-06
+     - The top's final netlist failed gatesim, equiv, rtl, power and ir (run T2). A net left
+       with a port's name after its port moved was written as that port's bit, shorting it to
+       the port's assign.
+     - serious
+     - Every stage that moves ports renames such nets before it writes. Sign-off's equivalence
+       runs on the tree stage's database before routing starts.
+     - The equivalence gate (it fails on T2's tree stage and passes on run T3's), and gatesim,
+       equiv, power and ir of run T3, which pass. rtl still differs on 234 registers.
+   * - LR-07
+     - The specification still gave the first floorplan's outline and cell counts.
+     - minor
+     - The outline and the spine width are derived anew from the frozen design.
+     - :doc:`plan`.

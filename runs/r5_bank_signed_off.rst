@@ -1,5 +1,5 @@
 R5: the bank with useful skew on the revealage registers, signed off
-===================================================================
+====================================================================
 
 Run R5 rebuilt the bank from synthesis at eight threads (commits 1893cfa to f526029) and passed
 its whole sign-off run: ``SIGNOFF PASS rop_bank: 28 passed`` (``make signoff-bank

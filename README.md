@@ -6,43 +6,49 @@ and revealage for one 64x32-pixel tile in 24 SRAM macros, and resolves the tile 
 at two RGBA16F pixels per clock. It is built in ASAP7 at 960 MHz as a spine with four copies of one
 hardened bank partition (`rop_bank`, two lanes and six macros) placed R0, MX, MY and R180 around it.
 
-<img src="runs/top_final.png" width="300" alt="routed top level, run T1: the spine in the middle column and the four banks around it">
+<img src="runs/top_gds.png" width="360" alt="merged GDS of run T3: the spine in the middle column and the four bank copies with their layout">
 
-The picture is the routed top level of run T1: the spine in the middle column, with its quad pins
-on the north edge, and the four bank copies around it.
+The picture is the merged GDS of the top level from run T3: the spine in the middle column, with
+its quad pins on the north edge, and the four bank copies around it with their own layout from run
+R5 (M1 to M5; the SRAM macros are black boxes without layout).
 
-**Status: not signed off.** Both levels have a routed GDS and a whole `signoff run` each (runs R4
-and T2), and every miss stands in `signoff/pending` with its figure.
+**Status: the bank is signed off; the top is not, and there is no release.** Both levels were
+rebuilt and run through `signoff run` in this state of the repository (runs R5 and T3). Every miss
+stands in `signoff/pending` with its figure and cause.
 
-- The bank (`rop_bank`) passes 26 of its 27 checks, among them static drop, DRC, LVS, gate-level
-  simulation and the RTL comparison. Setup misses by 3.8 ps at SS on two endpoints of one lane.
-- The top (`mielec_rop`) stops short: its detailed router left 2,502 markers, setup misses by 51 ps
-  at SS, and the scan reorder after the clock tree moved some functional loads with the chain's last
-  buffer, so the final netlist fails gate-level simulation and equivalence. The flow script is fixed
-  (commit be42921), and the layout needs the top's tree stage and everything after it again.
+- The bank (`rop_bank`, run R5) gives `SIGNOFF PASS rop_bank: 28 passed`.
+- The top (`mielec_rop`, run T3) passes 19 checks, among them equivalence, every bench run on the
+  final netlist, power and static drop (2.48% against 2.5%). It misses setup by 80 ps at SS, clock
+  and data slew, and keeps 42 router markers and 27 DRC markers, most of them on a double-width
+  trunk rule that ASAP7's M4 and M5 do not allow. The rtl check finds 234 registers different from
+  the RTL while equivalence with the synthesized netlist passes; that is not analysed yet.
+- One `make signoff` from a clean checkout has not been run. The runs above were built stage by
+  stage from committed files in one working checkout.
 
 ## Targets and results
 
-Figures are from runs R4 (the bank, `runs/r4_bank_route_margin.rst`), T2 (the top,
-`runs/t2_top_first_signoff.rst`) and C2 (`make check` in a clean clone, `runs/c2_clean_checkout.rst`).
-The bench figures are those of the RTL and of the bank's final netlist.
+Figures are from runs R5 (the bank, `runs/r5_bank_signed_off.rst`), T3 (the top,
+`runs/t3_top_pin_zone.rst`) and C3 (`make check` in a clean clone, `runs/c3_clean_checkout.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 960 MHz (1041.7 ps) at SS, 5% OCV, 30 ps uncertainty | bank -3.8 ps on 2 endpoints (open); top -51.2 ps on 228 endpoints (open) | R4, T2 |
-| hold, SS and FF | no violation | bank +4.8 ps at FF; top +7.2 ps at FF (flow's extraction) | R4, T2 |
-| throughput | at least 7.97 fragments per clock | 7.9948 | R4 |
-| resolve | 1,024 clocks a tile | 1,024 | R4 |
-| resolve latency | at most 12 edges, every bank | 11 at each of the four banks | R4 |
-| bank cells | about 21,000 (the limits' `cells` is 42,000) | 18,943 at synthesis, 28,274 routed | R4 |
-| top cells | about 18,000 (the limits' `cells` is 36,000) | 36,535 at synthesis, 43,281 routed | T2 |
-| SLVT | at most 32% at each level | bank 18.1%, top 0.3% (`make check-vt`) | R4, T2 |
-| bank utilization | 53% final | 52.7% | R4 |
-| channels | at most 12 um | 11.88 um (`make check-floorplan-top`) | T2 |
-| idle power | at most 15% of full load | 3.79% on the placed netlists; not measured on the final ones (the top's fails its runs) | `make idle-power` at ddd5009 |
-| static IR drop | bank 0.5%, top 2.5% | bank 0.335%; top not computed (its workload fails) | R4, T2 |
-| DRC, LVS | clean | bank clean; top 2,502 router markers, bank copies misplaced in its GDS | R4, T2 |
-| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.7% (in CI) | R4, T2 |
+| clock | 960 MHz (1041.7 ps) at SS, 5% OCV, 30 ps uncertainty | bank +1.9 ps; top -80.4 ps on 244 endpoints (open) | R5, T3 |
+| hold, SS and FF | no violation | bank +7.2 ps at FF; top +2.4 ps at FF; flat timing met in every bank copy | R5, T3 |
+| flat timing | every mode at SS and FF | hold met; setup -80.4 ps at the top, -31.6 ps at one bank chain input (open) | T3 |
+| throughput | at least 7.97 fragments per clock | 7.9948 | R5 |
+| resolve | 1,024 clocks a tile | 1,024 | R5 |
+| resolve latency | at most 12 edges, every bank | 11 at each of the four banks | R5 |
+| bank outline | at most 10,360 um2 | 10,358 um2 (79.92 x 129.6 um) | R5 |
+| die | at most 61,710 um2 | 61,705 um2 (225.828 x 273.24 um) | T3 |
+| SLVT | at most 32% at each level | bank 16.2%, top 0.3% | R5, T3 |
+| idle power | at most 15% of full load | 8.13% on the final netlists | T3 |
+| static IR drop | bank 0.5%, top 2.5% | bank 0.335%, top 2.48% | R5, T3 |
+| power at full load | estimate | bank 53.2 mW, top 227.0 mW (macros from their typical model) | R5, T3 |
+| clock slew | at most 60 ps at TT | bank 32.6 ps; top 128.6 ps at 30 pins (open) | R5, T3 |
+| DRC, LVS | clean | bank clean; top 27 DRC markers, 8 shorts and 1,580 untapped n-wells (open) | R5, T3 |
+| scan shift | every chain flushes | bank 4 x 882; top 8 chains, 7,906 shift cycles | R5, T3 |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.7% (in CI) | C3 |
+| mutants | see the limits | bank 29 of 30, top 27 of 30 (90%) | R5, T3 |
 
 ## Using it
 
@@ -62,6 +68,7 @@ make idle-power POWER_STAGE=final     # idle against full-load power on the fina
 make check-floorplan-bank check-floorplan-top check-vt   # floorplan figures and SLVT share
 make prove-fold-bank prove-fold-top prove-reset-bypass   # proofs behind the flow and the SDC
 make enumerate-one-minus-alpha        # the bank's surviving mutant against every alpha value
+make handoff        # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of both levels, read back
 ```
 
 Each own check has a fault target (`…-fault`) that feeds it a bad input and passes only if the
@@ -89,30 +96,34 @@ platform files are read where they lie in `$FLOW_HOME/platforms/asap7` (default 
 
 ## RTL freeze
 
-The RTL is frozen at commit 5c667b3, its last change (see the specification, section "RTL freeze").
-After the freeze an RTL change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit 5c667b3 (see the specification, section "RTL freeze"). After the
+freeze an RTL change needs a reason from a report, a review finding or a failing test. One change
+followed, from a review finding: `rop_bank` stops elaboration at any `LANES_PER_BANK` other than 2
+(commit 1893cfa), and the bank's synthesized netlist at two lanes is byte-identical to the one
+before it.
 
 ## Open items
 
-Every item below is a row in `signoff/pending`, with its figure.
+Every item below is a row in `signoff/pending`, with its figure and cause.
 
-- Top: rebuild from the clock tree stage with the fixed scan reorder (commit be42921), which
-  clears the gate-level, equivalence, RTL, power and IR misses of run T2.
-- Top: the detailed router leaves 2,502 markers under the quad pins after six passes, and stalled
-  near 150 after thirteen in run T1. The pin zone needs room for the router (fewer cells right under
-  the pins, or pins on fewer tracks a layer); until then setup misses by 51 ps and 69 pins miss the
-  slew limit there.
-- Top: the GDS places the mirrored bank copies away from their database places (lvs).
-- Top: clock slew at TT at 27 clock pins, and the top's hold at the banks' input registers, which
-  flat timing reads 2.5 ps short at FF.
-- Bank: setup misses by 3.8 ps on two endpoints of lane 0 (useful skew on the `l5_reveal` leaf is
-  the next step), which also keeps the top's levels check open.
-- Idle power on the final netlists waits for a top netlist that passes its bench runs.
+- Top setup: -80.4 ps at SS from the early-clocked quad entry registers (`SDFHx1`, six loads,
+  134 ps of slew) into `u_crossbar.lane_data`. Nothing repairs setup on the routed design; the entry
+  registers and the crossbar's first stage need sizing, in the flow or by a scripted ECO.
+- Top routing, DRC and LVS: 42 router markers and 27 DRC markers, most on the trunk's double-width
+  rule, which M4.W.3 forbids (the next run keeps double spacing at the default width); 8 shorts at
+  the markers and 1,580 n-wells without a tap at x = 167.634 um, not yet analysed.
+- Top clocks and electrical: clock slew 128.6 ps at TT on 30 pins, and 160 data pins over the slew
+  limit at SS, the worst on the clock gates' SE pins behind the `scan_en` tree.
+- Top rtl: 234 registers of the normalizer's dividers differ from the RTL while equivalence with
+  the synthesized netlist passes; not analysed.
+- Flat timing: setup as above, and -31.6 ps at the first flop of `u_bank_ne`'s chain, which now
+  takes `scan_in[0]` straight from the south pins. Hold is met in every copy.
 
-Own checks that run: flat timing (`make flat-timing`), scan shift at both levels (passes), the
-floorplan checks at both levels (pass), SLVT share (passes), the four-state check (passes, in CI),
-the reset-fold proofs and the reset bypass proof behind the shift mode's hold exception (in CI),
-the probe bench and the one-minus-alpha enumeration (pass, outside CI).
+Own checks that ran on the final layouts: flat timing (fails on setup, see above), scan shift at
+both levels (passes), idle power on the final netlists (8.13%, passes), the four-state check
+(passes, in CI), the reset-fold proofs and the reset bypass proof behind the shift mode's hold
+exception (in CI), the probe bench and the one-minus-alpha enumeration (pass, the enumeration in
+CI). `make handoff` has been tested on copies of earlier runs only, not on runs R5 and T3.
 
 ## Known weaknesses
 
@@ -142,14 +153,12 @@ the probe bench and the one-minus-alpha enumeration (pass, outside CI).
   while their valid is low. `make bench-probes-fault` applies each of the six other survivors to a
   copy of the RTL, and each one fails its probe. None of these targets is part of `make check`,
   and signoff's mutants check still counts these mutants as survivors.
-- The one-lane setting (`LANES_PER_BANK = 1`) elaborates with five macros a bank but does not
-  work: both pixels of a pair sit in different words of the one revealage macro, so the odd pixel is
-  not returned, and the spine assumes two lanes a bank.
+- Only `LANES_PER_BANK = 2` is built and tested; any other value stops elaboration with an error.
+- A comment in `rtl/mielec_rop.sv` (section BANKS) still says that the layout inserts the spine
+  segment ahead of the bank; the flow now puts it after the bank (see the specification).
 - Icarus cannot compile the RTL's variable indexes into multi-dimensional packed arrays, so the
   four-state check runs on the RTL as Yosys elaborates it (`make fourstate`).
 - The spine is twice its planned size. Its north pins stand three tracks apart, which makes the
   spine 63.8 um wide and the die 225.8 x 273.2 um against the plan's 197 x 254 um.
-- The quad inputs' registers sit on the latest clock leaves, about 30 ps after the mean arrival
-  from which the port budgets count, so each input takes about two hold buffers under the pins.
 - The top-level coverage misses one branch (`rop_fp16_sub.sv`, line 46) that no input reaches:
   the normalizer's subtractor always subtracts from 1.0.
