@@ -73,5 +73,7 @@ final and views stages were run again from the routed database. The views came o
 LEF and Liberty (``cmp``). The second run passed every check. Routing took 44 minutes at eight
 threads.
 
-Not run on R5 yet: the scan shift flush (``make scan-shift-bank``) and flat timing, which need the
-top.
+The scan shift flush on R5's final netlist (``make scan-shift-bank``) passed: ``SCAN SHIFT PASS: 4
+chains, 2662 shift cycles``. Flat timing with the top is in the record of run T3: hold +7.2 ps at
+FF in every bank copy, setup +1.9 ps at SS in three copies and -31.6 ps in ``u_bank_ne`` at its
+chain input.
