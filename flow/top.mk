@@ -16,7 +16,7 @@ TOP_OPENROAD := openroad -exit -no_init -threads 4
 TOP_STAMP := python3 flow/common/stamp.py
 
 .PHONY: prove-fold-top synth-top bank-views floorplan-top pdn-top place-top early-top top-stamp-force \
-	scan-top cts-top groute-top route-top final-top signoff-top
+	scan-top cts-top groute-top route-top eco-top final-top signoff-top
 
 synth-top: $(TOP_BUILD)/synth.v
 bank-views: $(BANK_PLACE_VIEWS)/rop_bank.lef
@@ -27,6 +27,7 @@ scan-top: $(TOP_BUILD)/scan.odb
 cts-top: $(TOP_BUILD)/cts.odb
 groute-top: $(TOP_BUILD)/groute.odb
 route-top: $(TOP_BUILD)/route.odb
+eco-top: $(TOP_BUILD)/eco.odb
 final-top: $(TOP_BUILD)/final.gds
 
 # Run one stage, keep its log and its wall time, and show the log's end on failure.
@@ -174,8 +175,13 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/groute.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/groute.odb $(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl \
 		flow/top/route.tcl
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb top-stamp-force
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/route.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
+		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
+		flow/top/eco.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/eco.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
 		flow/common/cell_report.py flow/common/stream_gds.py flow/common/layout_image.py flow/common/gds_image.py flow/common/zone_image.py flow/top/final.tcl flow/top/scan_common.tcl \
 		constraints/$(TOP).func.sdc $(BANK_GDS)
@@ -208,6 +214,11 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.stamp
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	$(call top_stage,route,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/route.tcl)
 	@cat $(TOP_BUILD)/route.rpt
+
+# Repair on the extracted routes, and routing of the changed nets
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
+	$(call top_stage,eco,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/eco.tcl)
+	@cat $(TOP_BUILD)/eco.rpt
 
 # The final stage writes the database, DEF, SPEF, netlist, GDS and picture together.
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.gds

@@ -260,7 +260,7 @@ module mielec_rop (
 
   // BANKS
   // Chain i runs from scan_in[i] through chains 2 * (i % 2) and 2 * (i % 2) + 1 of bank i / 2
-  // to scan_out[i]. The spine segment is inserted ahead of the bank by the layout flow.
+  // to scan_out[i]. The layout flow inserts the spine segment after the bank, ahead of scan_out[i].
   logic [3:0][3:0] bank_scan_in;
   logic [3:0][3:0] bank_scan_out;
 

@@ -27,6 +27,17 @@ foreach cell $blackboxes {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# REGISTER NAMES
+# Flops that drive a net of keep_registers are kept from merging. opt_merge would otherwise fold
+# equal registers (a divisor that several dividers share, or the wire stations of several banks)
+# into one flop, and the RTL check could not pair every RTL register with it. keep does not stop
+# opt_dff from tying a register whose input is constant.
+if {[info exists keep_registers]} {
+    foreach pattern $keep_registers {
+        setattr -set keep 1 w:$pattern %ci1:+\$dff,\$adff\[Q\] t:\$dff t:\$adff %u %i
+    }
+}
+
 # MEMORIES
 # Arrays become flops before the coarse pass. Its opt_mem drops a constant bit lane, and memory_map
 # would then number the remaining bits afresh, so flop names would no longer match the RTL's bits.

@@ -137,6 +137,45 @@ foreach iterm $bank_pins {
 }
 detailed_placement
 
+# LONG LEAVES
+# The ungated registers' H-tree (clk_regs, 109 registers over the spine's length) stops at about
+# 14 registers a region of 29 x 54 um, and its buffers landed up to 84 um from their registers,
+# which gave 128.6 ps of clock slew at TT against 60 (run T3). A tree net that reaches further than
+# clock_leaf_reach from its driver gets one more buffer at the centroid of its loads. The trunk
+# and delay chain are built and judged apart.
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+  }
+  if {$driver eq "" || ![llength $loads]} continue
+  set driver_inst [$driver getInst]
+  if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+  if {[regexp {^clkbuf_(bank_|spine_delay_|early_|leaf_reach_)} [$driver_inst getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set reach 0
+  set load_x 0.0
+  set load_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set load_x [expr {$load_x + $x / double([llength $loads])}]
+    set load_y [expr {$load_y + $y / double([llength $loads])}]
+  }
+  if {$reach <= $clock_leaf_reach * $dbu} continue
+  set leaf_net [add_buffer clkbuf_leaf_reach_$leaf_buffers $cts_root_buffer $load_x $load_y $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  incr leaf_buffers
+}
+detailed_placement
+puts "long tree nets buffered: $leaf_buffers"
+
 # SPINE DELAY
 # The spine's registers must see the clock when the banks' registers do, which is the bank pin's
 # arrival plus the bank's own latency. The tree builder sets no target latency, so a chain of
@@ -223,6 +262,7 @@ puts $report [format "%-32s SS %6.1f ps   FF %6.1f ps" "bank port flop arrival" 
 puts $report [format "%-32s SS %6.1f ps   FF %6.1f ps" "spine register mean" \
   [mean_clock_arrival clk SS] [mean_clock_arrival clk FF]]
 puts $report [format "%-32s %d x %s, %.1f ps each at SS" "spine delay chain" $chain_count $delay_buffer $chain_step]
+puts $report [format "%-32s %d, over %.0f um from their driver" "long tree nets buffered" $leaf_buffers $clock_leaf_reach]
 puts $report "bank timing views: $views"
 puts $report [format "%-32s %d gates over %d registers, %d copies" "clock gates split" $gates_split \
   $gate_split_limit $gate_copies]

@@ -83,15 +83,16 @@ proc nearest_feed {feeds wanted x0 y0} {
   return [lrange $best 1 2]
 }
 
-# One root buffer amid the gates drives their clock pins. Its feed is chosen from the gates' own
-# subtree delays, then moved until the registers' mean sits the lead ahead of the spine mean,
-# which moves with them.
+# Root buffers amid the gates drive their clock pins, one for each group of gates taken in order
+# along the pins. One buffer for all 32 gates carried 99.7 fF at 122 ps of slew at SS, which put
+# 72 ps into each gate and launched the entry registers after the crossbar's capture (run T3).
+# Their feed is chosen from the gates' own subtree delays, then moved until the registers' mean
+# sits the lead ahead of the spine mean, which moves with them.
 set early_before [early_register_mean $early_gates]
-set early_report [list [format "%-32s %d gates, %d registers" "early clock" [llength $early_gates] \
-  [tcl::mathop::+ {*}[lmap entry $early_gates {llength [lindex $entry 1]}]]]]
+set early_report [list [format "%-32s %d gates, %d registers, %d root buffers" "early clock" [llength $early_gates] \
+  [tcl::mathop::+ {*}[lmap entry $early_gates {llength [lindex $entry 1]}]] $early_root_groups]]
 set subtree 0.0
-set gate_x 0.0
-set gate_y 0.0
+set placed_gates {}
 foreach entry $early_gates {
   lassign $entry gate sinks
   set clock_pin [$gate findITerm CLK]
@@ -102,19 +103,40 @@ foreach entry $early_gates {
   }
   set subtree [expr {$subtree + ($register_arrival - $gate_arrival) / [llength $early_gates]}]
   lassign [$clock_pin getAvgXY] found x y
-  set gate_x [expr {$gate_x + $x / double([llength $early_gates])}]
-  set gate_y [expr {$gate_y + $y / double([llength $early_gates])}]
+  lappend placed_gates [list $x $y $clock_pin]
+}
+set placed_gates [lsort -real -index 0 $placed_gates]
+set group_size [expr {int(ceil([llength $placed_gates] / double($early_root_groups)))}]
+set gate_groups {}
+for {set first 0} {$first < [llength $placed_gates]} {incr first $group_size} {
+  lappend gate_groups [lrange $placed_gates $first [expr {$first + $group_size - 1}]]
+}
+set gate_x 0.0
+set gate_y 0.0
+foreach entry $placed_gates {
+  set gate_x [expr {$gate_x + [lindex $entry 0] / double([llength $placed_gates])}]
+  set gate_y [expr {$gate_y + [lindex $entry 1] / double([llength $placed_gates])}]
 }
 set early_target [expr {[mean_clock_arrival clk SS] - $early_clock_lead}]
 set wanted [expr {$early_target - $subtree - $early_buffer_delay}]
 lassign [nearest_feed $feeds $wanted $gate_x $gate_y] feed feed_arrival
-set early_net [add_buffer clkbuf_early_root $early_clock_buffer $gate_x $gate_y $feed]
-foreach entry $early_gates {
-  set clock_pin [[lindex $entry 0] findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $early_net
+set early_roots {}
+foreach group $gate_groups {
+  set x 0.0
+  set y 0.0
+  foreach entry $group {
+    set x [expr {$x + [lindex $entry 0] / double([llength $group])}]
+    set y [expr {$y + [lindex $entry 1] / double([llength $group])}]
+  }
+  set name clkbuf_early_root_[llength $early_roots]
+  set early_net [add_buffer $name $early_clock_buffer $x $y $feed]
+  foreach entry $group {
+    set clock_pin [lindex $entry 2]
+    $clock_pin disconnect
+    $clock_pin connect $early_net
+  }
+  lappend early_roots [$block findInst $name]
 }
-set root [$block findInst clkbuf_early_root]
 detailed_placement
 for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
@@ -128,8 +150,10 @@ for {set round 0} {$round < 5} {incr round} {
   if {$next eq $feed} break
   set feed $next
   set feed_arrival $next_arrival
-  [$root findITerm A] disconnect
-  [$root findITerm A] connect $feed
+  foreach root $early_roots {
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $feed
+  }
 }
 set early_count [llength $early_gates]
 lappend early_report [format "early clock registers %.1f -> %.1f ps at SS, subtree %.1f ps" $early_before $early_mean $subtree]

@@ -7,7 +7,7 @@ set out $::env(BUILD_DIR)
 set views $::env(BANK_TIMING_DIR)
 set_thread_count $threads
 
-read_db $out/route.odb
+read_db $out/eco.odb
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib [concat [kit_liberty $corner $repair_vts] [list $views/rop_bank_$corner.lib]] {

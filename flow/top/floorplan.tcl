@@ -121,7 +121,11 @@ dict for {y row} $spine_rows {
   odb::dbRow_create $block $name $site $row_west $y $orient HORIZONTAL \
     [expr {($row_east - $row_west) / $site_dbu}] $site_dbu
 }
-tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+# The spine takes the bank's tap cell. Sign-off's well check counts a tap only if the top places its
+# master, so with the RVT tap here it found the banks' LVT taps nowhere and reported 1,580 bank wells
+# untapped (run T3); the two taps have the same size and only supply pins.
+set tap_master [kit_cell TAPCELL $flop_vt]
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
 # PINS
 # Quad ports and clk on the north edge over the spine, the resolve and test ports on the south.

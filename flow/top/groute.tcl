@@ -44,9 +44,16 @@ flush $report
 # REPAIR ON THE GLOBAL ROUTES
 # The routes read up to 50 ps slower than the tree stage's estimates, so setup and hold are
 # repaired again, and the changed nets rerouted.
+# The scan enable and test mode are released for the slew repair, as in the tree stage: the clock
+# gates' copies join the scan enable after its tree was built, and reached 0.43 ns of slew (run T3).
+# The setup margin covers part of the loss from these estimates to the extracted routes.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+foreach port [list $test_enable test_mode] {
+  catch {unset_case_analysis [get_ports $port]}
+}
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
+read_sdc $sdc_func
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

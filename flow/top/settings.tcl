@@ -12,6 +12,10 @@ set flop_vt LVT
 set map_vts {LVT RVT}
 set clock_period 1041.7
 set clock_gate_min_flops 4
+# Every register keeps its own flop. Merging equal flops left the colour dividers one divisor
+# copy (234 registers the RTL check could not pair, run T3) and folded the four banks' wire
+# stations into one set of flops that drove all four banks (bank pins at up to 628 ps of slew).
+set keep_registers {*}
 
 # FLOORPLAN
 set core_inset 1.08                     ;# 4 rows, and half an odd number of M4 pitches

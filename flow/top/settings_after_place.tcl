@@ -11,11 +11,13 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set bank_clock_buffer BUFx12f_ASAP7_75t_L
 set cts_cluster_size 16
 set cts_cluster_diameter 25              ;# um; a leaf over 70 um reached 128 ps of slew at TT (run T2)
-set trunk_rule {-width {*2} -spacing {*2}}   ;# bank trunk and spine delay chain
+set trunk_rule {-spacing {*2}}          ;# bank trunk and spine delay chain; twice the width breaks M4.W.3 (run T3)
+set clock_leaf_reach 35                  ;# um from a tree buffer to its farthest load before a buffer is added
 set early_clock_registers {^u_quad_input[01]\.entry_(slots|type)}
 set early_clock_lead 30                  ;# ps at SS ahead of the spine mean, inside the port skew limit
 set early_clock_buffer BUFx12f_ASAP7_75t_L
-set early_buffer_delay 20                ;# ps at SS, the root buffer with the gates as its load
+set early_buffer_delay 20                ;# ps at SS, a root buffer with its gates as its load
+set early_root_groups 4                  ;# root buffers, each for the gates of one stretch of the pins
 set quad_input_buffers 0                 ;# the quad ports keep no input buffer under the pins
 set delay_buffer BUFx4_ASAP7_75t_L       ;# ahead of the spine tree, to meet the banks' latency
 set delay_chain_limit 40
@@ -24,8 +26,14 @@ set hold_margin 16                      ;# ps beyond the hold uncertainty, as in
 set hold_buffer_percent 30              ;# scan hops included
 
 # ROUTING
+set groute_slew_margin 20                ;# percent, for the step from estimates to extracted routes
+set groute_setup_margin 20               ;# ps, likewise
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_threads 10
+set droute_end_iter 7                    ;# the router held at 42 markers from its seventh pass (run T3)
+
+# FLAVOUR SWAP ON THE ROUTED LAYOUT
+set eco_setup_margin 10                  ;# ps
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,167 @@
+source flow/common/platform.tcl
+source flow/common/corners.tcl
+source $::env(LEVEL_SETTINGS)
+source flow/top/settings_after_place.tcl
+source flow/top/scan_common.tcl
+set out $::env(BUILD_DIR)
+set views $::env(BANK_TIMING_DIR)
+set_thread_count $threads
+
+# THRESHOLD-VOLTAGE SWAP ON THE ROUTED LAYOUT
+# Global-route estimates read 79 ps better at SS than the extracted routes (run T3), and no stage
+# repaired after routing. This stage extracts the routed layout and lets setup repair change only
+# threshold flavours: the kit's LVT, RVT and SLVT cells differ in their implant layers alone, so
+# every pin and wire stays where it is and nothing is routed again. A repair that added or moved
+# cells stopped in detailed routing with unvisited pins on a T3 trial, since its incremental route
+# took the whole design again.
+read_db $out/route.odb
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [kit_liberty $corner $repair_vts] [list $views/rop_bank_$corner.lib]] {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $kit_dir/setRC.tcl
+set_dont_use $kit_dont_use_repair
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/eco_routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/eco_routed.spef
+}
+set report [open $out/eco.rpt w]
+puts $report "routed, extracted"
+corner_summary $report $corners
+flush $report
+
+# Every cell's master and place as they stand
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# The resizer's own flavour swap stopped this stage with a crash in the global router's callback
+# (repair_timing -sequence vt_swap on a routed database without global routes), so the swap is
+# done here: each pass takes the paths under the margin at SS and moves every cell on them one
+# flavour faster, RVT to LVT to SLVT. A swap that leaves a hold path under zero at either corner
+# is taken back.
+set faster {R L L SL}
+set eco_passes 4
+set eco_path_count 2000                  ;# worst paths a pass, one an endpoint
+proc flavour_of {master} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> tag]} { return $tag }
+  return ""
+}
+proc path_instances {path_ends} {
+  set names [dict create]
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL" || [catch {$iterm getInst} inst]} continue
+      # The clock network stays as built: its cells drive clock nets.
+      set clock_cell 0
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      if {!$clock_cell} { dict set names [$inst getName] $inst }
+    }
+  }
+  return [dict values $names]
+}
+proc hold_failing {corners} {
+  set ends {}
+  foreach corner $corners {
+    lappend ends {*}[find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  }
+  return $ends
+}
+set swapped_by_pass {}
+set taken_back 0
+for {set pass 0} {$pass < $eco_passes} {incr pass} {
+  set ends [find_timing_paths -path_delay max -corner SS -slack_max $eco_setup_margin \
+    -group_path_count $eco_path_count -endpoint_path_count 1]
+  if {![llength $ends]} break
+  set changed {}
+  foreach inst [path_instances $ends] {
+    set master [[$inst getMaster] getName]
+    set tag [flavour_of $master]
+    if {$tag eq "" || ![dict exists $faster $tag]} continue
+    set next [$db findMaster [regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_[dict get $faster $tag]]]
+    if {$next eq "NULL"} continue
+    $inst swapMaster $next
+    lappend changed [list $inst $master]
+  }
+  if {![llength $changed]} {
+    puts $report [format "pass %d: %d paths under %.0f ps, no cell left to swap on them" $pass [llength $ends] $eco_setup_margin]
+    break
+  }
+  # Hold: cells on a failing hold path go back to their master of this pass.
+  set hold_ends [hold_failing $corners]
+  if {[llength $hold_ends]} {
+    set on_hold [dict create]
+    foreach inst [path_instances $hold_ends] { dict set on_hold [$inst getName] 1 }
+    foreach entry $changed {
+      lassign $entry inst master
+      if {[dict exists $on_hold [$inst getName]]} {
+        $inst swapMaster [$db findMaster $master]
+        incr taken_back
+      }
+    }
+  }
+  lappend swapped_by_pass [llength $changed]
+  puts $report [format "pass %d: %d paths under %.0f ps, %d cells swapped, slack %.1f ps at SS" $pass \
+    [llength $ends] $eco_setup_margin [llength $changed] [corner_slack SS max]]
+  flush $report
+}
+puts $report [format "%-24s %10d" "swaps taken back (hold)" $taken_back]
+
+# Only a change of flavour in place may stand: a cell added, removed, moved or given another
+# function or size stops the stage.
+set swapped 0
+set wrong {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend wrong "$name added"
+    continue
+  }
+  lassign [dict get $before $name] master location
+  set now [[$inst getMaster] getName]
+  if {[$inst getLocation] ne $location} { lappend wrong "$name moved" }
+  if {$now ne $master} {
+    if {[regsub {_ASAP7_75t_\w+$} $now {}] ne [regsub {_ASAP7_75t_\w+$} $master {}]} {
+      lappend wrong "$name $master -> $now"
+    } else {
+      incr swapped
+    }
+  }
+}
+if {[llength $wrong] || [llength [$block getInsts]] != [dict size $before]} {
+  puts $report "changes other than a flavour swap: [llength $wrong]"
+  foreach line [lrange $wrong 0 20] { puts $report "  $line" }
+  close $report
+  error "the repair changed more than flavours: [lrange $wrong 0 5]"
+}
+puts $report [format "%-24s %10d" "cells swapped in flavour" $swapped]
+puts $report "after the swap, on the same extracted routes"
+corner_summary $report $corners
+close $report
+sta::redirect_string_begin
+foreach corner $corners {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1
+}
+set paths [open $out/eco_timing.rpt w]
+puts $paths [sta::redirect_string_end]
+close $paths
+
+write_db $out/eco.odb

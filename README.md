@@ -154,8 +154,6 @@ CI). `make handoff` has been tested on copies of earlier runs only, not on runs 
   copy of the RTL, and each one fails its probe. None of these targets is part of `make check`,
   and signoff's mutants check still counts these mutants as survivors.
 - Only `LANES_PER_BANK = 2` is built and tested; any other value stops elaboration with an error.
-- A comment in `rtl/mielec_rop.sv` (section BANKS) still says that the layout inserts the spine
-  segment ahead of the bank; the flow now puts it after the bank (see the specification).
 - Icarus cannot compile the RTL's variable indexes into multi-dimensional packed arrays, so the
   four-state check runs on the RTL as Yosys elaborates it (`make fourstate`).
 - The spine is twice its planned size. Its north pins stand three tracks apart, which makes the
