@@ -191,10 +191,20 @@ clock arrival. It holds 18 ps for a wire station launched ahead of the bank's po
 flat timing (9.7 ps in run T2). ``scan_en`` and ``test_mode`` are under case analysis in both
 modes, so their budgets time nothing.
 
+The bank's timing views give each input's setup and hold as one figure, taken at an ideal
+input edge, so a slow edge at a bank pin costs delay inside the bank that the top cannot see.
+Every input pin of the views therefore carries a ``max_transition`` of 150 ps at each corner,
+which the top's repair and sign-off's electrical check both read. On run T3, before the limit,
+587 of the 1,104 bank input pins saw over 150 ps at SS and up to 628 ps, and flat timing read
+``u_bank_ne``'s chain input at -31.6 ps where the top read +70.8 ps (trial E1).
+
 The top meets these budgets in three ways:
 
 - With one wire station on every bus, the spine's 520 ps hold only the station's
-  clock-to-output or setup and the wire to the bank pin.
+  clock-to-output or setup and the wire to the bank pin. Synthesis keeps every register of the
+  top from merging, so each bank keeps its own stations; up to run T3, synthesis had merged
+  the four banks' stations of equal data (the clear values, the bank reset) into one set of
+  flops that drove all four banks.
 - The spine's register mean is brought to the banks' port flop arrival, as the top's tree
   takes it (see Clock), by a chain of ``BUFx4_ASAP7_75t_L`` ahead of the spine tree's root
   (two buffers of 22.5 ps at SS in run T2).

@@ -67,7 +67,7 @@ $(BANK_BUILD)/final.stamp: $(BANK_BUILD)/route.odb bank-stamp-force
 
 $(BANK_BUILD)/views.stamp: $(BANK_BUILD)/final.odb bank-stamp-force
 	@$(BANK_STAMP) $@ $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.spef $(BANK_SETTINGS) flow/common/platform.tcl \
-		flow/bank/views.tcl flow/bank/views.sdc
+		flow/bank/views.tcl flow/bank/views.sdc flow/common/view_slew.tcl
 
 bank-stamp-force:
 

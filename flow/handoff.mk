@@ -68,7 +68,7 @@ $(HANDOFF_TOP)/$(TOP).lef: $(TOP_BUILD)/final.gds $(TOP_SETTINGS) flow/common/pl
 
 # One corner a session, each on the bank's model of that corner.
 $(HANDOFF_TOP)/$(TOP)_%.lib: $(TOP_BUILD)/final.gds $(HANDOFF_BANK)/$(BANK)_%.lib $(TOP_SETTINGS) \
-		flow/common/platform.tcl flow/top/views.tcl flow/top/views.sdc
+		flow/common/platform.tcl flow/top/views.tcl flow/top/views.sdc flow/common/view_slew.tcl
 	$(call handoff_session,$(TOP)_$*,VIEW=$* $(HANDOFF_TOP_ENV) $(HANDOFF_OPENROAD) flow/top/views.tcl)
 
 $(HANDOFF_TOP)/$(TOP).%.sdc: $(TOP_BUILD)/final.gds $(HANDOFF_BANK)/$(BANK)_SS.lib constraints/$(TOP).%.sdc \

@@ -39,22 +39,5 @@ read_spef $build/final.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
 
-# INPUT SLEW LIMIT
-# The model's setup and hold constraints are scalars, taken at an ideal input slew, so a slow edge at
-# a bank pin costs delay inside the bank that the top does not see. At the top of run T3, 587 of the
-# 1,104 bank input pins saw over 150 ps at SS, up to 628 ps, and flat timing read u_bank_ne's chain
-# input 115 ps worse than the model. Every input pin carries a slew limit, which the top's repair
-# and sign-off's electrical check both read.
-set view_input_slew 150                 ;# ps, at every corner
-set path $views/${design}_$view.lib
-set lib [open $path]
-set text [read $lib]
-close $lib
-set count [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $view_input_slew;" text]
-if {$count == 0} {
-  error "no input pin found in $path"
-}
-set lib [open $path w]
-puts -nonewline $lib $text
-close $lib
-puts "input slew limit $view_input_slew ps on $count input pins"
+source [file dirname [info script]]/../common/view_slew.tcl
+limit_input_slew $views/${design}_$view.lib 150

@@ -26,3 +26,5 @@ read_sdc flow/top/views.sdc
 read_spef $build/final.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+source [file dirname [info script]]/../common/view_slew.tcl
+limit_input_slew $views/${design}_$view.lib 150
