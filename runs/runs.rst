@@ -184,6 +184,17 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - 42 router markers, 27 DRC
      - 41,233, 78.3%
      - :doc:`t3_top_pin_zone`
+   * - E1
+     - 20dca79 (eco stage), on T3's routed database
+     - mielec_rop
+     - repair trials after routing
+     - -11.9 (SS, extracted, after the swap)
+     - -34
+     - +21.1 SS, +2.4 FF
+     -
+     -
+     - 1,745 cells swapped in flavour
+     - :doc:`e1_top_routed_repair`
    * - C2
      - 4d8bc89
      - both
@@ -206,3 +217,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      -
      - :doc:`c3_clean_checkout`
+   * - C4
+     - 0e93f53
+     - both
+     - ``make check``, 19 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`c4_clean_checkout`
