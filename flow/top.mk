@@ -178,7 +178,7 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/groute.odb top-stamp-force
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/route.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
-		flow/top/eco.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
+		flow/top/eco.tcl flow/top/eco_extract.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/eco.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
@@ -217,6 +217,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 
 # Repair on the extracted routes, and routing of the changed nets
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
+	$(call top_stage,eco_extract,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/eco_extract.tcl)
 	$(call top_stage,eco,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/eco.tcl)
 	@cat $(TOP_BUILD)/eco.rpt
 

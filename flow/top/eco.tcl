@@ -28,9 +28,8 @@ set_dont_use $kit_dont_use_repair
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out/eco_routed.spef
+# The routes' parasitics come from eco_extract.tcl, run in a session of its own, because
+# extraction drops the router's patch wires from the database that this stage writes.
 foreach corner $corners {
   read_spef -corner $corner $out/eco_routed.spef
 }
@@ -121,6 +120,53 @@ for {set pass 0} {$pass < $eco_passes} {incr pass} {
   flush $report
 }
 puts $report [format "%-24s %10d" "swaps taken back (hold)" $taken_back]
+
+# Slew: the driver of each pin over its limit goes one flavour faster, unless that breaks hold.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+set slew_swaps 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set changed {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      set tag [flavour_of $master]
+      if {$tag eq "" || ![dict exists $faster $tag]} continue
+      set next [$db findMaster [regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_[dict get $faster $tag]]]
+      if {$next eq "NULL"} continue
+      $inst swapMaster $next
+      lappend changed [list $inst $master]
+    }
+  }
+  if {![llength $changed]} break
+  set hold_ends [hold_failing $corners]
+  if {[llength $hold_ends]} {
+    set on_hold [dict create]
+    foreach inst [path_instances $hold_ends] { dict set on_hold [$inst getName] 1 }
+    foreach entry $changed {
+      lassign $entry inst master
+      if {[dict exists $on_hold [$inst getName]]} {
+        $inst swapMaster [$db findMaster $master]
+        incr taken_back
+      }
+    }
+  }
+  incr slew_swaps [llength $changed]
+}
+puts $report [format "%-24s %10d" "drivers swapped (slew)" $slew_swaps]
+puts $report [format "%-24s %10d" "slew violations left" [sta::max_slew_violation_count]]
 
 # Only a change of flavour in place may stand: a cell added, removed, moved or given another
 # function or size stops the stage.
