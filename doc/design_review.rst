@@ -207,3 +207,61 @@ the fault and the run or test that shows the fix.
      - minor
      - The outline and the spine width are derived anew from the frozen design.
      - :doc:`plan`.
+
+Review of run T3
+----------------
+
+Run T3's sign-off report, its worst paths, a static timing session on its final database, the
+router's and the checks' marker lists, and trial E1 on its routed database were read. Each row
+names the run that showed the fault and the run that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-08
+     - The bank's timing views give each input's setup and hold as one figure, taken at an ideal
+       edge. 587 of the 1,104 bank input pins saw over 150 ps of slew at SS (up to 628 ps), so
+       the top read ``u_bank_ne``'s chain input at +70.8 ps where flat timing read -31.6 ps.
+     - serious
+     - Every input pin of the views carries a 150 ps ``max_transition``, which the top's repair
+       and sign-off's electrical check read.
+     - Trial E1 (the slew census); run T4's electrical check and flat timing.
+   * - LR-09
+     - Synthesis merged equal registers: the colour dividers' divisor copies (234 registers the
+       rtl check could not pair) and the four banks' wire stations of equal data, so one set of
+       flops drove all four banks over the die.
+     - serious
+     - ``keep_registers {*}`` keeps every top register from merging (6,927 to 7,563 flops).
+     - Run T4's rtl check: 4 registers left, all behind one constant register.
+   * - LR-10
+     - Sign-off's well check found 1,580 bank wells untapped at the top, because the spine used
+       the RVT tap and the check counts only taps whose master the top places.
+     - minor
+     - The spine uses the bank's LVT tap master.
+     - Run T4's lvs check: the wells item passes.
+   * - LR-11
+     - Clock slew 128.6 ps at TT: the ungated registers' H-tree leaf buffers stood up to 84 um
+       from their registers, and one early-clock root carried 99.7 fF at 122 ps.
+     - serious
+     - Tree nets reaching over 35 um get a buffer at their loads' centroid; the early root is
+       split in four.
+     - Run T4's clocks check passes.
+   * - LR-12
+     - Setup read -80.4 ps after routing against -1.4 ps after global-route repair, and nothing
+       repaired after routing.
+     - serious
+     - An ``eco`` stage swaps cells on failing paths to faster flavours on the extracted routes,
+       without moving a wire; global-route repair keeps a 20 ps margin.
+     - Trial E1 (-80.4 to -11.9 ps); run T4's slack check passes.
+   * - LR-13
+     - The trunk's double-width rule broke M4.W.3 and M5.AUX.3 and left router markers on the
+       trunk.
+     - moderate
+     - The trunk keeps the default width with double spacing.
+     - Run T4's drc check.

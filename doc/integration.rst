@@ -219,19 +219,19 @@ The top meets these budgets in three ways:
      - Figure
      - Run
    * - hold at FF, bank views
-     - +7.2 ps
-     - T2
+     - +9.4 ps
+     - T4
    * - hold at FF, flat timing
-     - -2.5 ps at 11 bank input registers (``u_bank_nw/rreq_index_q[5]``), on bank views
-       built with a 0 ps input hold budget
-     - T2
+     - +9.4 ps at the top, +7.2 ps inside every bank copy (paths inside the bank), both modes
+     - T4
    * - setup at SS, flat timing
-     - -51.2 ps in the spine (quad input to crossbar) and -3.8 ps inside every copy of run R4's
-       bank, none on a path across the edge
-     - T2
-   * - output setup at SS
-     - -4.0 ps at ``scan_out[4]``, from ``u_bank_nw/scan_out[1]``
-     - T2
+     - +11.6 ps at the top, +1.9 ps inside every bank copy; ``u_bank_ne``'s chain input, which
+       read -31.6 ps in run T3 before the bank views' slew limit, is no longer the worst
+     - T4
+   * - earlier figures
+     - flat hold -2.5 ps at FF at 11 bank input registers on a 0 ps input hold budget (T2);
+       flat setup -31.6 ps at ``u_bank_ne``'s chain input from an edge of 495 ps (T3)
+     - T2, T3
 
 The bank's own side of these budgets is met in run R5. Its worst setup slack is +1.9 ps at SS
 and its worst hold slack +7.2 ps at FF, both on paths inside the bank, and its outputs have
@@ -306,10 +306,12 @@ rule, because wide wires there left no track for the banks' own scan links besid
 
 The quad entry registers (``entry_slots`` and ``entry_type`` of ``u_quad_input0`` and
 ``u_quad_input1``) take the quad ports and launch the crossbar's longest paths, so they are
-clocked early. Their 32 clock gates are fed from one root buffer (``clkbuf_early_root``,
-``BUFx12f_ASAP7_75t_L``) amid the gates, whose input is taken from a net earlier in the spine
-tree. The flow picks that net so that the entry registers' mean arrival lies about 30 ps at SS
-ahead of the spine's register mean, which keeps them within the port register skew limit below.
+clocked early. Their 32 clock gates are fed from four root buffers (``clkbuf_early_root_0`` to ``_3``,
+``BUFx12f_ASAP7_75t_L``), one amid each group of eight gates along the pins, whose input is taken
+from a net earlier in the spine tree; one root for all 32 gates carried 99.7 fF at 122 ps of slew
+in run T3. The flow picks that net so that the entry registers' mean arrival lies about 30 ps at SS
+ahead of the spine's register mean, which keeps them within the port register skew limit below
+(360.7 ps against a spine mean of 407.2 ps in run T4, the nearest feed the search found).
 The paths out of them gain that time, and their input hold at the quad ports needs less repair
 under the pins.
 
@@ -600,13 +602,15 @@ use, and a missing file, a failed session or a warning fails it:
 ``make handoff-read-back-fault`` feeds the read-back a top SS Liberty cut in half and passes
 only if the read-back fails on that view.
 
-The hand-off rules and the read-back were run on copies of the final layouts of runs R4 and T2.
-T2's GDS was merged again with the current stream script, because its own GDS places the
-mirrored bank copies away from their places. The read-back passed on these views. It failed,
-as it must, on a top SS Liberty cut in half, on the SS Liberty in place of the FF one, on T2's
-own GDS with the misplaced copies, on a truncated GDS, on a missing shift SDC and on an SDC
-that names a missing port. ``make handoff`` has not been run on the final layouts yet, so no
-views of run R5 or of a later top run have been read back.
+``make handoff`` ran on the final layouts of runs R5 and T4 (213 s) and its read-back passed
+on every view of both levels: each LEF with each corner's Liberty (274 setup and hold arcs at
+the bank, 754 at the top, clock-to-output slowest at SS and fastest at FF), both netlists with
+their SPEF and both mode SDCs in OpenSTA, and the top's GDS against its DEF in KLayout (383,758
+components, the four bank copies at their places and orientations, the merged bank with the
+bank GDS's 451,885 instances). Before that, the rules and the read-back were run on copies of the
+final layouts of runs R4 and T2, where the read-back failed, as it must, on a top SS Liberty cut
+in half, on the SS Liberty in place of the FF one, on T2's own GDS with the misplaced copies, on
+a truncated GDS, on a missing shift SDC and on an SDC that names a missing port.
 
 Limitations
 -----------
@@ -620,7 +624,7 @@ Limitations
 - Only ``LANES_PER_BANK`` = 2 is built, because the resolve response pairs the pixels of two
   lanes. Any other value stops the bank's elaboration at an ``$error``. Yosys, Verilator and
   Icarus each stop at one lane and elaborate two (run R5).
-- The bank is signed off (run R5, 28 checks passed). The top is not, and its sign-off run T2
+- The bank is signed off (run R5, 28 checks passed). The top is not, and its sign-off run T4
   left these classes open.
 
 .. list-table::
@@ -632,51 +636,23 @@ Limitations
      - Figure and cause
      - Run
    * - top
-     - gatesim, equiv, rtl
-     - Every bench run fails on the final netlist, and 20 (equiv) or 24 (rtl) registers and
-       8 bank ``scan_in`` pins differ. Nets left with the names of the ``scan_out`` ports, after
-       the stitching moved the ports, were written as the ports' bits and shorted them to flop
-       nets (trial U1), and a spine segment stood between each ``scan_in`` port and its bank.
-       Both are fixed in the flow, to be shown by the next top run.
-     - T2
-   * - top
-     - power, ir
-     - Not computed, because the workload fails on the final netlist.
-     - T2
-   * - top
-     - slack
-     - Setup -51.2 ps at SS on 228 of 15,119 endpoints (quad input to crossbar), and output
-       setup -4.0 ps at ``scan_out[4]``, after the detailed router's detours under the quad
-       pins.
-     - T2
+     - routing, drc, lvs
+     - 121 router markers when the route stage's seven passes ended (still falling), nearly
+       all at x 115 to 124 um, y 245 to 261 um, south of the band under the quad pins;
+       1 DRC marker (V4 spacing on a clock net at x 120.71, y 224.51 um) in the 129 of the die's 644 windows that the deck ran on; 20 shorts at those markers.
+     - T4
    * - top
      - electrical
-     - Slew over 0.32 ns at 69 pins at SS, up to 0.433 ns.
-     - T2
+     - Slew over 0.32 ns at 11 pins at SS, up to 0.355 ns on the clock gate copies' SE pins
+       behind the ``scan_en`` tree, and 7 ports that meet logic with no buffer, among them
+       ``quad0_valid`` and ``quad1_valid``: the quad ports keep no input buffer under the pins.
+     - T4
    * - top
-     - clocks
-     - Clock slew 127.6 ps at TT against 60 ps at 27 of 6,927 clock pins.
-     - T2
-   * - top
-     - routing, drc
-     - 2,502 router markers after six passes, nearly all under the quad pins, and 220 DRC
-       markers there in the 255 of the die's 1,271 windows that the deck ran on.
-     - T2
-   * - top
-     - lvs, drc
-     - The GDS places the MX, MY and R180 bank copies away from their places in the
-       database, so connections were not traced. The merge is fixed in the flow, to be shown
-       by the next top run.
-     - T2
-   * - both
-     - flat timing
-     - Setup -51.2 ps at SS at the top and -3.8 ps in every bank copy, and hold -2.5 ps at FF
-       at 11 bank input registers in both modes, on run R4's bank. Run R5's bank meets its
-       own setup and is built with the -28 ps input hold budget, to be shown flat by the next
-       top run.
-     - T2
-   * - both
-     - idle power
-     - Not measured on the final netlists, because the top's bench runs fail on its final
-       netlist.
-     - T2
+     - rtl
+     - 4 registers differ, all through ``u_alpha.larger_q[13]``, which synthesis ties to its
+       constant value 1.
+     - T4
+
+The top's setup (+14.2 ps at SS), hold (+9.4 ps at FF), clock slew, equivalence, bench runs on
+the final netlist, power and static drop pass in run T4, and flat timing of the top with its
+four bank copies passes in both modes at SS and FF.

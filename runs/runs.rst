@@ -195,6 +195,17 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      - 1,745 cells swapped in flavour
      - :doc:`e1_top_routed_repair`
+   * - T4
+     - 20dca79 and 546f3fa, bank views of R5 with the input slew limit
+     - mielec_rop
+     - GDS, whole sign-off run
+     - +11.6 (SS, sign-off)
+     - 0
+     - +20.0 SS, +9.4 FF
+     - 0
+     - 121 router markers, 1 DRC
+     - 46,386, 79.4%
+     - :doc:`t4_top_routed_swap`
    * - C2
      - 4d8bc89
      - both

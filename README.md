@@ -6,49 +6,51 @@ and revealage for one 64x32-pixel tile in 24 SRAM macros, and resolves the tile 
 at two RGBA16F pixels per clock. It is built in ASAP7 at 960 MHz as a spine with four copies of one
 hardened bank partition (`rop_bank`, two lanes and six macros) placed R0, MX, MY and R180 around it.
 
-<img src="runs/top_gds.png" width="360" alt="merged GDS of run T3: the spine in the middle column and the four bank copies with their layout">
+<img src="runs/top_gds.png" width="360" alt="merged GDS of run T4: the spine in the middle column and the four bank copies with their layout">
 
-The picture is the merged GDS of the top level from run T3: the spine in the middle column, with
+The picture is the merged GDS of the top level from run T4: the spine in the middle column, with
 its quad pins on the north edge, and the four bank copies around it with their own layout from run
 R5 (M1 to M5; the SRAM macros are black boxes without layout).
 
 **Status: the bank is signed off; the top is not, and there is no release.** Both levels were
-rebuilt and run through `signoff run` in this state of the repository (runs R5 and T3). Every miss
+rebuilt and run through `signoff run` in this state of the repository (runs R5 and T4). Every miss
 stands in `signoff/pending` with its figure and cause.
 
 - The bank (`rop_bank`, run R5) gives `SIGNOFF PASS rop_bank: 28 passed`.
-- The top (`mielec_rop`, run T3) passes 19 checks, among them equivalence, every bench run on the
-  final netlist, power and static drop (2.48% against 2.5%). It misses setup by 80 ps at SS, clock
-  and data slew, and keeps 42 router markers and 27 DRC markers, most of them on a double-width
-  trunk rule that ASAP7's M4 and M5 do not allow. The rtl check finds 234 registers different from
-  the RTL while equivalence with the synthesized netlist passes; that is not analysed yet.
+- The top (`mielec_rop`, run T4) passes timing (setup +14.2 ps at SS after a flavour swap on the
+  routed layout, hold +9.4 ps at FF), clock slew, equivalence, every bench run on the final
+  netlist, power and static drop. Flat timing of the top with its four bank copies passes in every
+  mode at SS and FF. Open: 121 router markers left when the route stage's pass limit stopped
+  it (still falling), the DRC and LVS shorts at those markers, 11 scan-enable pins over the slew
+  limit and 7 ports without a buffer, and 4 registers behind one constant register in the rtl
+  check.
 - One `make signoff` from a clean checkout has not been run. The runs above were built stage by
   stage from committed files in one working checkout.
 
 ## Targets and results
 
-Figures are from runs R5 (the bank, `runs/r5_bank_signed_off.rst`), T3 (the top,
-`runs/t3_top_pin_zone.rst`) and C3 (`make check` in a clean clone, `runs/c3_clean_checkout.rst`).
+Figures are from runs R5 (the bank, `runs/r5_bank_signed_off.rst`), T4 (the top,
+`runs/t4_top_routed_swap.rst`) and C4 (`make check` in a clean clone, `runs/c4_clean_checkout.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 960 MHz (1041.7 ps) at SS, 5% OCV, 30 ps uncertainty | bank +1.9 ps; top -80.4 ps on 244 endpoints (open) | R5, T3 |
-| hold, SS and FF | no violation | bank +7.2 ps at FF; top +2.4 ps at FF; flat timing met in every bank copy | R5, T3 |
-| flat timing | every mode at SS and FF | hold met; setup -80.4 ps at the top, -31.6 ps at one bank chain input (open) | T3 |
+| clock | 960 MHz (1041.7 ps) at SS, 5% OCV, 30 ps uncertainty | bank +1.9 ps; top +14.2 ps | R5, T4 |
+| hold, SS and FF | no violation | bank +7.2 ps at FF; top +9.4 ps at FF | R5, T4 |
+| flat timing | every mode at SS and FF | passes: setup +1.9 ps (in every bank copy), hold +7.2 ps at FF | T4 |
 | throughput | at least 7.97 fragments per clock | 7.9948 | R5 |
 | resolve | 1,024 clocks a tile | 1,024 | R5 |
-| resolve latency | at most 12 edges, every bank | 11 at each of the four banks | R5 |
+| resolve latency | at most 12 edges, every bank | 11 at each of the four banks | R5, T4 |
 | bank outline | at most 10,360 um2 | 10,358 um2 (79.92 x 129.6 um) | R5 |
-| die | at most 61,710 um2 | 61,705 um2 (225.828 x 273.24 um) | T3 |
-| SLVT | at most 32% at each level | bank 16.2%, top 0.3% | R5, T3 |
-| idle power | at most 15% of full load | 8.13% on the final netlists | T3 |
-| static IR drop | bank 0.5%, top 2.5% | bank 0.335%, top 2.48% | R5, T3 |
-| power at full load | estimate | bank 53.2 mW, top 227.0 mW (macros from their typical model) | R5, T3 |
-| clock slew | at most 60 ps at TT | bank 32.6 ps; top 128.6 ps at 30 pins (open) | R5, T3 |
-| DRC, LVS | clean | bank clean; top 27 DRC markers, 8 shorts and 1,580 untapped n-wells (open) | R5, T3 |
-| scan shift | every chain flushes | bank 4 x 882; top 8 chains, 7,906 shift cycles | R5, T3 |
-| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.7% (in CI) | C3 |
-| mutants | see the limits | bank 29 of 30, top 27 of 30 (90%) | R5, T3 |
+| die | at most 61,710 um2 | 61,705 um2 (225.828 x 273.24 um) | T4 |
+| SLVT | at most 32% at each level | bank 16.2%, top 1.0% | R5, T4 |
+| idle power | at most 15% of full load | 8.50% on the final netlists | T4 |
+| static IR drop | bank 0.5%, top 2.5% | bank 0.335%, top 2.48% (VDD), 1.46% (VSS) | R5, T4 |
+| power at full load | estimate | bank 53.2 mW, top 228.2 mW (macros from their typical model) | R5, T4 |
+| clock slew | at most 60 ps at TT | bank 32.6 ps; top passes | R5, T4 |
+| DRC, LVS | clean | bank clean; top 1 DRC marker in the deck's 129 windows, 20 shorts at the router's markers (open) | R5, T4 |
+| scan shift | every chain flushes | bank 4 x 882; top 8 chains, 8,146 shift cycles | R5, T4 |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.7% (in CI) | C4 |
+| mutants | see the limits | bank 29 of 30; top 27 of 30 (90%), 19 of 20 in control logic | R5, T4 |
 
 ## Using it
 
@@ -100,30 +102,33 @@ The RTL is frozen at commit 5c667b3 (see the specification, section "RTL freeze"
 freeze an RTL change needs a reason from a report, a review finding or a failing test. One change
 followed, from a review finding: `rop_bank` stops elaboration at any `LANES_PER_BANK` other than 2
 (commit 1893cfa), and the bank's synthesized netlist at two lanes is byte-identical to the one
-before it.
+before it. A comment in `rtl/mielec_rop.sv` (section BANKS) was corrected to say that the
+flow puts the spine segment of each chain after the bank (commit 20dca79); the bank's synthesized
+netlist is byte-identical after it.
 
 ## Open items
 
 Every item below is a row in `signoff/pending`, with its figure and cause.
 
-- Top setup: -80.4 ps at SS from the early-clocked quad entry registers (`SDFHx1`, six loads,
-  134 ps of slew) into `u_crossbar.lane_data`. Nothing repairs setup on the routed design; the entry
-  registers and the crossbar's first stage need sizing, in the flow or by a scripted ECO.
-- Top routing, DRC and LVS: 42 router markers and 27 DRC markers, most on the trunk's double-width
-  rule, which M4.W.3 forbids (the next run keeps double spacing at the default width); 8 shorts at
-  the markers and 1,580 n-wells without a tap at x = 167.634 um, not yet analysed.
-- Top clocks and electrical: clock slew 128.6 ps at TT on 30 pins, and 160 data pins over the slew
-  limit at SS, the worst on the clock gates' SE pins behind the `scan_en` tree.
-- Top rtl: 234 registers of the normalizer's dividers differ from the RTL while equivalence with
-  the synthesized netlist passes; not analysed.
-- Flat timing: setup as above, and -31.6 ps at the first flop of `u_bank_ne`'s chain, which now
-  takes `scan_in[0]` straight from the south pins. Hold is met in every copy.
+- Top routing, DRC and LVS: the route stage stops after seven passes of the detailed router, and
+  in T4 it left 121 markers (308, 200, 121 on its last three passes), nearly all at x 115 to
+  124 um, y 245 to 261 um, just south of the band under the quad pins; 1 DRC marker (V4 spacing on a clock net at x 120.71, y 224.51 um) in the 129 of the die's 644 windows that the deck ran on; LVS finds 20 shorts
+  at the same markers. The next run lets the router go on and lowers the crowding there.
+- Top electrical: 11 pins over the 0.32 ns slew limit at SS, the worst 0.355 ns on the clock gate
+  copies' SE pins behind the `scan_en` tree, and 7 ports that meet logic without a buffer (the
+  quad ports keep none under the pins by choice of the flow; the `scan_out` cases are not
+  analysed).
+- Top rtl: 4 registers (`u_alpha.sum[13]` and `[14]` in both normalizers) differ, all through
+  `u_alpha.larger_q[13]`, which synthesis ties to its constant value 1, since the subtractor's
+  minuend is the constant 1.0. The other 230 of T3's 234 were equal registers that synthesis had
+  merged, and every register of the top is now kept from merging.
 
-Own checks that ran on the final layouts: flat timing (fails on setup, see above), scan shift at
-both levels (passes), idle power on the final netlists (8.13%, passes), the four-state check
-(passes, in CI), the reset-fold proofs and the reset bypass proof behind the shift mode's hold
-exception (in CI), the probe bench and the one-minus-alpha enumeration (pass, the enumeration in
-CI). `make handoff` has been tested on copies of earlier runs only, not on runs R5 and T3.
+Own checks that ran on the final layouts of runs R5 and T4: flat timing (passes), scan shift at
+both levels (passes), idle power on the final netlists (8.50%, passes), the SLVT share and the
+floorplan checks (pass), and `make handoff` with its read-back (passes on every view of both
+levels). The four-state check, the reset-fold proofs and the reset bypass proof behind the shift
+mode's hold exception run in CI (pass); the probe bench and the one-minus-alpha enumeration pass,
+the enumeration in CI.
 
 ## Known weaknesses
 
