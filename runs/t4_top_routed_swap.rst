@@ -135,7 +135,7 @@ FF); scan shift passes on 8 chains in 8,146 shift cycles; idle power 8.50% of fu
 pass on every view of both levels (213 s).
 
 Open, with their causes: the router's pass limit left 121 markers where the band under the quad
-pins ends (its 40% density cap pushes the entry registers' hold buffers just south of it, and
-the detailed route of T4 ran 110 minutes for seven passes); the scan enable tree's slew at the
+pins ends (not analysed further; the picture shows the band fuller than in T3, and the band's
+40% cap may push cells just south of it; the detailed route ran 110 minutes for seven passes); the scan enable tree's slew at the
 clock gate copies; 7 ports without a buffer; and the constant register in the rtl check. The
 layout pictures are ``top_gds.png``, ``pin_zone_t4.png`` and ``top_final.png``.

@@ -159,6 +159,14 @@ the enumeration in CI.
   copy of the RTL, and each one fails its probe. None of these targets is part of `make check`,
   and signoff's mutants check still counts these mutants as survivors.
 - Only `LANES_PER_BANK = 2` is built and tested; any other value stops elaboration with an error.
+- The merged top GDS holds 163 library cells twice, with identical shapes: the stream reads the
+  bank's GDS, which carries its own copies of the kit's cells, into the same layout as the kit's
+  GDS files. The GDS checks and the read-back pass on it; the duplicates are not removed.
+- The route stage of both levels stops the detailed router after a fixed number of passes. In
+  run T4 the top still had 121 markers when it stopped, and they stay in sign-off's routing, DRC
+  and LVS checks.
+- The entry registers' early clock came out at 360.7 ps against a target of 377 ps at SS (the
+  feed search settles on the nearest net it finds), 46 ps ahead of the spine mean rather than 30.
 - Icarus cannot compile the RTL's variable indexes into multi-dimensional packed arrays, so the
   four-state check runs on the RTL as Yosys elaborates it (`make fourstate`).
 - The spine is twice its planned size. Its north pins stand three tracks apart, which makes the
