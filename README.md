@@ -165,7 +165,7 @@ the enumeration in CI.
 - The route stage of both levels stops the detailed router after a fixed number of passes. In
   run T4 the top still had 121 markers when it stopped, and they stay in sign-off's routing, DRC
   and LVS checks.
-- The entry registers' early clock came out at 360.7 ps against a target of 377 ps at SS (the
+- The entry registers' early clock came out at 360.7 ps against a target of 372.9 ps at SS (the
   feed search settles on the nearest net it finds), 46 ps ahead of the spine mean rather than 30.
 - Icarus cannot compile the RTL's variable indexes into multi-dimensional packed arrays, so the
   four-state check runs on the RTL as Yosys elaborates it (`make fourstate`).
