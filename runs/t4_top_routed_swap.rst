@@ -139,3 +139,12 @@ pins ends (not analysed further; the picture shows the band fuller than in T3, a
 40% cap may push cells just south of it; the detailed route ran 110 minutes for seven passes); the scan enable tree's slew at the
 clock gate copies; 7 ports without a buffer; and the constant register in the rtl check. The
 layout pictures are ``top_gds.png``, ``pin_zone_t4.png`` and ``top_final.png``.
+
+The bank's sign-off run was repeated on R5's unchanged layout with the current repository
+(``make signoff-bank SIGNOFF_FLAGS=--record``, 777 s)::
+
+    SIGNOFF PASS rop_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+after which ``signoff run signoff/mielec_rop.toml --only levels`` (its own output folder) passed:
+the top's levels check no longer finds the bank's report older than the RTL it reads. The top's
+whole run was not repeated, so its recorded verdict still lists levels as failed.

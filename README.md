@@ -16,7 +16,8 @@ R5 (M1 to M5; the SRAM macros are black boxes without layout).
 rebuilt and run through `signoff run` in this state of the repository (runs R5 and T4). Every miss
 stands in `signoff/pending` with its figure and cause.
 
-- The bank (`rop_bank`, run R5) gives `SIGNOFF PASS rop_bank: 28 passed`.
+- The bank (`rop_bank`, run R5) gives `SIGNOFF PASS rop_bank: 28 passed`, last repeated on the
+  same layout with this repository after run T4.
 - The top (`mielec_rop`, run T4) passes timing (setup +14.2 ps at SS after a flavour swap on the
   routed layout, hold +9.4 ps at FF), clock slew, equivalence, every bench run on the final
   netlist, power and static drop. Flat timing of the top with its four bank copies passes in every
