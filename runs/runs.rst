@@ -239,3 +239,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      -
      - :doc:`c4_clean_checkout`
+   * - C5
+     - 255cf46
+     - both
+     - ``make check``, 19 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`c5_clean_checkout`

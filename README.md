@@ -31,7 +31,7 @@ stands in `signoff/pending` with its figure and cause.
 ## Targets and results
 
 Figures are from runs R5 (the bank, `runs/r5_bank_signed_off.rst`), T4 (the top,
-`runs/t4_top_routed_swap.rst`) and C4 (`make check` in a clean clone, `runs/c4_clean_checkout.rst`).
+`runs/t4_top_routed_swap.rst`) and C5 (`make check` in a clean clone, `runs/c5_clean_checkout.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -50,7 +50,7 @@ Figures are from runs R5 (the bank, `runs/r5_bank_signed_off.rst`), T4 (the top,
 | clock slew | at most 60 ps at TT | bank 32.6 ps; top passes | R5, T4 |
 | DRC, LVS | clean | bank clean; top 1 DRC marker in the deck's 129 windows, 20 shorts at the router's markers (open) | R5, T4 |
 | scan shift | every chain flushes | bank 4 x 882; top 8 chains, 8,146 shift cycles | R5, T4 |
-| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.7% (in CI) | C4 |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.7% (in CI) | C5 |
 | mutants | see the limits | bank 29 of 30; top 27 of 30 (90%), 19 of 20 in control logic | R5, T4 |
 
 ## Using it
