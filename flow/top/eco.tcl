@@ -81,6 +81,32 @@ proc hold_failing {corners} {
   }
   return $ends
 }
+# One flavour faster; returns the master it had, or nothing when there is no faster one.
+proc swap_faster {inst} {
+  set master [[$inst getMaster] getName]
+  set tag [flavour_of $master]
+  if {$tag eq "" || ![dict exists $::faster $tag]} { return "" }
+  set next [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_[dict get $::faster $tag]]]
+  if {$next eq "NULL"} { return "" }
+  $inst swapMaster $next
+  return $master
+}
+# Swaps ({inst master} pairs) whose cell lies on a failing hold path go back; returns their count.
+proc take_back_hold {changed corners} {
+  set hold_ends [hold_failing $corners]
+  if {![llength $hold_ends]} { return 0 }
+  set on_hold [dict create]
+  foreach inst [path_instances $hold_ends] { dict set on_hold [$inst getName] 1 }
+  set count 0
+  foreach entry $changed {
+    lassign $entry inst master
+    if {[dict exists $on_hold [$inst getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr count
+    }
+  }
+  return $count
+}
 set swapped_by_pass {}
 set taken_back 0
 for {set pass 0} {$pass < $eco_passes} {incr pass} {
@@ -89,31 +115,15 @@ for {set pass 0} {$pass < $eco_passes} {incr pass} {
   if {![llength $ends]} break
   set changed {}
   foreach inst [path_instances $ends] {
-    set master [[$inst getMaster] getName]
-    set tag [flavour_of $master]
-    if {$tag eq "" || ![dict exists $faster $tag]} continue
-    set next [$db findMaster [regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_[dict get $faster $tag]]]
-    if {$next eq "NULL"} continue
-    $inst swapMaster $next
-    lappend changed [list $inst $master]
+    set master [swap_faster $inst]
+    if {$master ne ""} { lappend changed [list $inst $master] }
   }
   if {![llength $changed]} {
     puts $report [format "pass %d: %d paths under %.0f ps, no cell left to swap on them" $pass [llength $ends] $eco_setup_margin]
     break
   }
   # Hold: cells on a failing hold path go back to their master of this pass.
-  set hold_ends [hold_failing $corners]
-  if {[llength $hold_ends]} {
-    set on_hold [dict create]
-    foreach inst [path_instances $hold_ends] { dict set on_hold [$inst getName] 1 }
-    foreach entry $changed {
-      lassign $entry inst master
-      if {[dict exists $on_hold [$inst getName]]} {
-        $inst swapMaster [$db findMaster $master]
-        incr taken_back
-      }
-    }
-  }
+  incr taken_back [take_back_hold $changed $corners]
   lappend swapped_by_pass [llength $changed]
   puts $report [format "pass %d: %d paths under %.0f ps, %d cells swapped, slack %.1f ps at SS" $pass \
     [llength $ends] $eco_setup_margin [llength $changed] [corner_slack SS max]]
@@ -141,28 +151,12 @@ for {set pass 0} {$pass < 2} {incr pass} {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
       if {$inst eq "NULL"} continue
-      set master [[$inst getMaster] getName]
-      set tag [flavour_of $master]
-      if {$tag eq "" || ![dict exists $faster $tag]} continue
-      set next [$db findMaster [regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_[dict get $faster $tag]]]
-      if {$next eq "NULL"} continue
-      $inst swapMaster $next
-      lappend changed [list $inst $master]
+      set master [swap_faster $inst]
+      if {$master ne ""} { lappend changed [list $inst $master] }
     }
   }
   if {![llength $changed]} break
-  set hold_ends [hold_failing $corners]
-  if {[llength $hold_ends]} {
-    set on_hold [dict create]
-    foreach inst [path_instances $hold_ends] { dict set on_hold [$inst getName] 1 }
-    foreach entry $changed {
-      lassign $entry inst master
-      if {[dict exists $on_hold [$inst getName]]} {
-        $inst swapMaster [$db findMaster $master]
-        incr taken_back
-      }
-    }
-  }
+  incr taken_back [take_back_hold $changed $corners]
   incr slew_swaps [llength $changed]
 }
 puts $report [format "%-24s %10d" "drivers swapped (slew)" $slew_swaps]
