@@ -45,12 +45,35 @@ memory_collect
 memory_map
 
 # COARSE
-# FSM recoding is off, so that state registers keep the RTL's encoding and names.
-set synth_args [list -top $design -flatten -booth -nofsm -extra-map +/choices/kogge-stone.v]
-synth {*}$synth_args -run :fine
+# The steps of synth -flatten -booth -nofsm, written out so that keep_constant_registers can give
+# every optimization -keepdc. Without it opt_dff ties a register whose input is constant, and the
+# RTL check finds no partner for it (u_alpha.larger_q[13] of both normalizers, run T4). FSM
+# recoding is off, so that state registers keep the RTL's encoding and names.
+set dc {}
+if {[info exists keep_constant_registers] && $keep_constant_registers} {
+    set dc -keepdc
+}
+hierarchy -check -top $design
+yosys proc
+check
+flatten
+opt_expr {*}$dc
+opt_clean
+check
+opt -nodffe -nosdff {*}$dc
+opt {*}$dc
+wreduce {*}$dc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt {*}$dc
+memory -nomap
+opt_clean
 techmap -map $common_dir/clock_gate_map.v
 memory_map
-opt -full
+opt -full {*}$dc
 
 # RESET INTO ENABLE
 # A register whose sync reset overrides its enable gets the reset folded into the enable, so that a
@@ -62,7 +85,16 @@ opt_clean
 write_rtlil $build/fold_after.il
 
 # FINE
-synth {*}$synth_args -run fine:check
+opt -fast -full {*}$dc
+memory_map
+opt -full {*}$dc
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast {*}$dc
+abc
+opt -fast {*}$dc
+hierarchy -check
+stat
+check
 
 # CLOCK GATES
 # Registers whose reset still overrides the enable would be left ungated, so none may remain.
@@ -77,7 +109,7 @@ yosys rename -wire t:\$_*DFF*
 
 # FLOPS
 dfflibmap -liberty $flop_liberty {*}$dont_use
-opt
+opt {*}$dc
 
 # LOGIC
 set constraints [open $build/abc.constr w]

@@ -31,15 +31,25 @@ unset_case_analysis [get_ports $test_enable]
 buffer_ports -inputs -outputs
 
 # The quad ports each feed two entry registers. Their input buffers would sit under the north pins,
-# where the pins' own via stacks need the rows, so they are taken out again.
+# where the pins' own via stacks need the rows, so they are taken out again. A port that also feeds
+# logic keeps its buffer, which sign-off's electrical check asks for (quad0_valid, quad1_valid and
+# two quad0_data bits met logic directly in run T4).
 if {!$quad_input_buffers} {
   set quad_buffers {}
+  set quad_buffers_kept 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || ![regexp {^quad[01]_} [$bterm getName]]} continue
     foreach iterm [[$bterm getNet] getITerms] {
-      if {[string match input* [[$iterm getInst] getName]]} { lappend quad_buffers [[$iterm getInst] getName] }
+      set buffer [$iterm getInst]
+      if {![string match input* [$buffer getName]]} continue
+      set logic_loads 0
+      foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal] && ![string match *DF* [[[$load getInst] getMaster] getName]]} { incr logic_loads }
+      }
+      if {$logic_loads} { incr quad_buffers_kept } else { lappend quad_buffers [$buffer getName] }
     }
   }
+  puts "quad input buffers kept for logic loads: $quad_buffers_kept"
   if {[llength $quad_buffers]} { remove_buffers {*}$quad_buffers }
   puts "quad input buffers removed: [llength $quad_buffers], port names released: [release_port_names $block]"
 }
@@ -247,6 +257,7 @@ set cells_clock [llength [$block getInsts]]
 read_sdc $sdc_func
 estimate_parasitics -placement
 source flow/top/scan_order.tcl
+global_connect
 detailed_placement
 estimate_parasitics -placement
 set report [open $out/cts.rpt w]

@@ -142,6 +142,11 @@ proc slew_violators {} {
   }
   return [lsort -unique $pins]
 }
+# The scan enable and test mode are released, as in global route, since a net under case analysis
+# shows no slew and the scan enable's pins at the clock gate copies were left over the limit (run T4).
+foreach port [list $test_enable test_mode] {
+  catch {unset_case_analysis [get_ports $port]}
+}
 set slew_swaps 0
 for {set pass 0} {$pass < 2} {incr pass} {
   set changed {}
@@ -161,6 +166,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 puts $report [format "%-24s %10d" "drivers swapped (slew)" $slew_swaps]
 puts $report [format "%-24s %10d" "slew violations left" [sta::max_slew_violation_count]]
+read_sdc $sdc_func
 
 # Only a change of flavour in place may stand: a cell added, removed, moved or given another
 # function or size stops the stage.

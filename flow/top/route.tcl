@@ -9,8 +9,8 @@ set report [open $out/route.rpt w]
 
 # DETAILED ROUTE
 # Left to its own end, the router held at 42 markers from the seventh pass on, at eight minutes a
-# pass (run T3), so it stops after droute_end_iter passes; the repair stage that follows routes
-# again, and any markers left go to sign-off's routing and drc checks.
+# pass (run T3), so it stops after droute_end_iter passes, and any markers left go to sign-off's
+# routing and drc checks.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
 set markers 0

@@ -92,10 +92,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts $order_report [format "%d %d %s %.1f" $chain $position [string map {\\ {}} [$inst getName]] $arrival]
     incr position
   }
-  # The port is joined to the new last flop itself. Moving the last buffer ahead of it instead would
-  # also move any functional load that the buffer drives (run T2).
+  # The port gets a buffer of its own from the new last flop. Moving the last buffer ahead of it
+  # instead would also move any functional load that the buffer drives (run T2), and the flop on the
+  # port without a buffer failed the electrical check (run T4).
+  set port_box [$port getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell BUFx2 $flop_vt]] scan_out_buffer_$chain]
+  $buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMax] + 2 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_out"]
   $port disconnect
-  $port connect $net
+  $port connect $port_net
+  [$buffer findITerm Y] connect $port_net
   incr reordered [llength $walk]
 }
 close $order_report

@@ -16,6 +16,7 @@ set clock_gate_min_flops 4
 # copy (234 registers the RTL check could not pair, run T3) and folded the four banks' wire
 # stations into one set of flops that drove all four banks (bank pins at up to 628 ps of slew).
 set keep_registers {*}
+set keep_constant_registers 1          ;# a register of constant input stays a flop
 
 # FLOORPLAN
 set core_inset 1.08                     ;# 4 rows, and half an odd number of M4 pitches

@@ -30,7 +30,7 @@ set groute_slew_margin 20                ;# percent, for the step from estimates
 set groute_setup_margin 20               ;# ps, likewise
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_threads 10
-set droute_end_iter 7                    ;# the router held at 42 markers from its seventh pass (run T3)
+set droute_end_iter 14                   ;# 7 left 121 markers, still falling (run T4)
 
 # FLAVOUR SWAP ON THE ROUTED LAYOUT
 set eco_setup_margin 10                  ;# ps
