@@ -41,9 +41,9 @@ rop_bank,core_area_um2,9909.73
 rop_bank,die_area_um2,10357.6
 rop_bank,excepted_endpoints,0
 rop_bank,exceptions,4
-rop_bank,hold_slack_ns,0.007199
+rop_bank,hold_slack_ns,0.007193
 rop_bank,period_ns,1.0417
-rop_bank,power_mw,53.2049
+rop_bank,power_mw,53.2048
 rop_bank,setup_slack_ns,0.001862
 rop_bank,synth_cells,18943
 rop_bank,timed_endpoints,15804

@@ -87,7 +87,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 puts "port names released: [release_port_names $block]"
 foreach inst [$block getInsts] {
   if {[string match TIE* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm L] getNet]
+    set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
     if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
       odb::dbInst_destroy $inst
     }
