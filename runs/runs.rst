@@ -250,3 +250,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      -
      - :doc:`c5_clean_checkout`
+   * - R6
+     - b43ee17 (layout), cb4f558 (sign-off)
+     - rop_bank
+     - GDS from an empty build folder, whole sign-off run, SIGNOFF PASS
+     - +1.9 (SS, extracted)
+     - 0
+     - +7.2 FF
+     - 0
+     - 0
+     - as R5
+     - :doc:`r6_bank_rebuilt`
