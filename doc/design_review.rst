@@ -265,3 +265,57 @@ names the run that showed the fault and the run that shows the fix.
      - moderate
      - The trunk keeps the default width with double spacing.
      - Run T4's drc check.
+
+Review of run T4
+----------------
+
+Run T4's sign-off report and its pending rows, the synthesis log, and static timing sessions on
+run T5's tree and global-route databases were read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-14
+     - ``opt_dff`` ties a register whose input is constant, even with ``keep`` set, so the rtl
+       check found no partner for ``u_alpha.larger_q[13]`` in either normalizer and four
+       registers behind it differed.
+     - moderate
+     - The top's synthesis runs the steps of ``synth`` with ``-keepdc`` on every optimization
+       (``keep_constant_registers``), which keeps 12 constant registers as flops. The bank's
+       netlist is byte-identical.
+     - Run T5's rtl check.
+   * - LR-15
+     - Seven ports met logic without a buffer: the quad input buffers were all taken out, and
+       the scan reorder joined each ``scan_out`` port to its new last flop.
+     - minor
+     - A quad port that also feeds logic keeps its input buffer (14 in run T5), and every
+       ``scan_out`` port gets a buffer of its own after the reorder.
+     - Run T5's electrical check.
+   * - LR-16
+     - The routed slew swap read the scan enable under its case analysis, which shows no slew,
+       so the clock gate copies' SE pins stayed at up to 0.355 ns.
+     - minor
+     - The slew pass of the ``eco`` stage releases ``scan_en`` and ``test_mode``, as global
+       route does.
+     - Run T5's electrical check.
+   * - LR-17
+     - The route stage stopped the detailed router after seven passes with 121 markers left,
+       still falling.
+     - serious
+     - Fourteen passes.
+     - Run T5's routing, drc and lvs checks.
+   * - LR-18
+     - About 1,420 hold buffers still sit at the quad inputs just south of the pin band (run T5's
+       tree stage). The input budget counts from a reference register's early clock path, while
+       the entry register captures on its late path, so the 5% derates cost about 25 ps at FF,
+       and the hold repair adds its 16 ps margin. The entry registers' 33 ps lead at SS covers
+       less than half of that.
+     - moderate
+     - Not fixed. A lead large enough would exceed the port register skew limit.
+     - Open, listed in the README.

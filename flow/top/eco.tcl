@@ -82,8 +82,11 @@ proc hold_failing {corners} {
   return $ends
 }
 # One flavour faster; returns the master it had, or nothing when there is no faster one.
+# The kit's RVT libraries at SS and FF differ in the arcs of HA, XOR2 and XNOR2, and a swap of
+# such a cell stopped this stage in the timer's graph (run T5), so they keep their flavour.
 proc swap_faster {inst} {
   set master [[$inst getMaster] getName]
+  if {[regexp {^(HA|XOR2|XNOR2)} $master]} { return "" }
   set tag [flavour_of $master]
   if {$tag eq "" || ![dict exists $::faster $tag]} { return "" }
   set next [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_[dict get $::faster $tag]]]
