@@ -74,12 +74,24 @@ proc path_instances {path_ends} {
   }
   return [dict values $names]
 }
-proc hold_failing {corners} {
-  set ends {}
+# Cells on the failing hold paths. A path from an input port starts at the budget's reference
+# register, and walking its pins stopped the timer with an assertion (run T5), so for those paths
+# the cells come from the endpoint's fan-in instead.
+proc hold_failing_cells {corners} {
+  set cells {}
   foreach corner $corners {
-    lappend ends {*}[find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    set register_ends [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+      -from [all_registers -clock_pins] -group_path_count 1000 -endpoint_path_count 1]
+    lappend cells {*}[path_instances $register_ends]
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+      -from [all_inputs] -group_path_count 1000 -endpoint_path_count 1] {
+      foreach cell [get_fanin -to [get_property $path_end endpoint] -flat -only_cells] {
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        if {$inst ne "NULL"} { lappend cells $inst }
+      }
+    }
   }
-  return $ends
+  return $cells
 }
 # One flavour faster; returns the master it had, or nothing when there is no faster one.
 # The kit's RVT libraries at SS and FF differ in the arcs of HA, XOR2 and XNOR2, and a swap of
@@ -96,10 +108,9 @@ proc swap_faster {inst} {
 }
 # Swaps ({inst master} pairs) whose cell lies on a failing hold path go back; returns their count.
 proc take_back_hold {changed corners} {
-  set hold_ends [hold_failing $corners]
-  if {![llength $hold_ends]} { return 0 }
   set on_hold [dict create]
-  foreach inst [path_instances $hold_ends] { dict set on_hold [$inst getName] 1 }
+  foreach inst [hold_failing_cells $corners] { dict set on_hold [$inst getName] 1 }
+  if {![dict size $on_hold]} { return 0 }
   set count 0
   foreach entry $changed {
     lassign $entry inst master
