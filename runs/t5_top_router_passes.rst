@@ -60,3 +60,19 @@ shows why: the input delay counts from a reference register's clock path with th
 ``entry_slots[463]``), so the 5% derates and the 8 ps uncertainty leave each port about 17 ps
 short at FF before the repair's 16 ps margin. The entry registers' lead of 33 ps at SS does not
 cover that.
+
+The second start stopped again, after the first swap pass, while it walked the pins of a failing
+hold path from a quad input port: such a path starts at the budget's reference register, and the
+walk hit the same assertion. That stage now takes the cells of such paths from the endpoint's
+fan-in (commit 8c3b64a), and the third start ran through::
+
+    pass 0: 118 paths under 10 ps, 721 cells swapped, slack 5.2 ps at SS
+    pass 1: 2 paths under 10 ps, 12 cells swapped, slack 15.0 ps at SS
+    swaps taken back (hold)          66
+    drivers swapped (slew)            0
+    slew violations left              4
+    cells swapped in flavour        667
+
+The final stage read +15.0 ps at SS and hold -7.3 ps at SS and -0.9 ps at FF, at two quad input
+registers (``quad1_data[184]`` to ``u_quad_input1.entry_slots[182]``, ``quad0_data[368]`` to
+``u_quad_input0.entry_type[0]``), which no flavour swap can repair.

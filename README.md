@@ -6,11 +6,11 @@ and revealage for one 64x32-pixel tile in 24 SRAM macros, and resolves the tile 
 at two RGBA16F pixels per clock. It is built in ASAP7 at 960 MHz as a spine with four copies of one
 hardened bank partition (`rop_bank`, two lanes and six macros) placed R0, MX, MY and R180 around it.
 
-<img src="runs/top_gds.png" width="360" alt="merged GDS of run T4: the spine in the middle column and the four bank copies with their layout">
+<img src="runs/top_gds.png" width="360" alt="merged GDS of run T5: the spine in the middle column and the four bank copies with their layout">
 
-The picture is the merged GDS of the top level from run T4: the spine in the middle column, with
+The picture is the merged GDS of the top level from run T5: the spine in the middle column, with
 its quad pins on the north edge, and the four bank copies around it with their own layout from run
-R5 (M1 to M5; the SRAM macros are black boxes without layout).
+R6 (M1 to M5; the SRAM macros are black boxes without layout).
 
 **Status: the bank is signed off; the top is not, and there is no release.** Both levels were
 rebuilt and run through `signoff run` in this state of the repository (runs R5 and T4). Every miss
