@@ -13,24 +13,23 @@ its quad pins on the north edge, and the four bank copies around it with their o
 R6 (M1 to M5; the SRAM macros are black boxes without layout).
 
 **Status: the bank is signed off; the top is not, and there is no release.** Both levels were
-rebuilt and run through `signoff run` in this state of the repository (runs R5 and T4). Every miss
-stands in `signoff/pending` with its figure and cause.
+rebuilt from an empty build folder and run through `signoff run` in this state of the repository
+(runs R6 and T5). Every miss stands in `signoff/pending` with its figure and cause.
 
-- The bank (`rop_bank`, run R5) gives `SIGNOFF PASS rop_bank: 28 passed`, last repeated on the
-  same layout with this repository after run T4.
-- The top (`mielec_rop`, run T4) passes timing (setup +14.2 ps at SS after a flavour swap on the
-  routed layout, hold +9.4 ps at FF), clock slew, equivalence, every bench run on the final
-  netlist, power and static drop. Flat timing of the top with its four bank copies passes in every
-  mode at SS and FF. Open: 121 router markers left when the route stage's pass limit stopped
-  it (still falling), the DRC and LVS shorts at those markers, 11 scan-enable pins over the slew
-  limit and 7 ports without a buffer, and 4 registers behind one constant register in the rtl
-  check.
+- The bank (`rop_bank`, run R6) gives `SIGNOFF PASS rop_bank: 28 passed`, with the figures of
+  run R5.
+- The top (`mielec_rop`, run T5) routes with no marker after thirteen passes of the detailed
+  router, and sign-off passes its rtl, routing and LVS checks as well as setup and hold, clock
+  slew, equivalence, every bench run on the final netlist, power and static drop. Open: 4 pins
+  over the slew limit at SS (0.3397 ns at worst) and one quad port without a buffer. The final
+  stage's own timing reads hold -0.9 ps at FF at two quad input registers, where sign-off's
+  timing passes.
 - One `make signoff` from a clean checkout has not been run. The runs above were built stage by
-  stage from committed files in one working checkout.
+  stage from committed files in one working checkout, whose build folder started empty.
 
 ## Targets and results
 
-Figures are from runs R5 (the bank, `runs/r5_bank_signed_off.rst`), T4 (the top,
+Run T5's figures of the top are in `runs/t5_top_router_passes.rst`. Figures are from runs R5 (the bank, `runs/r5_bank_signed_off.rst`), T4 (the top,
 `runs/t4_top_routed_swap.rst`) and C5 (`make check` in a clean clone, `runs/c5_clean_checkout.rst`).
 
 | target | specification | measured | run |
@@ -111,20 +110,19 @@ netlist is byte-identical after it.
 
 Every item below is a row in `signoff/pending`, with its figure and cause.
 
-- Top routing, DRC and LVS: the route stage stops after seven passes of the detailed router, and
-  in T4 it left 121 markers (308, 200, 121 on its last three passes), nearly all at x 115 to
-  124 um, y 245 to 261 um, just south of the band under the quad pins; 1 DRC marker (V4 spacing on a clock net at x 120.71, y 224.51 um) in the 129 of the die's 644 windows that the deck ran on; LVS finds 20 shorts
-  at the same markers. The next run lets the router go on and lowers the crowding there.
-- Top electrical: 11 pins over the 0.32 ns slew limit at SS, the worst 0.355 ns on the clock gate
-  copies' SE pins behind the `scan_en` tree, and 7 ports that meet logic without a buffer (the
-  quad ports keep none under the pins by choice of the flow; the `scan_out` cases are not
-  analysed).
-- Top rtl: 4 registers (`u_alpha.sum[13]` and `[14]` in both normalizers) differ, all through
-  `u_alpha.larger_q[13]`, which synthesis ties to its constant value 1, since the subtractor's
-  minuend is the constant 1.0. The other 230 of T3's 234 were equal registers that synthesis had
-  merged, and every register of the top is now kept from merging.
+- Top electrical: 4 pins over the 0.32 ns slew limit at SS in both modes on the routed layout
+  (0.3397 ns at `_37746_/B` at worst), whose drivers have no faster flavour left for the
+  routed-layout swap, and `quad1_data[184]`, which meets logic without a buffer (not analysed).
+- Top DRC: the row of run T4 stays until this run's drc check is read.
 
-Own checks that ran on the final layouts of runs R5 and T4: flat timing (passes), scan shift at
+Found in run T5 and not in `signoff/pending`, since sign-off's own timing passes: the final
+stage's timing reads hold -7.3 ps at SS and -0.9 ps at FF at two quad input registers
+(`quad1_data[184]` to `u_quad_input1.entry_slots[182]`, `quad0_data[368]` to
+`u_quad_input0.entry_type[0]`). About 1,420 hold buffers sit at the quad inputs, because the
+input budget counts from a reference register's early clock path while the entry registers
+capture on their late one (design review, LR-18).
+
+Own checks that ran on the final layouts of runs R5 and T4 (scan shift of the top also on T5, 8 chains, 8,149 shift cycles): flat timing (passes), scan shift at
 both levels (passes), idle power on the final netlists (8.50%, passes), the SLVT share and the
 floorplan checks (pass), and `make handoff` with its read-back (passes on every view of both
 levels). The four-state check, the reset-fold proofs and the reset bypass proof behind the shift
@@ -163,9 +161,8 @@ the enumeration in CI.
 - The merged top GDS holds 163 library cells twice, with identical shapes: the stream reads the
   bank's GDS, which carries its own copies of the kit's cells, into the same layout as the kit's
   GDS files. The GDS checks and the read-back pass on it; the duplicates are not removed.
-- The route stage of both levels stops the detailed router after a fixed number of passes. In
-  run T4 the top still had 121 markers when it stopped, and they stay in sign-off's routing, DRC
-  and LVS checks.
+- The route stage of both levels stops the detailed router after a fixed number of passes (14 at
+  the top). In run T5 the top reached 0 markers on its thirteenth pass, after 189 minutes.
 - The entry registers' early clock came out at 360.7 ps against a target of 372.9 ps at SS (the
   feed search settles on the nearest net it finds), 46 ps ahead of the spine mean rather than 30.
 - Icarus cannot compile the RTL's variable indexes into multi-dimensional packed arrays, so the
