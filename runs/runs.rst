@@ -261,3 +261,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - 0
      - as R5
      - :doc:`r6_bank_rebuilt`
+   * - T5
+     - cb4f558 to 8c3b64a, bank views of R6
+     - mielec_rop
+     - GDS, sign-off run (see record)
+     - +15.0 (SS, final stage)
+     - 0
+     - -0.9 FF (final stage); sign-off slack passes
+     - 0
+     - 0 router markers
+     - 44,472, 79.1%
+     - :doc:`t5_top_router_passes`

@@ -76,3 +76,14 @@ fan-in (commit 8c3b64a), and the third start ran through::
 The final stage read +15.0 ps at SS and hold -7.3 ps at SS and -0.9 ps at FF, at two quad input
 registers (``quad1_data[184]`` to ``u_quad_input1.entry_slots[182]``, ``quad0_data[368]`` to
 ``u_quad_input0.entry_type[0]``), which no flavour swap can repair.
+
+Own checks on T5's final layout: scan shift passes on 8 chains in 8,149 shift cycles; idle power
+8.67% of full load (limit 15%); SLVT 747 of 44,472 cells (1.7%); the top floorplan check passes.
+Flat timing was started before sign-off had written the netlist and SPEF that it reads, and
+stopped on the missing input; it was not run again. ``make handoff`` was not run on T5.
+
+Sign-off (``make signoff-top SIGNOFF_FLAGS=--record``) had passed rtl, routing, lvs, slack,
+clocks, equiv, bench, gatesim, power, ir, coverage, placement, crossings, grid and macros, with
+electrical open (4 slew pins, one port), when this record was written; rtl, routing and lvs failed
+only on their pending rows, which were removed. Its drc, mutants and levels checks had not
+reported.
