@@ -79,11 +79,13 @@ registers (``quad1_data[184]`` to ``u_quad_input1.entry_slots[182]``, ``quad0_da
 
 Own checks on T5's final layout: scan shift passes on 8 chains in 8,149 shift cycles; idle power
 8.67% of full load (limit 15%); SLVT 747 of 44,472 cells (1.7%); the top floorplan check passes.
-Flat timing was started before sign-off had written the netlist and SPEF that it reads, and
-stopped on the missing input; it was not run again. ``make handoff`` was not run on T5.
+Flat timing was first started before sign-off had written the netlist and SPEF that it reads,
+and stopped on the missing input; started again once they were written, it passes in both modes
+at SS and FF (top setup +7.0 ps, +1.9 ps in every bank copy; hold +2.6 ps at the top and +7.2 ps in
+the banks at FF). ``make handoff`` was not run on T5.
 
 Sign-off (``make signoff-top SIGNOFF_FLAGS=--record``) had passed rtl, routing, lvs, slack,
 clocks, equiv, bench, gatesim, power, ir, coverage, placement, crossings, grid and macros, with
 electrical open (4 slew pins, one port), when this record was written; rtl, routing and lvs failed
-only on their pending rows, which were removed. Its drc, mutants and levels checks had not
+only on their pending rows, which were removed. Mutants passed later; its drc and levels checks had not
 reported.

@@ -122,7 +122,7 @@ stage's timing reads hold -7.3 ps at SS and -0.9 ps at FF at two quad input regi
 input budget counts from a reference register's early clock path while the entry registers
 capture on their late one (design review, LR-18).
 
-Own checks that ran on the final layouts of runs R5 and T4 (on T5 also: scan shift of the top, 8 chains, 8,149 shift cycles; idle power 8.67%; SLVT 1.7% at the top; the top floorplan check): flat timing (passes), scan shift at
+Own checks that ran on the final layouts of runs R5 and T4 (on T5 also: flat timing, passes with hold +2.6 ps at FF; scan shift of the top, 8 chains, 8,149 shift cycles; idle power 8.67%; SLVT 1.7% at the top; the top floorplan check): flat timing (passes), scan shift at
 both levels (passes), idle power on the final netlists (8.50%, passes), the SLVT share and the
 floorplan checks (pass), and `make handoff` with its read-back (passes on every view of both
 levels). The four-state check, the reset-fold proofs and the reset bypass proof behind the shift
