@@ -89,3 +89,11 @@ clocks, equiv, bench, gatesim, power, ir, coverage, placement, crossings, grid a
 electrical open (4 slew pins, one port), when this record was written; rtl, routing and lvs failed
 only on their pending rows, which were removed. Mutants passed later; its drc and levels checks had not
 reported.
+
+The sign-off run then ended, 5,356 s for its DRC group::
+
+    SIGNOFF FAIL mielec_rop (not signed off): 24 passed; failed: rtl, routing, drc, lvs; open:
+    electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+rtl, routing, drc and lvs failed only because their pending rows found nothing to fail ("remove
+the row"); the rows are removed. levels and mutants passed. The one miss left is electrical.

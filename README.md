@@ -12,14 +12,17 @@ The picture is the merged GDS of the top level from run T5: the spine in the mid
 its quad pins on the north edge, and the four bank copies around it with their own layout from run
 R6 (M1 to M5; the SRAM macros are black boxes without layout).
 
-**Status: the bank is signed off; the top is not, and there is no release.** Both levels were
+**Status: the bank is signed off; the top is not, and there is no release.** The top's last
+sign-off run (T5) gave `SIGNOFF FAIL mielec_rop: 24 passed; failed: rtl, routing, drc, lvs; open:
+electrical`, where the four failures were only their pending rows. Both levels were
 rebuilt from an empty build folder and run through `signoff run` in this state of the repository
 (runs R6 and T5). Every miss stands in `signoff/pending` with its figure and cause.
 
 - The bank (`rop_bank`, run R6) gives `SIGNOFF PASS rop_bank: 28 passed`, with the figures of
   run R5.
 - The top (`mielec_rop`, run T5) routes with no marker after thirteen passes of the detailed
-  router, and sign-off passes its rtl, routing and LVS checks as well as setup and hold, clock
+  router, and sign-off passes its rtl, routing, DRC and LVS checks (each failed only on its pending
+  row, now removed) as well as setup and hold, levels, mutants, clock
   slew, equivalence, every bench run on the final netlist, power and static drop. Open: 4 pins
   over the slew limit at SS (0.3397 ns at worst) and one quad port without a buffer. The final
   stage's own timing reads hold -0.9 ps at FF at two quad input registers, where sign-off's
@@ -113,7 +116,6 @@ Every item below is a row in `signoff/pending`, with its figure and cause.
 - Top electrical: 4 pins over the 0.32 ns slew limit at SS in both modes on the routed layout
   (0.3397 ns at `_37746_/B` at worst), whose drivers have no faster flavour left for the
   routed-layout swap, and `quad1_data[184]`, which meets logic without a buffer (not analysed).
-- Top DRC: the row of run T4 stays until this run's drc check is read.
 
 Found in run T5 and not in `signoff/pending`, since sign-off's own timing passes: the final
 stage's timing reads hold -7.3 ps at SS and -0.9 ps at FF at two quad input registers
