@@ -16,7 +16,7 @@ TOP_OPENROAD := openroad -exit -no_init -threads 4
 TOP_STAMP := python3 flow/common/stamp.py
 
 .PHONY: prove-fold-top synth-top bank-views floorplan-top pdn-top place-top early-top top-stamp-force \
-	scan-top cts-top groute-top route-top eco-top final-top signoff-top
+	scan-top cts-top groute-top route-top route-fix-top eco-top final-top signoff-top
 
 synth-top: $(TOP_BUILD)/synth.v
 bank-views: $(BANK_PLACE_VIEWS)/rop_bank.lef
@@ -27,6 +27,7 @@ scan-top: $(TOP_BUILD)/scan.odb
 cts-top: $(TOP_BUILD)/cts.odb
 groute-top: $(TOP_BUILD)/groute.odb
 route-top: $(TOP_BUILD)/route.odb
+route-fix-top: $(TOP_BUILD)/route_fix.odb
 eco-top: $(TOP_BUILD)/eco.odb
 final-top: $(TOP_BUILD)/final.gds
 
@@ -175,10 +176,16 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/groute.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/groute.odb $(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl \
 		flow/top/route.tcl
 
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb top-stamp-force
-	@$(TOP_STAMP) $@ $(TOP_BUILD)/route.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
+$(TOP_BUILD)/route_fix.stamp: $(TOP_BUILD)/route.odb top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/route.odb $(BANK_TIMING)/rop_bank_SS.lib \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
-		flow/top/eco.tcl flow/top/eco_extract.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
+		flow/top/eco_route.tcl flow/top/eco_common.tcl flow/top/eco_extract.tcl flow/top/scan_common.tcl \
+		constraints/$(TOP).func.sdc
+
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route_fix.odb top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/route_fix.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
+		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
+		flow/top/eco.tcl flow/top/eco_common.tcl flow/top/eco_extract.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/eco.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
@@ -215,9 +222,17 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	$(call top_stage,route,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/route.tcl)
 	@cat $(TOP_BUILD)/route.rpt
 
-# Repair on the extracted routes, and routing of the changed nets
+# Buffers on the routed layout where a flavour swap cannot serve, and routing of their nets
+$(TOP_BUILD)/route_fix.odb: $(TOP_BUILD)/route_fix.stamp
+	$(call top_stage,route_extract,$(TOP_AFTER_ENV) EXTRACT_ODB=route.odb EXTRACT_SPEF=route_extracted.spef \
+		$(TOP_OPENROAD) flow/top/eco_extract.tcl)
+	$(call top_stage,route_fix,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/eco_route.tcl)
+	@cat $(TOP_BUILD)/route_fix.rpt
+
+# Flavour swap on the extracted routes
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
-	$(call top_stage,eco_extract,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/eco_extract.tcl)
+	$(call top_stage,eco_extract,$(TOP_AFTER_ENV) EXTRACT_ODB=route_fix.odb EXTRACT_SPEF=eco_routed.spef \
+		$(TOP_OPENROAD) flow/top/eco_extract.tcl)
 	$(call top_stage,eco,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/eco.tcl)
 	@cat $(TOP_BUILD)/eco.rpt
 

@@ -3,18 +3,21 @@ source flow/common/corners.tcl
 source $::env(LEVEL_SETTINGS)
 source flow/top/settings_after_place.tcl
 source flow/top/scan_common.tcl
+source flow/top/eco_common.tcl
 set out $::env(BUILD_DIR)
 set views $::env(BANK_TIMING_DIR)
 set_thread_count $threads
 
 # THRESHOLD-VOLTAGE SWAP ON THE ROUTED LAYOUT
+# It starts from the routed layout after eco_route.tcl, which buffers the few nets that the swap
+# cannot mend.
 # Global-route estimates read 79 ps better at SS than the extracted routes (run T3), and no stage
 # repaired after routing. This stage extracts the routed layout and lets setup repair change only
 # threshold flavours: the kit's LVT, RVT and SLVT cells differ in their implant layers alone, so
 # every pin and wire stays where it is and nothing is routed again. A repair that added or moved
 # cells stopped in detailed routing with unvisited pins on a T3 trial, since its incremental route
 # took the whole design again.
-read_db $out/route.odb
+read_db $out/route_fix.odb
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib [concat [kit_liberty $corner $repair_vts] [list $views/rop_bank_$corner.lib]] {
@@ -146,21 +149,7 @@ for {set pass 0} {$pass < $eco_passes} {incr pass} {
 puts $report [format "%-24s %10d" "swaps taken back (hold)" $taken_back]
 
 # Slew: the driver of each pin over its limit goes one flavour faster, unless that breaks hold.
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
-  }
-  return [lsort -unique $pins]
-}
-# The scan enable and test mode are released, as in global route, since a net under case analysis
-# shows no slew and the scan enable's pins at the clock gate copies were left over the limit (run T4).
-foreach port [list $test_enable test_mode] {
-  catch {unset_case_analysis [get_ports $port]}
-}
+release_test_ports
 set slew_swaps 0
 for {set pass 0} {$pass < 2} {incr pass} {
   set changed {}

@@ -1,0 +1,149 @@
+source flow/common/platform.tcl
+source flow/common/corners.tcl
+source $::env(LEVEL_SETTINGS)
+source flow/top/settings_after_place.tcl
+source flow/top/scan_common.tcl
+source flow/top/eco_common.tcl
+set out $::env(BUILD_DIR)
+set views $::env(BANK_TIMING_DIR)
+set_thread_count $route_threads
+set eco_slew_buffer BUFx4_ASAP7_75t_L    ;# beside a driver over the slew limit
+set eco_port_buffer BUFx2_ASAP7_75t_R    ;# as the hold buffers at the other quad ports
+
+# BUFFERS ON THE ROUTED LAYOUT
+# The flavour swap in eco.tcl moves no cell and routes nothing, so two kinds of miss on the routed
+# layout are out of its reach (run T5):
+#  - a net whose driver has no faster flavour and still drives its load over the slew limit, such as
+#    a scan flop's QN with its functional load 100 um away (4 pins at SS, the worst 0.3397 ns);
+#  - an input port that meets a register or logic with no buffer between. The quad ports lose their
+#    input buffers in the tree stage, and hold repair puts one back at all but the ports whose hold
+#    was met without it (quad1_data[184] in run T5).
+# Each such net gets a buffer beside its driver or port; only the new cells are placed, every other
+# cell stays locked where it is, and only the changed nets are routed again.
+read_db $out/route.odb
+define_corners SS
+foreach lib [concat [kit_liberty SS $repair_vts] [list $views/rop_bank_SS.lib]] {
+  read_liberty -corner SS $lib
+}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $kit_dir/setRC.tcl
+read_spef -corner SS $out/route_extracted.spef
+release_test_ports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $out/route_fix.rpt w]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc microns {point} {
+  return [list [expr {[lindex $point 0] / double($::dbu)}] [expr {[lindex $point 1] / double($::dbu)}]]
+}
+
+# Nets over the slew limit at SS, the slowest corner, on the extracted routes.
+set slew_nets [dict create]
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [driver_of $net] eq ""} continue
+  dict set slew_nets [$net getName] $net
+}
+# Input ports whose net reaches anything but a buffer.
+set port_nets [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      dict set port_nets [$net getName] $bterm
+      break
+    }
+  }
+}
+puts $report [format "%-32s %6d" "nets over the slew limit (SS)" [dict size $slew_nets]]
+puts $report [format "%-32s %6d" "input ports without a buffer" [dict size $port_nets]]
+
+if {![dict size $slew_nets] && ![dict size $port_nets]} {
+  puts $report "nothing to buffer: the routed layout goes on unchanged"
+  close $report
+  write_db $out/route_fix.odb
+  exit
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] [$inst getPlacementStatus]
+}
+set touched {}
+dict for {name net} $slew_nets {
+  set driver [driver_of $net]
+  insert_buffer -buffer_cell $eco_slew_buffer -net $name \
+    -location [microns [[$driver getInst] getLocation]] -buffer_name eco_slew -net_name eco_slew_net
+  puts $report "  slew: $name, driver [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+dict for {name bterm} $port_nets {
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $eco_port_buffer -net $name \
+    -location [microns [list [$box xCenter] [$box yCenter]]] -buffer_name eco_port -net_name eco_port_net
+  puts $report "  port: [$bterm getName]"
+}
+
+# Only the new buffers move: every cell that was placed is locked for the legaliser.
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $old_insts [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  } else {
+    lappend new_insts $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $old_insts [$inst getName]]} {
+    $inst setPlacementStatus [dict get $old_insts [$inst getName]]
+  }
+}
+check_placement
+# Every net on a new buffer is routed again.
+set nets [dict create]
+foreach inst $new_insts {
+  puts $report [format "  %-28s %-22s at %s" [$inst getName] [[$inst getMaster] getName] [microns [$inst getLocation]]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts $report [format "%-32s %6d" "buffers added" [llength $new_insts]]
+puts $report [format "%-32s %6d" "nets routed again" [dict size $nets]]
+flush $report
+global_route -end_incremental -congestion_report_file $out/route_fix_congestion.rpt
+
+detailed_route -output_drc $out/route_fix_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+set markers 0
+if {[file exists $out/route_fix_drc.rpt]} {
+  set drc [open $out/route_fix_drc.rpt]
+  set markers [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
+  close $drc
+}
+puts $report [format "%-32s %6d" "router violations" $markers]
+close $report
+write_db $out/route_fix.odb
