@@ -319,3 +319,38 @@ run T5's tree and global-route databases were read.
      - moderate
      - Not fixed. A lead large enough would exceed the port register skew limit.
      - Open, listed in the README.
+
+Review of run T5
+----------------
+
+Run T5's sign-off report (electrical check), its routed database with the extracted parasitics
+at SS, and the nets at the four slew pins and the unbuffered port were read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-19
+     - The four pins over the slew limit lie on two nets, each driven by a scan flop's QN
+       (``SDFHx1`` in LVT, with no faster flavour) with its functional load about 100 um away:
+       ``gen_station[0].u_response.q[5]`` to ``_37746_`` (0.3397 ns at SS) and
+       ``u_crossbar.lane_data[589]`` to ``_59292_`` (0.327 ns). The routed-layout swap changes
+       only flavours and so cannot mend them.
+     - minor
+     - The ``route_fix`` stage (``flow/top/eco_route.tcl``) buffers each net over the slew limit
+       beside its driver on the routed layout and routes the changed nets again.
+     - The next top run's electrical check.
+   * - LR-20
+     - ``quad1_data[184]`` meets two entry registers with no buffer. The tree stage takes the
+       quad ports' input buffers out, and hold repair puts a BUFx2 back at 745 of the 746 quad
+       inputs; this one met hold without it. ``test_mode`` also reaches a NAND2 and an OA21
+       beside its buffer; sign-off's check did not list it.
+     - minor
+     - The ``route_fix`` stage gives every input port whose net reaches anything but a buffer a
+       BUFx2 at the port (two on T5's layout: ``quad1_data[184]`` and ``test_mode``).
+     - The next top run's electrical check.

@@ -125,11 +125,22 @@ parasitics and an incremental reroute, in a stage of its own (``make groute-top`
 Detailed route and final
 ------------------------
 
-The detailed router runs six passes (``flow/top/route.tcl``) and the layout goes on with whatever
-markers remain, which sign-off's routing and drc checks then report. In run T1 the router was still
-at 147 markers after thirteen passes of five to seven minutes each. The final stage places fillers
-of every Vt, writes the database, DEF and netlist ahead of extraction, extracts with OpenRCX, and
-streams the GDS with the bank's GDS merged.
+- The detailed router runs at most fourteen passes (``flow/top/route.tcl``). In run T5 it reached
+  no marker on its thirteenth pass, after 189 minutes; any markers left would go on to sign-off's
+  routing and drc checks.
+- ``flow/top/eco_route.tcl`` (``make route-fix-top``) reads the routed layout with its extracted
+  parasitics at SS and buffers the nets that a change of flavour cannot mend: a net whose pins are
+  over the slew limit gets a BUFx4 beside its driver, and an input port that meets anything but a
+  buffer gets a BUFx2 at the port. Only the new buffers are placed, with every other cell locked,
+  and their nets are routed again. The detailed router takes the whole layout again from the
+  global routes, so the stage costs about as long as the route stage. When there is nothing to
+  buffer, the layout goes on unchanged.
+- ``flow/top/eco.tcl`` extracts the layout and swaps cells on the paths within 10 ps of a setup miss
+  at SS to a faster flavour, RVT to LVT to SLVT, taking back each swap that leaves hold failing at
+  SS or FF, and swaps the drivers of slew misses in the same way. Only a change of flavour may
+  stand: a cell that was added, moved or resized stops the stage.
+- The final stage places fillers of every Vt, writes the database, DEF and netlist ahead of
+  extraction, extracts with OpenRCX, and streams the GDS with the bank's GDS merged.
 
 Results
 -------
