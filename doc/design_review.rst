@@ -340,10 +340,14 @@ at SS, and the nets at the four slew pins and the unbuffered port were read.
        (``SDFHx1`` in LVT, with no faster flavour) with its functional load about 100 um away:
        ``gen_station[0].u_response.q[5]`` to ``_37746_`` (0.3397 ns at SS) and
        ``u_crossbar.lane_data[589]`` to ``_59292_`` (0.327 ns). The routed-layout swap changes
-       only flavours and so cannot mend them.
+       only flavours and so cannot mend them. On the global routes the same pins read 254 and
+       241 ps at 19.4 and 18.7 fF, inside the 20% slew margin of the global-route repair
+       (256 ps); the extracted routes give 24.3 and 24.8 fF.
      - minor
      - The ``route_fix`` stage (``flow/top/eco_route.tcl``) buffers each net over the slew limit
-       beside its driver on the routed layout and routes the changed nets again.
+       beside its driver on the routed layout and routes the changed nets again. A larger slew
+       margin at global route would catch such nets before routing; it was not tried, since it
+       changes every stage from scan on.
      - The next top run's electrical check.
    * - LR-20
      - ``quad1_data[184]`` meets two entry registers with no buffer. The tree stage takes the
