@@ -351,10 +351,10 @@ at SS, and the nets at the four slew pins and the unbuffered port were read.
      - The next top run's electrical check.
    * - LR-20
      - ``quad1_data[184]`` meets two entry registers with no buffer. The tree stage takes the
-       quad ports' input buffers out, and hold repair puts a BUFx2 back at 745 of the 746 quad
-       inputs; this one met hold without it. ``test_mode`` also reaches a NAND2 and an OA21
+       quad ports' input buffers out, and in the final layout 741 of the 742 quad inputs meet a
+       BUFx2 first (hold buffers at most); this one met hold without it. ``test_mode`` also reaches a NAND2 and an OA21
        beside its buffer; sign-off's check did not list it.
      - minor
      - The ``route_fix`` stage gives every input port whose net reaches anything but a buffer a
-       BUFx2 at the port (two on T5's layout: ``quad1_data[184]`` and ``test_mode``).
+       BUFx2 at the port.
      - The next top run's electrical check.

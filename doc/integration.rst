@@ -8,18 +8,23 @@ bumps on M9. The block has one clock, ``clk``, at 960 MHz in the functional mode
 and at 100 MHz in scan shift (``shift``). The ports and their protocol are in
 :doc:`interface`, and the sizes and budgets used here are derived in :doc:`plan`.
 
-Each figure names the run that produced it. The bank is signed off with run R5, which passed
-all 28 checks of its whole sign-off run. Run T2 is the top's latest whole sign-off run, and the
-top is not signed off yet (see Limitations).
+Each figure names the run that produced it. The bank is signed off with run R6, which rebuilt it
+from synthesis in an empty build folder and passed all 28 checks of its whole sign-off run. Every
+figure that its sign-off recorded is the same as in run R5.
+Run T5, on the bank views of R6, is the top's latest whole sign-off run, and the top is not signed
+off yet (see Limitations).
 
 Pins
 ----
 
-Every signal pin of the top lies in one zone over the spine, from x = 82.08 to 143.712 um
-(run T2), on the north or the south edge. The east and west edges have no pins. The flow
-fixes the edge, the layers and the spacing of each group. The order along an edge is left to
-the pin placer, which orders by wire length, so the order to use is the one in the hand-off
-LEF. In run T2 the placer interleaved the bits of the two quad ports.
+Every signal pin of the top lies in the floorplan's pin zone over the spine, from x = 82.08 to
+143.712 um, on the north or the south edge. The east and west edges have no pins. The flow fixes
+the edge, the layers and the spacing of each group. The order along an edge is left to the pin
+placer, which orders by wire length, so the order to use is the one in the final DEF of the
+layout that is handed off, or in the hand-off LEF written from it. In run T5 the placer kept the
+bits of each quad port together in stretches. On M5, ``quad1`` took x = 82.67 to 90.01 um and
+114.92 to 143.44 um, with ``quad0`` between them. On M7, ``quad1`` took x = 82.19 to 105.23 um
+and ``quad0`` 105.42 to 143.63 um.
 
 .. list-table::
    :header-rows: 1
@@ -43,15 +48,19 @@ LEF. In run T2 the placer interleaved the bits of the two quad ports.
      - M5, M7
      - three tracks
 
-In run T2 the north edge used 424 of its 428 M5 slots and all 321 M7 slots, with ``clk`` on
-M5 at x = 143.58 um. On the south edge the resolve port and ``rst_n`` were on M7 and the scan
-and test pins on M5. No straps run in the pin zone.
+In run T5 the north edge used 424 of its 428 M5 slots and all 321 M7 slots, with ``clk`` on
+M5 at x = 143.58 um. On the south edge the resolve port and ``rst_n`` (x = 112.72 um) were on M7
+from x = 89.30 to 120.40 um, and the 18 scan and test pins on M5 at both ends of the zone. No
+straps run in the pin zone.
 
 The rows under the north pins also carry the pins' via stacks from M5 and M7, so the flow keeps
 logic out of them where it can:
 
-- The quad input ports have no input buffer in the layout. Each port bit drives its loads in
-  the port's two-entry skid buffer directly, for a data bit its two entry registers.
+- The tree stage buffers every port and then takes the quad ports' input buffers out again,
+  except where a port also feeds logic (728 removed and 14 kept in run T5). Hold repair then
+  puts a buffer back on most ports. In the final layout of run T5, 741 of the 742 quad input
+  ports meet a ``BUFx2`` first (736 hold buffers and 5 input buffers), and ``quad1_data[184]``
+  drives its two entry registers directly (see Limitations).
 - A band 8.64 um deep (32 rows) under the north pin zone is held at 40% density during global
   placement. The band steers only the global placer and is removed before legalization, which
   would otherwise treat it as a hard blockage and fail the taps in its rows.
@@ -60,8 +69,8 @@ The bank has every signal pin on M4 on its port edge, 0.24 um apart (five tracks
 0.192 um deep. In the bank's R0 view the port edge is the west edge, with ``clk`` at its
 middle. The shared ports stand nearest ``clk``, and each lane's ports lie beyond them, lane 0
 to the north and lane 1 to the south. Within a bus the lowest bit is nearest ``clk``. The
-positions below are read from the final DEF of run R5 and are the same as in run R4. They follow
-from the outline and the pin count, both frozen.
+positions below are read from the final DEF of run R6 and are the same as in runs R4 and R5. They
+follow from the outline and the pin count, both frozen.
 
 .. list-table::
    :header-rows: 1
@@ -202,40 +211,48 @@ The top meets these budgets in three ways:
 
 - With one wire station on every bus, the spine's 520 ps hold only the station's
   clock-to-output or setup and the wire to the bank pin. Synthesis keeps every register of the
-  top from merging, so each bank keeps its own stations; up to run T3, synthesis had merged
+  top from merging, so each bank keeps its own stations. Up to run T3, synthesis had merged
   the four banks' stations of equal data (the clear values, the bank reset) into one set of
   flops that drove all four banks.
 - The spine's register mean is brought to the banks' port flop arrival, as the top's tree
-  takes it (see Clock), by a chain of ``BUFx4_ASAP7_75t_L`` ahead of the spine tree's root
-  (two buffers of 22.5 ps at SS in run T2).
+  takes it (see Clock). While the spine mean is earlier than that arrival at SS, the tree stage
+  adds ``BUFx4_ASAP7_75t_L`` to a chain ahead of the spine tree's root. In run T5 the spine
+  tree came out at 426.1 ps at SS, already past the banks' 406.7 ps, so the chain has no
+  buffer (418.6 ps on the finished tree).
 - Hold is repaired at the top on the bank's views with 16 ps beyond the 8 ps uncertainty,
-  scan hops included.
+  scan hops included (4,082 hold buffers at the tree stage of run T5).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 44 16
 
-   * - Across the bank edge
+   * - Top with its banks
      - Figure
      - Run
-   * - hold at FF, bank views
-     - +9.4 ps
-     - T4
-   * - hold at FF, flat timing
-     - +9.4 ps at the top, +7.2 ps inside every bank copy (paths inside the bank), both modes
-     - T4
+   * - setup at SS, bank views (sign-off)
+     - +7.0 ps, ``quad1_valid`` to a clock gate copy's enable (``_64555__split5/ENA``)
+     - T5
+   * - hold at FF, bank views (sign-off)
+     - +2.6 ps, ``u_crossbar.lane_data[332]`` to ``gen_station[1].u_lane1.q[68]``
+     - T5
    * - setup at SS, flat timing
-     - +11.6 ps at the top, +1.9 ps inside every bank copy; ``u_bank_ne``'s chain input, which
-       read -31.6 ps in run T3 before the bank views' slew limit, is no longer the worst
-     - T4
-   * - earlier figures
-     - flat hold -2.5 ps at FF at 11 bank input registers on a 0 ps input hold budget (T2);
-       flat setup -31.6 ps at ``u_bank_ne``'s chain input from an edge of 495 ps (T3)
+     - +7.0 ps at the top, +1.9 ps inside every bank copy (paths inside the bank), in ``func``
+     - T5
+   * - hold at FF, flat timing
+     - +2.6 ps at the top, +7.2 ps inside every bank copy (paths inside the bank), both modes
+     - T5
+   * - before the input hold budget and the slew limit
+     - Flat hold -2.5 ps at FF at 11 bank input registers on a 0 ps input hold budget (T2).
+       Flat setup -31.6 ps at ``u_bank_ne``'s chain input from an edge of 495 ps (T3).
      - T2, T3
 
-The bank's own side of these budgets is met in run R5. Its worst setup slack is +1.9 ps at SS
-and its worst hold slack +7.2 ps at FF, both on paths inside the bank, and its outputs have
-+249.9 ps of setup slack at SS (``rrsp_data[64]``).
+Flat timing reads the netlists and extracted parasitics that sign-off writes for both levels,
+with the bank's SPEF read once for each copy, and every driver was annotated in run T5.
+
+The bank's own side of these budgets is met in run R6, with the figures of run R5. Its worst
+setup slack is +1.9 ps at SS (``l3_accumulated[42]`` to ``l4_partial_sum[61]`` of lane 1) and
+its worst hold slack +7.2 ps at FF, both on paths inside the bank. Its outputs have +249.9 ps of
+setup slack at SS (``rrsp_data[64]``) and +76.7 ps of hold slack at FF (``rrsp_data[139]``).
 
 The top's own ports have these budgets towards the chip.
 
@@ -284,6 +301,11 @@ The top's own ports have these budgets towards the chip.
      - not checked
      - 4,000 / 0
 
+In run T5's sign-off the worst setup path at SS starts at a quad port (the +7.0 ps above), and
+the worst hold path at SS ends at a quad entry register (+11.2 ps, ``quad1_data[184]`` to
+``u_quad_input1.entry_slots[546]``). The outputs keep +178.9 ps of setup at SS
+(``scan_out[1]``) and +28.2 ps of hold at FF (``scan_out[2]``).
+
 ``rst_n`` is asynchronous in ``func`` and enters only the reset synchronizer, so it has a
 maximum delay and no hold check. In ``shift`` it is timed like the other inputs, except into
 the synchronizer's first flop, which feeds only the second one (``make prove-reset-bypass``
@@ -295,25 +317,29 @@ Clock
 The clock enters at the top's ``clk`` pin on the north edge. The banks get a trunk of three
 ``BUFx12f_ASAP7_75t_L``, one at the pin, one in the middle of the spine and one beside each
 bank's ``clk`` pin. The spine's own tree is built by the tree builder, with the clock gates
-of more than 64 registers split by location (44 gates into 102 copies in run T2), and the
+of more than 64 registers split by location (46 gates into 116 copies in run T5), and the
 delay chain above ahead of its root. The builder clusters at most 16 sinks within 25 um, to
-avoid the long leaves behind the top's clock slew in run T2.
+avoid the long leaves behind the top's clock slew in run T2. A tree net that still reaches
+more than 35 um from its driver gets one more buffer at the centre of its loads (17 nets in
+run T5).
 
 The trunk and the delay chain run up to 130 um on their own, so the clock port's net, the trunk
-up to the buffers beside the banks and the delay chain are routed with a rule of double width
-and double spacing. The short feeds from those buffers to the bank ``clk`` pins keep the default
-rule, because wide wires there left no track for the banks' own scan links beside the pin.
+up to the buffers beside the banks and the delay chain are routed with double spacing at the
+default width, since twice the minimum width is illegal on the kit's M4 and M5 (run T3). The
+short feeds from those buffers to the bank ``clk`` pins keep the default rule, because wide wires
+there left no track for the banks' own scan links beside the pin.
 
 The quad entry registers (``entry_slots`` and ``entry_type`` of ``u_quad_input0`` and
-``u_quad_input1``) take the quad ports and launch the crossbar's longest paths, so they are
-clocked early. Their 32 clock gates are fed from four root buffers (``clkbuf_early_root_0`` to ``_3``,
-``BUFx12f_ASAP7_75t_L``), one amid each group of eight gates along the pins, whose input is taken
-from a net earlier in the spine tree; one root for all 32 gates carried 99.7 fF at 122 ps of slew
-in run T3. The flow picks that net so that the entry registers' mean arrival lies about 30 ps at SS
-ahead of the spine's register mean, which keeps them within the port register skew limit below
-(360.7 ps against a spine mean of 407.2 ps in run T4, the nearest feed the search found).
-The paths out of them gain that time, and their input hold at the quad ports needs less repair
-under the pins.
+``u_quad_input1``, 1,464 registers in run T5) take the quad ports and launch the crossbar's
+longest paths, so they are clocked early. Their 32 clock gates are fed from four root buffers
+(``clkbuf_early_root_0`` to ``_3``, ``BUFx12f_ASAP7_75t_L``), one amid each group of eight gates
+along the pins, whose input is taken from a net earlier in the spine tree. One root for all 32
+gates carried 99.7 fF at 122 ps of slew in run T3. The flow picks that net so that the entry
+registers' mean arrival lies about 30 ps at SS ahead of the spine's register mean, which keeps
+them within the port register skew limit below. In run T5 the search settled on a feed that gave
+385.2 ps against a target of 389.6 ps, with the spine mean at 418.6 ps. The paths out of the
+entry registers gain that time, and the lead also eases their input hold at the quad ports,
+though not by enough (see the end of this section).
 
 Inside the bank the tree is the bank's own, and its timing view carries the clock paths from
 its pin. Since run R5 it includes four useful-skew buffers (``BUFx4_ASAP7_75t_L``, named
@@ -330,30 +356,34 @@ lanes. They clock those registers one buffer late, because the path into them fr
      - FF (ps)
      - Run
    * - top ``clk`` pin to the bank ``clk`` pins
-     - 163.4 to 171.3
-     - 112.5 to 119.7
-     - T2, clock tree
+     - 197.7 to 205.6
+     - 125.1 to 132.3
+     - T5, clock tree
    * - bank ``clk`` pin to its earliest clock sink (the view's shortest clock path)
-     - 206.0
-     - 118.9
-     - T2, on the views of R3
+     - 205.1
+     - 118.8
+     - T5, on the views of R6
    * - the banks' port flops as the top's tree takes them (the two above summed, mean of
        the four banks)
-     - 373.3
-     - 235.0
-     - T2, clock tree
+     - 406.7
+     - 247.5
+     - T5, clock tree
    * - spine register mean
-     - 376.2
-     - 227.2
-     - T2, clock tree
+     - 418.6
+     - 250.3
+     - T5, clock tree
    * - spine register mean, extracted
-     - 371.3
-     - 228.1
-     - T2, sign-off
+     - 401.8
+     - 242.7
+     - T5, sign-off
+   * - bank register mean from its ``clk`` pin
+     - 337.9
+     - 188.5
+     - R6, clock tree
    * - bank register mean from its ``clk`` pin, extracted
-     - 318.9
+     - 318.8
      - 179.9
-     - R5, sign-off
+     - R6, sign-off
 
 .. list-table::
    :header-rows: 1
@@ -362,18 +392,18 @@ lanes. They clock those registers one buffer late, because the path into them fr
    * - Level
      - Clock skew
      - Port register skew, SS / FF (at most 52.1 ps)
-     - Clock slew at TT
+     - Clock slew at TT (at most 60 ps)
      - Run
    * - top
-     - 61.5 ps
-     - 32.2 / 19.9 ps
-     - 127.6 ps (at most 60)
-     - T2
+     - 96.2 ps
+     - 50.5 / 29.8 ps, worst at ``u_quad_input1.entry_pending[4]``
+     - 45.6 ps
+     - T5
    * - bank
      - 69.8 ps
      - 45.7 / 40.4 ps
      - 32.6 ps
-     - R5
+     - R6
 
 The clock gates near each partition's root are these:
 
@@ -381,8 +411,9 @@ The clock gates near each partition's root are these:
   ``ICGx1_ASAP7_75t_R``), next to its ``clk`` pin. Its enable is formed on the ungated clock
   from the ``wake`` port flop, the reset port flop, the sweep-running flops and "bank not
   empty", and its test enable is ``scan_en``. The port flops and the wake logic sit ahead of
-  it on the ungated clock. Below it, Yosys leaf gates gate registers by their enables.
-- The spine has no root gate. Its 72 gates from synthesis (174 after the split in run T2) are
+  it on the ungated clock. Below it, Yosys leaf gates gate registers by their enables (80
+  gates in all in run R6).
+- The spine has no root gate. Its 77 gates from synthesis (193 after the split in run T5) are
   leaf gates, and the tree builder counts each gate's subtree into its arrival, so gated and
   free registers come out together.
 
@@ -396,6 +427,15 @@ and 10 ps for the views' error against flat timing. The port flops stay on the u
 while the root gate is closed, so the hold checks at the ports are the same whatever the
 gate's state. With all four root gates closed (the idle run), the top's tree, the banks'
 ungated branches and leakage remain.
+
+Hold at the quad ports has a cause of its own. The input delay counts from a reference
+register's clock path with the early derate (264.6 ps at FF in run T5's tree), while an entry
+register captures on its late path (289.7 ps at FF for ``entry_slots[463]``). The 5% derates
+therefore cost about 25 ps at FF, and the hold repair adds its 16 ps margin. The entry
+registers' 33 ps lead at SS covers less than half of that, so about 1,420 hold buffers sit at
+the quad inputs just south of the pin band (1,419 of the tree stage's 4,082 in run T5). A
+larger lead would exceed the port register skew limit, where the top's worst port register
+already stands at 50.5 ps.
 
 Reset
 -----
@@ -442,15 +482,14 @@ reset that arrives before ``quad*_ready`` has risen again restarts the sequence 
 Scan
 ----
 
-Every flop but the two of the reset synchronizer is an ``SDFHx1`` scan flop,
-which has only an inverting output, so a chain of odd length inverts its pattern. Top chain c
-runs from ``scan_in[c]`` through chains 2(c mod 2) and 2(c mod 2)+1 of bank c/2 and then
-through spine segment c to ``scan_out[c]``. Chains 0 and 1 therefore pass ``u_bank_ne``, 2
-and 3 ``u_bank_se``, 4 and 5 ``u_bank_nw``, and 6 and 7 ``u_bank_sw``. Each bank chain input
-stays on its ``scan_in`` port, as the RTL wires it, and the spine segment is stitched from the
-bank's scan pins outward to the ``scan_out`` port. The bank inputs then match the synthesized
-netlist, and only the ``scan_out`` ports are rewired. Run T2 still had the spine segment ahead
-of the bank.
+Every flop but the two of the reset synchronizer is an ``SDFHx1`` scan flop (7,573 of the
+spine's 7,575 flops in run T5), which has only an inverting output, so a chain of odd length
+inverts its pattern. Top chain c runs from ``scan_in[c]`` through chains 2(c mod 2) and
+2(c mod 2)+1 of bank c/2 and then through spine segment c to ``scan_out[c]``. Chains 0 and 1
+therefore pass ``u_bank_ne``, 2 and 3 ``u_bank_se``, 4 and 5 ``u_bank_nw``, and 6 and 7
+``u_bank_sw``. Each bank chain input stays on its ``scan_in`` port, as the RTL wires it, and the
+spine segment is stitched from the bank's scan pins outward to the ``scan_out`` port. The bank
+inputs then match the synthesized netlist, and only the ``scan_out`` ports are rewired.
 
 .. list-table::
    :header-rows: 1
@@ -462,13 +501,13 @@ of the bank.
      - Run
    * - top
      - 8
-     - 2,630 on chains 0 to 4 and 2,629 (inverting) on chains 5 to 7, a spine segment of
-       866 or 865 and two bank chains each
-     - T2
+     - 2,711 (inverting) on chains 0 to 4 and 2,710 on chains 5 to 7, each two bank chains
+       and then a spine segment of 947 or 946 (spread 0.04%)
+     - T5
    * - bank
      - 4
      - 882 each, none inverting
-     - R5
+     - R6
 
 The shift mode runs ``clk`` at 10 ns with ``scan_en`` and ``test_mode`` held at 1. Every
 clock gate is open, since its test enable is ``scan_en``. The SRAM wrappers hold the macros'
@@ -482,9 +521,11 @@ mode is constrained.
 stands at the bank only so that the top and every bank share one test interface. In ``func``
 both ``scan_en`` and ``test_mode`` must be 0.
 
-The scan shift simulation passed on the final netlists of runs R4 and T2 (``make
-scan-shift-bank`` and ``make scan-shift-top``), with no mismatch, no unknown after the fill and
-no SRAM enable at 1. It has not been run on the final netlist of run R5 yet.
+The scan shift simulation passed on the final netlist of run T5 (``make scan-shift-top``, 8
+chains in 8,149 shift cycles), with no mismatch, no unknown after the fill and no SRAM enable at
+1 in any of the 24 macros. On the bank it passed on the final netlist of run R5 (``make
+scan-shift-bank``, 4 chains in 2,662 shift cycles). It was not repeated on run R6, whose
+layout is taken to be R5's.
 
 Power
 -----
@@ -528,13 +569,14 @@ The 3% static drop a rail is shared between the levels, because their drops add.
      - Run
    * - bank
      - 0.5%
-     - 0.335% on VDD (2.35 mV) and 0.302% on VSS (2.11 mV), fed over its own M6 pins, worst
-       at lane 1's revealage macro
-     - R5
+     - 0.335% on VDD (2.35 mV) and 0.302% on VSS (2.11 mV), fed over its own 24 VDD and 23
+       VSS pin shapes on M6, worst at lane 1's revealage macro
+     - R6
    * - top
      - 2.5%
-     - not computed, because the workload fails on the top's final netlist
-     - T2
+     - 2.481% on VDD (17.4 mV, worst in ``u_bank_ne`` at (184.752, 207.216) um) and 1.464%
+       on VSS (10.2 mV, in ``u_bank_se``), fed at the 250 and 224 points above
+     - T5
 
 .. list-table::
    :header-rows: 1
@@ -546,14 +588,14 @@ The 3% static drop a rail is shared between the levels, because their drops add.
      - 1.5 mW a 128x64 and 1.0 mW a 64x64, 8 mW a bank, 32 mW in all
    * - bank in the workload at TT, sign-off
      - 53.20 mW, of which 39.9 mW in the macros (their Liberty's internal power with the
-       specification's figures), run R5
-   * - top in the workload at TT
-     - not computed, run T2 (the workload fails on the final netlist)
-   * - idle against full load, standard cells, both levels
-     - 1.756 mW against 46.35 mW, 3.79%, on the placed netlists without a clock tree
-       (``make idle-power`` at commit ddd5009)
-   * - idle against full load on the final netlists
-     - not measured, run T2 (the top's bench runs fail on its final netlist)
+       specification's figures), run R6
+   * - top in the workload at TT, sign-off
+     - 227.8 mW, of which 212.8 mW are the four banks, each counted at the 53.2 mW of its own
+       run, and the rest the top's cells (8.04 mW internal, 6.85 mW switching, 0.05 mW
+       leakage, 4.33 mW of it in the clock), run T5
+   * - idle against full load, standard cells of both levels
+     - 5.918 mW against 68.228 mW, 8.67% (at most 15%), at TT on the final netlists of runs
+       T5 and R6 with their extracted parasitics (``make idle-power POWER_STAGE=final``)
 
 Views
 -----
@@ -602,6 +644,14 @@ use, and a missing file, a failed session or a warning fails it:
 ``make handoff-read-back-fault`` feeds the read-back a top SS Liberty cut in half and passes
 only if the read-back fails on that view.
 
+``make handoff`` has not been run on runs R6 and T5, so the read-back record below is that of
+runs R5 and T4. Run R6's bank views (LEF, Liberty at SS, TT and FF, netlist, SPEF and the
+functional SDC) come from the bank's own views stage, and the top of run T5 was built and signed
+off on them.
+In run T5's sign-off the macros check found the bank's LEF without difference from the one that
+the top's layout was made with, and the bank's Liberty and model without difference from that
+LEF.
+
 ``make handoff`` ran on the final layouts of runs R5 and T4 (213 s) and its read-back passed
 on every view of both levels: each LEF with each corner's Liberty (274 setup and hold arcs at
 the bank, 754 at the top, clock-to-output slowest at SS and fastest at FF), both netlists with
@@ -624,8 +674,14 @@ Limitations
 - Only ``LANES_PER_BANK`` = 2 is built, because the resolve response pairs the pixels of two
   lanes. Any other value stops the bank's elaboration at an ``$error``. Yosys, Verilator and
   Icarus each stop at one lane and elaborate two (run R5).
-- The bank is signed off (run R5, 28 checks passed). The top is not, and its sign-off run T4
-  left these classes open.
+- ASAP7 has no LVS deck, so sign-off's LVS traces the GDS's metal and vias to the cells' pins
+  and extracts no device, and at the top it traces the bank copies to their pins only. The DRC
+  deck ran on 129 of the top's 644 windows (run T5) and on 36 of the bank's 104 (run R6).
+- The bank is signed off (run R6, 28 checks passed). The top is not. Its sign-off run T5 ended
+  with ``SIGNOFF FAIL mielec_rop (not signed off): 24 passed; failed: rtl, routing, drc, lvs;
+  open: electrical``. The rtl, routing, drc and lvs checks failed only because their pending
+  rows found nothing left to fail, and those rows are removed, so the electrical check is the
+  one that stays open.
 
 .. list-table::
    :header-rows: 1
@@ -636,23 +692,43 @@ Limitations
      - Figure and cause
      - Run
    * - top
-     - routing, drc, lvs
-     - 121 router markers when the route stage's seven passes ended (still falling), nearly
-       all at x 115 to 124 um, y 245 to 261 um, south of the band under the quad pins;
-       1 DRC marker (V4 spacing on a clock net at x 120.71, y 224.51 um) in the 129 of the die's 644 windows that the deck ran on; 20 shorts at those markers.
-     - T4
+     - electrical, slew
+     - 4 pins over the 0.32 ns slew limit at SS in both modes, the worst 0.3397 ns at
+       ``_37746_/B`` and then 0.327 ns at ``_59292_/A``. They lie on two nets, each driven by a
+       scan flop's QN (``gen_station[0].u_response.q[5]`` and ``u_crossbar.lane_data[589]``,
+       ``SDFHx1`` in LVT with no faster flavour) with its functional load about 100 um away,
+       so the flavour swap after routing cannot mend them.
+     - T5
    * - top
-     - electrical
-     - Slew over 0.32 ns at 11 pins at SS, up to 0.355 ns on the clock gate copies' SE pins
-       behind the ``scan_en`` tree, and 7 ports that meet logic with no buffer, among them
-       ``quad0_valid`` and ``quad1_valid``: the quad ports keep no input buffer under the pins.
-     - T4
-   * - top
-     - rtl
-     - 4 registers differ, all through ``u_alpha.larger_q[13]``, which synthesis ties to its
-       constant value 1.
-     - T4
+     - electrical, port buffers
+     - ``quad1_data[184]`` meets two entry registers (``u_quad_input1.entry_slots[182]`` and
+       ``[546]``) with no buffer between. The tree stage takes the quad input buffers out, and
+       hold repair put no buffer back on this port because its hold was met without one.
+     - T5
 
-The top's setup (+14.2 ps at SS), hold (+9.4 ps at FF), clock slew, equivalence, bench runs on
-the final netlist, power and static drop pass in run T4, and flat timing of the top with its
-four bank copies passes in both modes at SS and FF.
+The flow now has a ``route_fix`` stage (``flow/top/eco_route.tcl``) between the route stage and
+the flavour swap of the ``eco`` stage, which reads its database. On the routed layout it puts a
+``BUFx4_ASAP7_75t_L`` beside the driver of every net over the slew limit at SS and a
+``BUFx2_ASAP7_75t_R`` at every input port whose net reaches anything but a buffer. Only the new
+cells are placed, with every other cell locked, and only the nets on them are routed again. Run
+T5's layout and its sign-off came before the stage, and no sign-off run has judged it yet.
+
+Two further points are open at the top and are not sign-off misses:
+
+- About 1,420 hold buffers sit at the quad inputs just south of the pin band, because the input
+  budget counts from a reference register's early clock path while the entry registers capture
+  on their late one (see Clock, and LR-18 in :doc:`design_review`). It is not fixed, since a
+  lead of the entry registers large enough to cover it would exceed the port register skew
+  limit.
+- The final stage's own timing of run T5 reads hold -7.3 ps at SS and -0.9 ps at FF at two quad
+  input registers (``quad1_data[184]`` to ``u_quad_input1.entry_slots[182]``, ``quad0_data[368]``
+  to ``u_quad_input0.entry_type[0]``), and setup +15.0 ps at SS. Sign-off's timing and flat
+  timing read hold +11.2 ps at SS and +2.6 ps at FF and setup +7.0 ps at SS on the same
+  layout. The item is not in ``signoff/pending``, because sign-off's timing passes.
+
+In run T5's sign-off the top's setup and hold, clock slew and port register skew, equivalence
+with the RTL and the synthesized netlist, every bench run on the final netlist, mutants, power and
+static drop pass, and flat timing of the top with its four bank copies passes in both modes at SS
+and FF. ``make handoff`` has not been run on runs R6 and T5, and one ``make signoff`` from a
+clean checkout has not been run at all. Runs R6 and T5 were built stage by stage from committed
+files in one working checkout whose build folder started empty.
