@@ -523,8 +523,8 @@ both ``scan_en`` and ``test_mode`` must be 0.
 
 The scan shift simulation passed on the final netlist of run T5 (``make scan-shift-top``, 8
 chains in 8,149 shift cycles), with no mismatch, no unknown after the fill and no SRAM enable at
-1 in any of the 24 macros. On the bank it passed on the final netlist of run R5 (``make
-scan-shift-bank``, 4 chains in 2,662 shift cycles). It was not repeated on run R6.
+1 in any of the 24 macros. On the bank it passed on the final netlists of runs R5 and R6 (``make
+scan-shift-bank``, 4 chains in 2,662 shift cycles).
 
 Power
 -----

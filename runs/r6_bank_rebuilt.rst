@@ -32,4 +32,9 @@ Sign-off, 870 s for the timing group::
 
 Every figure that sign-off writes to ``runs/signoff.csv`` came out as in run R5 (the file is
 unchanged): setup +1.9 ps at SS, hold +7.2 ps at FF, 18,943 synthesized cells, 133,455 um of
-wire, 53.2 mW. The layout is therefore taken to be R5's, and the top of run T5 reads these views.
+wire, 53.2 mW. The top of run T5 reads these views.
+
+The scan shift simulation (``make scan-shift-bank``) was run on R6's final netlist afterwards and
+passed::
+
+    SCAN SHIFT PASS: 4 chains, 2662 shift cycles
