@@ -358,3 +358,15 @@ at SS, and the nets at the four slew pins and the unbuffered port were read.
      - The ``route_fix`` stage gives every input port whose net reaches anything but a buffer a
        BUFx2 at the port.
      - The next top run's electrical check.
+   * - LR-21
+     - The final stage read hold -7.3 ps at SS and -0.9 ps at FF at two quad inputs where
+       sign-off read +11.2 and +2.6 ps. The port budgets count from the register nearest the
+       mean clock arrival, which the SDC picks as it is read, and the final and flavour-swap
+       stages read the SDC before the extracted parasitics, so they picked another register
+       (``u_normalizer_even.gen_color[0].u_div.bits_4[0]``). Read again on T5's extracted
+       routes, the SDC picks ``gen_station[3].u_response.q[23]`` and the final database reads
+       +7.0 ps setup at SS and +2.6 ps hold at FF, sign-off's figures. The swap had also judged
+       setup on the wrong budgets (+15.0 ps against +7.0).
+     - moderate
+     - The flavour-swap and final stages read the SDC again after the parasitics.
+     - A timing session on T5's final database with the SDC read before and after the SPEF.

@@ -36,6 +36,10 @@ set db [ord::get_db]
 foreach corner $corners {
   read_spef -corner $corner $out/eco_routed.spef
 }
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks as
+# it is read, so it is read again on the extracted routes. Read before them, it picked another
+# register and the final stage read hold 7.3 ps worse at the quad inputs than sign-off (run T5).
+read_sdc $sdc_func
 set report [open $out/eco.rpt w]
 puts $report "routed, extracted"
 corner_summary $report $corners

@@ -43,6 +43,8 @@ write_spef $out/final.spef
 foreach corner $corners {
   read_spef -corner $corner $out/final.spef
 }
+# The budgets' reference register is picked on the extracted routes, as in sign-off.
+read_sdc $sdc_func
 
 # REPORTS
 set report [open $out/final.rpt w]
