@@ -265,10 +265,21 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - cb4f558 to 8c3b64a, bank views of R6
      - mielec_rop
      - GDS, sign-off run (see record)
-     - +15.0 (SS, final stage)
+     - +7.0 (SS, sign-off); the final stage read +15.0 on another budget reference (LR-21)
      - 0
-     - -0.9 FF (final stage); sign-off slack passes
+     - +2.6 FF (sign-off); the final stage read -0.9
      - 0
      - 0 router markers
      - 44,472, 79.1%
      - :doc:`t5_top_router_passes`
+   * - C6
+     - 97d377d
+     - both
+     - ``make check``, 19 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`c6_clean_checkout`
