@@ -222,11 +222,21 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	$(call top_stage,route,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/route.tcl)
 	@cat $(TOP_BUILD)/route.rpt
 
-# Buffers on the routed layout where a flavour swap cannot serve, and routing of their nets
+# Buffers on the routed layout where a flavour swap cannot serve, and routing of their nets. The
+# detailed router can stop on a pin without an access point on nets that were not touched; the
+# nets of the pins that its log names are then routed again too, at most three attempts.
 $(TOP_BUILD)/route_fix.odb: $(TOP_BUILD)/route_fix.stamp
 	$(call top_stage,route_extract,$(TOP_AFTER_ENV) EXTRACT_ODB=route.odb EXTRACT_SPEF=route_extracted.spef \
 		$(TOP_OPENROAD) flow/top/eco_extract.tcl)
-	$(call top_stage,route_fix,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/eco_route.tcl)
+	@for attempt in 1 2 3; do \
+		grep -o 'DRT-1231\] Pin [^ ]*' $(TOP_BUILD)/route_fix.log 2>/dev/null | sed 's/.* Pin //' \
+			>> $(TOP_BUILD)/route_fix_access.txt; \
+		start=$$(date +%s); \
+		$(TOP_ENV) $(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/eco_route.tcl > $(TOP_BUILD)/route_fix.log 2>&1 \
+			&& { echo "route_fix $$(( $$(date +%s) - start )) s, attempt $$attempt" | tee $(TOP_BUILD)/route_fix.runtime; break; }; \
+		grep -q 'DRT-1231' $(TOP_BUILD)/route_fix.log && [ $$attempt -lt 3 ] || { tail -30 $(TOP_BUILD)/route_fix.log; exit 1; }; \
+		echo "route_fix attempt $$attempt stopped on a pin without access point, again with its net"; \
+	done
 	@cat $(TOP_BUILD)/route_fix.rpt
 
 # Flavour swap on the extracted routes

@@ -1,0 +1,43 @@
+T6: buffers on T5's routed layout for the electrical misses
+===========================================================
+
+Run T6 starts from run T5's routed database (``route.odb``, commits cb4f558 to 8c3b64a) and adds the
+``route_fix`` stage (``flow/top/eco_route.tcl``, commit 97d377d), which buffers the nets that the
+flavour swap cannot mend (design review, LR-19 and LR-20). The flavour-swap and final stages
+now read the SDC again on the extracted parasitics (LR-21). Every stage before ``route_fix`` is
+T5's, unchanged.
+
+On T5's extracted routes the stage found::
+
+    nets over the slew limit (SS)         2
+    input ports without a buffer          2
+      slew: _02783_, driver gen_station\[0\].u_response.q\[5\]$_DFF_P_/QN
+      slew: _02202_, driver u_crossbar.lane_data\[589\]$_DFF_P_/QN
+      port: quad1_data[184]
+      port: test_mode
+      eco_slew11883                BUFx4_ASAP7_75t_L      at 139.86 228.15
+      eco_slew11884                BUFx4_ASAP7_75t_L      at 110.43 254.88
+      eco_port11885                BUFx2_ASAP7_75t_R      at 134.082 271.35
+      eco_port11886                BUFx2_ASAP7_75t_R      at 83.16 1.35
+
+The legalizer moved the four buffers by at most 1.9 um, with every other cell locked. The
+incremental global route and the detailed router then took the nets of the buffers.
+
+First start
+-----------
+
+The detailed router took the whole layout again from the global routes, keeping what it could
+of the existing wires: its first pass ended at 877 markers after 31.6 minutes at ten threads
+(T5's first pass from no wires: 32,592 after 37 minutes), its second at 776. Early in the third
+pass it stopped::
+
+    [ERROR DRT-1231] Pin u_output.resolve_data\[105\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_normalizer_odd.gen_color\[0\].u_div.exponent_3\[6\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_normalizer_odd.gen_color\[2\].u_div.nan_4$_DFF_P_/SI does not have access point
+    Error: eco_route.tcl, 140 DRT-1231
+
+None of the three flops lies near a new buffer (``nan_4`` of ``gen_color[2]`` is at
+116.3, 95.6 um), and every pin in T5's routed database has a preferred access point. The
+stage's make recipe now adds the pins that such a log names to ``route_fix_access.txt``, and
+the next attempt routes their nets again too, at most three attempts. The stage now runs the
+router at 14 threads, since it runs alone.
