@@ -32,28 +32,31 @@ rebuilt from an empty build folder and run through `signoff run` in this state o
 
 ## Targets and results
 
-Run T5's figures of the top are in `runs/t5_top_router_passes.rst`. Figures are from runs R5 (the bank, `runs/r5_bank_signed_off.rst`), T4 (the top,
-`runs/t4_top_routed_swap.rst`) and C5 (`make check` in a clean clone, `runs/c5_clean_checkout.rst`).
+Figures are from run R6 of the bank (`runs/r6_bank_rebuilt.rst`, with the figures of run R5,
+`runs/r5_bank_signed_off.rst`) and run T5 of the top (`runs/t5_top_router_passes.rst`), each
+from its whole sign-off run. Sign-off's own figures are in `runs/signoff.csv`. No `make signoff`
+from a clean checkout has been run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 960 MHz (1041.7 ps) at SS, 5% OCV, 30 ps uncertainty | bank +1.9 ps; top +14.2 ps | R5, T4 |
-| hold, SS and FF | no violation | bank +7.2 ps at FF; top +9.4 ps at FF | R5, T4 |
-| flat timing | every mode at SS and FF | passes: setup +1.9 ps (in every bank copy), hold +7.2 ps at FF | T4 |
-| throughput | at least 7.97 fragments per clock | 7.9948 | R5 |
-| resolve | 1,024 clocks a tile | 1,024 | R5 |
-| resolve latency | at most 12 edges, every bank | 11 at each of the four banks | R5, T4 |
-| bank outline | at most 10,360 um2 | 10,358 um2 (79.92 x 129.6 um) | R5 |
-| die | at most 61,710 um2 | 61,705 um2 (225.828 x 273.24 um) | T4 |
-| SLVT | at most 32% at each level | bank 16.2%, top 1.0% | R5, T4 |
-| idle power | at most 15% of full load | 8.50% on the final netlists | T4 |
-| static IR drop | bank 0.5%, top 2.5% | bank 0.335%, top 2.48% (VDD), 1.46% (VSS) | R5, T4 |
-| power at full load | estimate | bank 53.2 mW, top 228.2 mW (macros from their typical model) | R5, T4 |
-| clock slew | at most 60 ps at TT | bank 32.6 ps; top passes | R5, T4 |
-| DRC, LVS | clean | bank clean; top 1 DRC marker in the deck's 129 windows, 20 shorts at the router's markers (open) | R5, T4 |
-| scan shift | every chain flushes | bank 4 x 882; top 8 chains, 8,146 shift cycles | R5, T4 |
-| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.7% (in CI) | C5 |
-| mutants | see the limits | bank 29 of 30; top 27 of 30 (90%), 19 of 20 in control logic | R5, T4 |
+| clock | 960 MHz (1041.7 ps) at SS, 5% OCV, 30 ps uncertainty | bank +1.9 ps; top +7.0 ps | R6, T5 |
+| hold, SS and FF | no violation | bank +7.2 ps at FF; top +2.6 ps at FF | R6, T5 |
+| flat timing | every mode at SS and FF | passes: setup +7.0 ps at the top and +1.9 ps in every bank copy, hold +2.6 ps at FF | T5 |
+| throughput | at least 7.97 fragments per clock | 7.9948 | T5 |
+| resolve | 1,024 clocks a tile | 1,024 | T5 |
+| resolve latency | at most 12 edges, every bank | 11 at each of the four banks, on the final netlist | T5 |
+| bank outline | at most 10,360 um2 | 10,358 um2 (79.92 x 129.6 um) | R6 |
+| die | at most 61,710 um2 | 61,705 um2 (225.828 x 273.24 um) | T5 |
+| SLVT | at most 32% at each level | bank 16.2%, top 1.7% | R6, T5 |
+| idle power | at most 15% of full load | 8.67% on the final netlists | T5 |
+| static IR drop | bank 0.5%, top 2.5% | bank 0.335%, top 2.48% (VDD), 1.46% (VSS) | R6, T5 |
+| power at full load | estimate | bank 53.2 mW, top 227.8 mW (macros from their typical model) | R6, T5 |
+| clock slew | at most 60 ps at TT | bank 32.6 ps; top 45.6 ps | R6, T5 |
+| slew | at most 0.32 ns at every corner | bank passes; top 4 pins over at SS, 0.3397 ns at worst (open) | R6, T5 |
+| DRC, LVS | clean | bank clean; top clean, router 0 markers | R6, T5 |
+| scan shift | every chain flushes | bank 4 x 882; top 8 chains, 8,149 shift cycles | R6, T5 |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.7% | R6, T5 |
+| mutants | see the limits | bank 29 of 30, 18 of 20 in control logic; top 27 of 30 (90%), 19 of 20 in control logic | R6, T5 |
 
 ## Using it
 
@@ -117,19 +120,20 @@ Every item below is a row in `signoff/pending`, with its figure and cause.
   (0.3397 ns at `_37746_/B` at worst), whose drivers have no faster flavour left for the
   routed-layout swap, and `quad1_data[184]`, which meets logic without a buffer (not analysed).
 
-Found in run T5 and not in `signoff/pending`, since sign-off's own timing passes: the final
-stage's timing reads hold -7.3 ps at SS and -0.9 ps at FF at two quad input registers
-(`quad1_data[184]` to `u_quad_input1.entry_slots[182]`, `quad0_data[368]` to
-`u_quad_input0.entry_type[0]`). About 1,420 hold buffers sit at the quad inputs, because the
-input budget counts from a reference register's early clock path while the entry registers
-capture on their late one (design review, LR-18).
+The final stage of run T5 read hold -7.3 ps at SS and -0.9 ps at FF at two quad inputs, where
+sign-off read +11.2 and +2.6 ps. The port budgets count from the register nearest the mean clock
+arrival, which the SDC picks as it is read, and that stage read the SDC before the extracted
+parasitics. The flavour-swap and final stages now read it again on them (design review, LR-21).
+About 1,420 hold buffers sit at the quad inputs, because the input budget counts from a reference
+register's early clock path while the entry registers capture on their late one (LR-18).
 
-Own checks that ran on the final layouts of runs R5 and T4 (on T5 also: flat timing, passes with hold +2.6 ps at FF; scan shift of the top, 8 chains, 8,149 shift cycles; idle power 8.67%; SLVT 1.7% at the top; the top floorplan check): flat timing (passes), scan shift at
-both levels (passes), idle power on the final netlists (8.50%, passes), the SLVT share and the
-floorplan checks (pass), and `make handoff` with its read-back (passes on every view of both
-levels). The four-state check, the reset-fold proofs and the reset bypass proof behind the shift
-mode's hold exception run in CI (pass); the probe bench and the one-minus-alpha enumeration pass,
-the enumeration in CI.
+Own checks on the final layouts of runs R6 and T5: flat timing (passes in both modes at SS and
+FF), scan shift at both levels (passes), idle power on the final netlists (8.67%, passes), the
+SLVT share and the floorplan checks (pass). `make handoff` with its read-back last ran on runs
+R5 and T4 (passes on every view of both levels) and was not repeated on R6 and T5. The
+four-state check, the reset-fold proofs and the reset bypass proof behind the shift mode's hold
+exception run in CI (pass, run C6); the probe bench and the one-minus-alpha enumeration pass, the
+enumeration in CI.
 
 ## Known weaknesses
 
