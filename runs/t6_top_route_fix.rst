@@ -41,3 +41,53 @@ None of the three flops lies near a new buffer (``nan_4`` of ``gen_color[2]`` is
 stage's make recipe now adds the pins that such a log names to ``route_fix_access.txt``, and
 the next attempt routes their nets again too, at most three attempts. The stage now runs the
 router at 14 threads, since it runs alone.
+
+Second start
+------------
+
+With the three pins' nets routed again as well (11 nets in all), the router ran alone at 14
+threads and reached no marker on its seventh pass, in 83 minutes (5,347 s for the stage)::
+
+    markers by pass: 907, 777, 776, 11, 7, 7, 0
+    router violations                     0
+
+The flavour swap then ran on the extracted routes, now on the budgets that sign-off uses::
+
+    routed, extracted
+    setup WNS (SS)                -59.0 ps   TNS    -1473.7 ps
+    hold WNS (FF)                   2.4 ps   TNS        0.0 ps
+    pass 0: 121 paths under 10 ps, 718 cells swapped, slack 17.2 ps at SS
+    swaps taken back (hold)           1
+    slew violations left              0
+    cells swapped in flavour        717
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (final stage)
+     - T5
+     - T6
+   * - setup WNS at SS
+     - +7.0 ps (sign-off's reading; the stage read +15.0)
+     - +17.2 ps
+   * - hold WNS at SS / FF
+     - +11.2 / +2.6 ps (sign-off's reading; the stage read -7.3 / -0.9)
+     - +18.4 / +2.5 ps
+   * - pins over the slew limit, scan enable free
+     - 4
+     - 0
+   * - input ports meeting logic unbuffered
+     - 2
+     - 0
+   * - router markers
+     - 0
+     - 0
+   * - cells, taps aside; utilization
+     - 44,472; 79.1%
+     - 44,476; 79.1%
+   * - SLVT cells
+     - 747 (1.7%)
+     - 758 (1.7%)
+
+The layout pictures ``runs/top_gds.png``, ``runs/top_final.png`` and ``runs/pin_zone_t6.png``
+are from this run. ``make handoff`` was not run on T6.
