@@ -348,7 +348,7 @@ at SS, and the nets at the four slew pins and the unbuffered port were read.
        beside its driver on the routed layout and routes the changed nets again. A larger slew
        margin at global route would catch such nets before routing; it was not tried, since it
        changes every stage from scan on.
-     - The next top run's electrical check.
+     - Run T6's electrical check (passes).
    * - LR-20
      - ``quad1_data[184]`` meets two entry registers with no buffer. The tree stage takes the
        quad ports' input buffers out, and in the final layout 741 of the 742 quad inputs meet a
@@ -357,7 +357,7 @@ at SS, and the nets at the four slew pins and the unbuffered port were read.
      - minor
      - The ``route_fix`` stage gives every input port whose net reaches anything but a buffer a
        BUFx2 at the port.
-     - The next top run's electrical check.
+     - Run T6's electrical check (passes).
    * - LR-21
      - The final stage read hold -7.3 ps at SS and -0.9 ps at FF at two quad inputs where
        sign-off read +11.2 and +2.6 ps. The port budgets count from the register nearest the

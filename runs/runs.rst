@@ -283,3 +283,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      -
      - :doc:`c6_clean_checkout`
+   * - T6
+     - 97d377d to this record, on T5's routed layout and R6's views
+     - mielec_rop
+     - route_fix, GDS, whole sign-off run, SIGNOFF PASS
+     - +16.4 (SS, sign-off)
+     - 0
+     - +2.5 FF
+     - 0
+     - 0 router markers
+     - 44,476, 79.1%
+     - :doc:`t6_top_route_fix`

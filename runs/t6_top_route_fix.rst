@@ -91,3 +91,16 @@ The flavour swap then ran on the extracted routes, now on the budgets that sign-
 
 The layout pictures ``runs/top_gds.png``, ``runs/top_final.png`` and ``runs/pin_zone_t6.png``
 are from this run. ``make handoff`` was not run on T6.
+
+Sign-off (``make signoff-top SIGNOFF_FLAGS="--record -j 12"``, with the electrical pending row
+removed beforehand) ran in about 58 minutes::
+
+    SIGNOFF PASS mielec_rop: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its electrical check now passes (worst slew at SS 0.1338 ns at ``u_bank_ne/frag_data[132]``
+against the bank pin's 0.15 ns), setup is +16.4 ps at SS (``quad1_valid`` to a clock gate copy's
+enable), hold +2.5 ps at FF, static drop 2.48% on VDD, and DRC, LVS and routing are clean.
+
+Own checks on T6: SLVT 758 of 44,476 cells (1.7%, passes), top floorplan check passes, idle power
+8.67% of full load (passes). Flat timing and the top's scan shift were started after sign-off and
+had not ended when this record was written.

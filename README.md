@@ -6,57 +6,51 @@ and revealage for one 64x32-pixel tile in 24 SRAM macros, and resolves the tile 
 at two RGBA16F pixels per clock. It is built in ASAP7 at 960 MHz as a spine with four copies of one
 hardened bank partition (`rop_bank`, two lanes and six macros) placed R0, MX, MY and R180 around it.
 
-<img src="runs/top_gds.png" width="360" alt="merged GDS of run T5: the spine in the middle column and the four bank copies with their layout">
+<img src="runs/top_gds.png" width="360" alt="merged GDS of run T6: the spine in the middle column and the four bank copies with their layout">
 
-The picture is the merged GDS of the top level from run T5: the spine in the middle column, with
+The picture is the merged GDS of the top level from run T6: the spine in the middle column, with
 its quad pins on the north edge, and the four bank copies around it with their own layout from run
 R6 (M1 to M5; the SRAM macros are black boxes without layout).
 
-**Status: the bank is signed off; the top is not, and there is no release.** The top's last
-sign-off run (T5) gave `SIGNOFF FAIL mielec_rop: 24 passed; failed: rtl, routing, drc, lvs; open:
-electrical`, where the four failures were only their pending rows. Both levels were
-rebuilt from an empty build folder and run through `signoff run` in this state of the repository
-(runs R6 and T5). Every miss stands in `signoff/pending` with its figure and cause.
+**Status: both levels pass sign-off; there is no release yet.** The bank gives `SIGNOFF PASS
+rop_bank: 28 passed` (run R6) and the top `SIGNOFF PASS mielec_rop: 29 passed; not applicable:
+frozen, antenna, rebuilt, faults, record` (run T6). Both were built stage by stage from committed
+files in one working checkout whose build folder started empty (R6 and T5), and T6 continued from
+T5's routed layout with the `route_fix` stage. One `make signoff` from a clean checkout, which the
+release asks for, has not been run, so release 1.0 is not declared.
 
-- The bank (`rop_bank`, run R6) gives `SIGNOFF PASS rop_bank: 28 passed`, with the figures of
-  run R5.
-- The top (`mielec_rop`, run T5) routes with no marker after thirteen passes of the detailed
-  router, and sign-off passes its rtl, routing, DRC and LVS checks (each failed only on its pending
-  row, now removed) as well as setup and hold, levels, mutants, clock
-  slew, equivalence, every bench run on the final netlist, power and static drop. Open: 4 pins
-  over the slew limit at SS (0.3397 ns at worst) and one quad port without a buffer. The final
-  stage's own timing reads hold -0.9 ps at FF at two quad input registers, where sign-off's
-  timing passes.
-- One `make signoff` from a clean checkout has not been run. The runs above were built stage by
-  stage from committed files in one working checkout, whose build folder started empty.
+- Run T6 buffered the two nets that were over the slew limit and the two input ports that met
+  logic unbuffered on T5's routed layout, and routed the layout again to 0 markers. Sign-off's
+  electrical check, the one miss of T5, now passes.
+- `signoff/pending` is empty.
 
 ## Targets and results
 
 Figures are from run R6 of the bank (`runs/r6_bank_rebuilt.rst`, with the figures of run R5,
-`runs/r5_bank_signed_off.rst`) and run T5 of the top (`runs/t5_top_router_passes.rst`), each
-from its whole sign-off run. Sign-off's own figures are in `runs/signoff.csv`. No `make signoff`
-from a clean checkout has been run.
+`runs/r5_bank_signed_off.rst`) and run T6 of the top (`runs/t6_top_route_fix.rst`), each from
+its whole sign-off run, unless the row names another run. Sign-off's own figures are in
+`runs/signoff.csv`. No `make signoff` from a clean checkout has been run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 960 MHz (1041.7 ps) at SS, 5% OCV, 30 ps uncertainty | bank +1.9 ps; top +7.0 ps | R6, T5 |
-| hold, SS and FF | no violation | bank +7.2 ps at FF; top +2.6 ps at FF | R6, T5 |
-| flat timing | every mode at SS and FF | passes: setup +7.0 ps at the top and +1.9 ps in every bank copy, hold +2.6 ps at FF | T5 |
-| throughput | at least 7.97 fragments per clock | 7.9948 | T5 |
-| resolve | 1,024 clocks a tile | 1,024 | T5 |
-| resolve latency | at most 12 edges, every bank | 11 at each of the four banks, on the final netlist | T5 |
+| clock | 960 MHz (1041.7 ps) at SS, 5% OCV, 30 ps uncertainty | bank +1.9 ps; top +16.4 ps | R6, T6 |
+| hold, SS and FF | no violation | bank +7.2 ps at FF; top +2.5 ps at FF | R6, T6 |
+| flat timing | every mode at SS and FF | passes on T5: setup +7.0 ps at the top and +1.9 ps in every bank copy, hold +2.6 ps at FF | T5 |
+| throughput | at least 7.97 fragments per clock | 7.9948 | T6 |
+| resolve | 1,024 clocks a tile | 1,024 | T6 |
+| resolve latency | at most 12 edges, every bank | 11 at each of the four banks, on the final netlist | T6 |
 | bank outline | at most 10,360 um2 | 10,358 um2 (79.92 x 129.6 um) | R6 |
-| die | at most 61,710 um2 | 61,705 um2 (225.828 x 273.24 um) | T5 |
-| SLVT | at most 32% at each level | bank 16.2%, top 1.7% | R6, T5 |
-| idle power | at most 15% of full load | 8.67% on the final netlists | T5 |
-| static IR drop | bank 0.5%, top 2.5% | bank 0.335%, top 2.48% (VDD), 1.46% (VSS) | R6, T5 |
-| power at full load | estimate | bank 53.2 mW, top 227.8 mW (macros from their typical model) | R6, T5 |
-| clock slew | at most 60 ps at TT | bank 32.6 ps; top 45.6 ps | R6, T5 |
-| slew | at most 0.32 ns at every corner | bank passes; top 4 pins over at SS, 0.3397 ns at worst (open) | R6, T5 |
-| DRC, LVS | clean | bank clean; top clean, router 0 markers | R6, T5 |
+| die | at most 61,710 um2 | 61,705 um2 (225.828 x 273.24 um) | T6 |
+| SLVT | at most 32% at each level | bank 16.2%, top 1.7% | R6, T6 |
+| idle power | at most 15% of full load | 8.67% on the final netlists | T6 |
+| static IR drop | bank 0.5%, top 2.5% | bank 0.335%, top 2.48% (VDD), 1.46% (VSS) | R6, T6 |
+| power at full load | estimate | bank 53.2 mW, top 227.8 mW (macros from their typical model) | R6, T6 |
+| clock slew | at most 60 ps at TT | bank 32.6 ps; top 45.6 ps | R6, T6 |
+| slew and capacitance | Liberty and SDC limits at every corner | pass at both levels | R6, T6 |
+| DRC, LVS | clean | clean at both levels, router 0 markers | R6, T6 |
 | scan shift | every chain flushes | bank 4 x 882; top 8 chains, 8,149 shift cycles | R6, T5 |
-| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.7% | R6, T5 |
-| mutants | see the limits | bank 29 of 30, 18 of 20 in control logic; top 27 of 30 (90%), 19 of 20 in control logic | R6, T5 |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.7% | R6, T6 |
+| mutants | see the limits | bank 29 of 30, 18 of 20 in control logic; top 27 of 30 (90%), 19 of 20 in control logic | R6, T6 |
 
 ## Using it
 
@@ -114,26 +108,25 @@ netlist is byte-identical after it.
 
 ## Open items
 
-Every item below is a row in `signoff/pending`, with its figure and cause.
+`signoff/pending` is empty: nothing fails at either level's sign-off.
 
-- Top electrical: 4 pins over the 0.32 ns slew limit at SS in both modes on the routed layout
-  (0.3397 ns at `_37746_/B` at worst), whose drivers have no faster flavour left for the
-  routed-layout swap, and `quad1_data[184]`, which meets logic without a buffer (not analysed).
+- One `make signoff` from a clean checkout, and with it release 1.0, has not been run. On this
+  machine the top alone takes about five hours to GDS, most of it in the detailed router.
+- Flat timing and the top's scan shift were run on T5's layout; on T6 they had not ended when
+  this was written. `make handoff` with its read-back last ran on runs R5 and T4.
+- About 1,420 hold buffers sit at the quad inputs, because the input budget counts from a
+  reference register's early clock path while the entry registers capture on their late one
+  (design review, LR-18).
+- The two slew nets of LR-19 read inside the global-route repair's 20% margin and over the limit
+  once extracted; the `route_fix` stage mends such nets on the routed layout, but its reroute
+  takes the whole layout again (83 minutes in T6) and can stop on a pin without an access point
+  (DRT-1231, T6's first start), which its recipe retries.
 
-The final stage of run T5 read hold -7.3 ps at SS and -0.9 ps at FF at two quad inputs, where
-sign-off read +11.2 and +2.6 ps. The port budgets count from the register nearest the mean clock
-arrival, which the SDC picks as it is read, and that stage read the SDC before the extracted
-parasitics. The flavour-swap and final stages now read it again on them (design review, LR-21).
-About 1,420 hold buffers sit at the quad inputs, because the input budget counts from a reference
-register's early clock path while the entry registers capture on their late one (LR-18).
-
-Own checks on the final layouts of runs R6 and T5: flat timing (passes in both modes at SS and
-FF), scan shift at both levels (passes), idle power on the final netlists (8.67%, passes), the
-SLVT share and the floorplan checks (pass). `make handoff` with its read-back last ran on runs
-R5 and T4 (passes on every view of both levels) and was not repeated on R6 and T5. The
-four-state check, the reset-fold proofs and the reset bypass proof behind the shift mode's hold
-exception run in CI (pass, run C6); the probe bench and the one-minus-alpha enumeration pass, the
-enumeration in CI.
+Own checks on the final layouts of runs R6 and T6: idle power on the final netlists (8.67%,
+passes), the SLVT share and the top floorplan check (pass); on R6 the bank's scan shift and
+floorplan check (pass). The four-state check, the reset-fold proofs and the reset bypass proof
+behind the shift mode's hold exception run in CI (pass, run C6); the probe bench and the
+one-minus-alpha enumeration pass, the enumeration in CI.
 
 ## Known weaknesses
 
