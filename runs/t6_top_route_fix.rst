@@ -102,5 +102,5 @@ against the bank pin's 0.15 ns), setup is +16.4 ps at SS (``quad1_valid`` to a c
 enable), hold +2.5 ps at FF, static drop 2.48% on VDD, and DRC, LVS and routing are clean.
 
 Own checks on T6: SLVT 758 of 44,476 cells (1.7%, passes), top floorplan check passes, idle power
-8.67% of full load (passes). Flat timing and the top's scan shift were started after sign-off and
-had not ended when this record was written.
+8.67% of full load (passes), scan shift passes on 8 chains in 8,149 shift cycles (2,515 s, beside
+sign-off). Flat timing was started after sign-off and had not ended when this record was written.

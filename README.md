@@ -48,7 +48,7 @@ its whole sign-off run, unless the row names another run. Sign-off's own figures
 | clock slew | at most 60 ps at TT | bank 32.6 ps; top 45.6 ps | R6, T6 |
 | slew and capacitance | Liberty and SDC limits at every corner | pass at both levels | R6, T6 |
 | DRC, LVS | clean | clean at both levels, router 0 markers | R6, T6 |
-| scan shift | every chain flushes | bank 4 x 882; top 8 chains, 8,149 shift cycles | R6, T5 |
+| scan shift | every chain flushes | bank 4 x 882; top 8 chains, 8,149 shift cycles | R6, T6 |
 | coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 99.7% | R6, T6 |
 | mutants | see the limits | bank 29 of 30, 18 of 20 in control logic; top 27 of 30 (90%), 19 of 20 in control logic | R6, T6 |
 
@@ -112,8 +112,7 @@ netlist is byte-identical after it.
 
 - One `make signoff` from a clean checkout, and with it release 1.0, has not been run. On this
   machine the top alone takes about five hours to GDS, most of it in the detailed router.
-- Flat timing and the top's scan shift were run on T5's layout; on T6 they had not ended when
-  this was written. `make handoff` with its read-back last ran on runs R5 and T4.
+- Flat timing was run on T5's layout (passes); on T6 it had not ended when this was written. `make handoff` with its read-back last ran on runs R5 and T4.
 - About 1,420 hold buffers sit at the quad inputs, because the input budget counts from a
   reference register's early clock path while the entry registers capture on their late one
   (design review, LR-18).
@@ -122,9 +121,8 @@ netlist is byte-identical after it.
   takes the whole layout again (83 minutes in T6) and can stop on a pin without an access point
   (DRT-1231, T6's first start), which its recipe retries.
 
-Own checks on the final layouts of runs R6 and T6: idle power on the final netlists (8.67%,
-passes), the SLVT share and the top floorplan check (pass); on R6 the bank's scan shift and
-floorplan check (pass). The four-state check, the reset-fold proofs and the reset bypass proof
+Own checks on the final layouts of runs R6 and T6: scan shift at both levels (passes), idle power
+on the final netlists (8.67%, passes), the SLVT share and the top floorplan check (pass); on R6 the bank's floorplan check (pass). The four-state check, the reset-fold proofs and the reset bypass proof
 behind the shift mode's hold exception run in CI (pass, run C6); the probe bench and the
 one-minus-alpha enumeration pass, the enumeration in CI.
 
