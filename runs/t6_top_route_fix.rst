@@ -103,4 +103,8 @@ enable), hold +2.5 ps at FF, static drop 2.48% on VDD, and DRC, LVS and routing 
 
 Own checks on T6: SLVT 758 of 44,476 cells (1.7%, passes), top floorplan check passes, idle power
 8.67% of full load (passes), scan shift passes on 8 chains in 8,149 shift cycles (2,515 s, beside
-sign-off). Flat timing was started after sign-off and had not ended when this record was written.
+sign-off). Flat timing (``make flat-timing``, on sign-off's netlists and parasitics) passes in both modes
+at SS and FF: top setup +16.4 ps at SS and hold +2.5 ps at FF, every bank copy +1.9 ps setup and
++7.2 ps hold at FF::
+
+    FLAT TIMING PASS
