@@ -11,7 +11,7 @@ step top make final-top
 
 # SIGN-OFF
 step signoff-bank make signoff-bank SIGNOFF_FLAGS=--record
-step signoff-top make signoff-top SIGNOFF_FLAGS=--record
+step signoff-top make signoff-top SIGNOFF_FLAGS="--record -j 12"
 
 # OWN CHECKS
 step flat-timing make flat-timing
@@ -30,4 +30,8 @@ step fold-top make prove-fold-top
 step fourstate make fourstate
 step reset-bypass make prove-reset-bypass
 
+# HAND-OFF
+step handoff make handoff
+
+echo "wall time $SECONDS s"
 summary "sign-off suite"

@@ -237,8 +237,9 @@ while {$chain_count < $delay_chain_limit && $spine_mean < $target - $chain_step 
 }
 
 # TRUNK RULE
-# The bank trunk and the spine delay chain run up to 130 um on their own, so they get double width
-# and spacing. The tree builder gives its own root nets double spacing. The short feeds at the
+# The bank trunk and the spine delay chain run up to 130 um on their own, so they get double
+# spacing at the default width (trunk_rule; double width breaks M4.W.3). The tree builder gives its
+# own root nets double spacing. The short feeds at the
 # bank clock pins keep the default rule, since their wide wires left no track for the bank's own
 # scan links beside the pin (global route overflow in run T3).
 create_ndr -name clock_trunk {*}$trunk_rule

@@ -128,9 +128,6 @@ one-minus-alpha enumeration pass, the enumeration in CI.
 
 ## Known weaknesses
 
-- A comment in `flow/top/cts.tcl` (section on the trunk rule) says the bank trunk gets double width
-  and spacing; the rule it applies is double spacing at the default width (`trunk_rule`). It is
-  left as it is, since editing the file would redo every top stage from the tree on.
 - Mutants survive at both levels. The top catches 27 of 30 and 19 of 20 in control logic, the
   bank 29 of 30 and 18 of 20 in control logic. None of the survivors shows at the ports in any
   bench run, and the ports are all that the sign-off bench may watch (its rules refuse a `bind` or
