@@ -145,22 +145,25 @@ Detailed route and final
 Results
 -------
 
-These figures come from run T2 (``runs/t2_top_first_signoff.rst``), on the bank of run R4.
+These figures come from run T6 (run record "T6: buffers on T5's routed layout for the electrical
+misses"), on the bank views of run R6. Every stage up to the detailed router is run T5's; T6 adds the ``route_fix`` stage on T5's
+routed layout. Where a figure is sign-off's reading, the table says so.
 
 ============================== ===========================
 item                           result
 ============================== ===========================
-spine cells, synthesized       36,535 (planned 18,000)
-spine cells, routed            43,281 and 3,016 taps
-flops                          6,927, all but the two synchronizer flops scan
-clock gates                    72 from synthesis, 174 after the split
-SLVT share                     0.3 %
-setup WNS / TNS at SS          -51.2 ps / -3,898 ps (extracted)
-hold WNS at SS / FF            +22.7 ps / +7.2 ps (extracted, bank views)
-router markers                 2,502, under the quad pins
+cells, synthesized             38,077 (sign-off's count)
+spine cells, routed            44,476 and 3,016 taps
+flops                          7,575, all but the two synchronizer flops scan
+clock gates                    193 after the split
+SLVT share                     1.7 %
+setup WNS at SS                +16.4 ps (sign-off)
+hold WNS at SS / FF            +18.4 ps (final stage) / +2.5 ps (sign-off)
+router markers                 0
 die                            225.828 x 273.24 um
+sign-off                       SIGNOFF PASS mielec_rop, 29 passed
 ============================== ===========================
 
-The setup miss and most router markers lie under the quad pins. Global route repaired setup to
--14.9 ps, and the detailed router's detours there cost the rest. The final netlist also carries a
-fault of the scan reorder, which the script no longer makes (see the run's record).
+Run T2, the first whole run, read -51.2 ps of setup at SS and 2,502 router markers under the
+quad pins (``runs/t2_top_first_signoff.rst``); the runs between T2 and T6 and what each changed
+are listed in the run table (``runs/runs.rst``).

@@ -624,8 +624,9 @@ reads every one back. Each level gets the same set of files.
    * - ``<level>.spef``
      - The extracted parasitics of the final database.
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - The mode's SDC, read on the built tree and written out again, so the reference pin of
-       the mean clock arrival is fixed and the file needs none of the flow's scripts.
+     - The mode's SDC, read on the final database with its extracted parasitics and written
+       out again, so the reference pin of the mean clock arrival is the register that sign-off
+       chooses and the file needs none of the flow's scripts.
 
 The read-back (``flow/handoff/read_back.py``) checks each view with a tool an integrator would
 use, and a missing file, a failed session or a warning fails it:
@@ -635,31 +636,56 @@ use, and a missing file, a failed session or a warning fails it:
   slowest at SS and fastest at FF, and the top's LEF size against the die in its DEF.
 - Netlist, SPEF and each mode's SDC in OpenSTA: a Liberty for every instance but the
   physical-only cells, four bank copies at the top, parasitics on every driver, a clock, and
-  no warning while reading.
+  no warning while reading; and the worst setup and hold slack at SS in each mode, which must
+  not be negative, since the views are those of a signed-off layout. Only SS is read, and this
+  is no repeat of sign-off's timing.
 - The top's GDS in KLayout against its DEF: the top cell, the die outline, every master as a
   cell with layout, the instance counts, each bank copy at its place and orientation, and the
   merged bank against the bank's own GDS.
 
 ``make handoff-read-back-fault`` feeds the read-back a top SS Liberty cut in half and passes
-only if the read-back fails on that view.
+only if the read-back fails on that view. ``make handoff-read-back-slack-fault`` feeds it the
+top's functional SDC with the clock at 900 ps and passes only if the read-back fails on that
+mode's slack (it read -125.3 ps of setup on the views of run T6).
 
-``make handoff`` has not been run on runs R6 and T5, so the read-back record below is that of
-runs R5 and T4. Run R6's bank views (LEF, Liberty at SS, TT and FF, netlist, SPEF and the
-functional SDC) come from the bank's own views stage, and the top of run T5 was built and signed
-off on them.
-In run T5's sign-off the macros check found the bank's LEF without difference from the one that
-the top's layout was made with, and the bank's Liberty and model without difference from that
-LEF.
+``make handoff`` ran on the final layouts of runs R6 and T6 (run record "H1: hand-off views of runs R6 and T6")
+and its read-back passed on every view of both levels: each LEF with each corner's Liberty (274
+setup and hold arcs at the bank, 754 at the top, clock-to-output slowest at SS and fastest at FF),
+both netlists with their SPEF and both mode SDCs in OpenSTA, and the top's GDS against its DEF in
+KLayout (386,247 components, the four bank copies at their places and orientations, the merged
+bank with the bank GDS's 451,905 instances).
 
-``make handoff`` ran on the final layouts of runs R5 and T4 (213 s) and its read-back passed
-on every view of both levels: each LEF with each corner's Liberty (274 setup and hold arcs at
-the bank, 754 at the top, clock-to-output slowest at SS and fastest at FF), both netlists with
-their SPEF and both mode SDCs in OpenSTA, and the top's GDS against its DEF in KLayout (383,758
-components, the four bank copies at their places and orientations, the merged bank with the
-bank GDS's 451,885 instances). Before that, the rules and the read-back were run on copies of the
-final layouts of runs R4 and T2, where the read-back failed, as it must, on a top SS Liberty cut
-in half, on the SS Liberty in place of the FF one, on T2's own GDS with the misplaced copies, on
-a truncated GDS, on a missing shift SDC and on an SDC that names a missing port.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Level
+     - Mode
+     - Setup WNS at SS
+     - Hold WNS at SS
+   * - bank
+     - ``func``
+     - +1.9 ps
+     - +16.0 ps
+   * - bank
+     - ``shift``
+     - +4,510.3 ps
+     - +27.7 ps
+   * - top
+     - ``func``
+     - +16.4 ps
+     - +18.4 ps
+   * - top
+     - ``shift``
+     - +5,504.6 ps
+     - +36.2 ps
+
+The first read-back on T6 wrote each mode's SDC from the database without its parasitics, as the
+hand-off of runs R5 and T4 had done. The reference register of the budgets then came out another
+one than sign-off's, and the top's functional views read -6.0 ps of setup at SS where sign-off
+reads +16.4 ps; the read-back noted that figure without judging it. The SDCs are now written on
+the extracted parasitics, and the read-back judges the slack; run on the SDC written the old way,
+it fails on that -6.0 ps.
 
 Limitations
 -----------

@@ -15,7 +15,7 @@ HANDOFF_TOP_FILES := $(call handoff_files,$(HANDOFF_TOP),$(TOP))
 HANDOFF_READ_BACK := PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/handoff/read_back.py --bank $(HANDOFF_BANK) \
 	--top $(HANDOFF_TOP) --top-def $(TOP_BUILD)/final.def --jobs $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-read-back handoff-read-back-fault
+.PHONY: handoff handoff-read-back handoff-read-back-fault handoff-read-back-slack-fault
 
 handoff: $(HANDOFF_DIR)/read_back.done
 
@@ -35,15 +35,14 @@ $(addprefix $(HANDOFF_BANK)/$(BANK),.lef .v .spef $(foreach corner,$(HANDOFF_COR
 	@mkdir -p $(@D)
 	cp $(BANK_BUILD)/views/$* $@
 
-# The views stage writes the functional SDC. The shift SDC is written here in the same way.
-$(HANDOFF_BANK)/$(BANK).func.sdc: $(BANK_VIEWS_DONE)
-	@mkdir -p $(@D)
-	cp $(BANK_BUILD)/views/$(BANK).sdc $@
-
-$(HANDOFF_BANK)/$(BANK).shift.sdc: $(BANK_BUILD)/final.gds constraints/$(BANK).shift.sdc $(BANK_SETTINGS) \
+# Each mode's SDC is written from the final database with its extracted parasitics, so that the
+# port budgets name the reference register that sign-off chooses. The views stage's own SDC is
+# written without parasitics and is not handed off.
+$(HANDOFF_BANK)/$(BANK).%.sdc: $(BANK_BUILD)/final.gds constraints/$(BANK).%.sdc $(BANK_SETTINGS) \
 		flow/common/platform.tcl flow/handoff/mode_sdc.tcl
-	$(call handoff_session,$(BANK)_shift_sdc,PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SETTINGS=$(BANK_SETTINGS) \
-		ODB=$(BANK_BUILD)/final.odb BLOCK_LIBERTY= SDC=constraints/$(BANK).shift.sdc OUT=$@ \
+	$(call handoff_session,$(BANK)_$*_sdc,PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SETTINGS=$(BANK_SETTINGS) \
+		ODB=$(BANK_BUILD)/final.odb SPEF=$(BANK_BUILD)/final.spef BLOCK_LIBERTY= \
+		SDC=constraints/$(BANK).$*.sdc OUT=$@ \
 		$(HANDOFF_OPENROAD) flow/handoff/mode_sdc.tcl)
 
 # TOP
@@ -74,7 +73,8 @@ $(HANDOFF_TOP)/$(TOP)_%.lib: $(TOP_BUILD)/final.gds $(HANDOFF_BANK)/$(BANK)_%.li
 $(HANDOFF_TOP)/$(TOP).%.sdc: $(TOP_BUILD)/final.gds $(HANDOFF_BANK)/$(BANK)_SS.lib constraints/$(TOP).%.sdc \
 		$(TOP_SETTINGS) flow/common/platform.tcl flow/handoff/mode_sdc.tcl
 	$(call handoff_session,$(TOP)_$*_sdc,PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SETTINGS=$(TOP_SETTINGS) \
-		ODB=$(TOP_BUILD)/final.odb BLOCK_LIBERTY=$(HANDOFF_BANK)/$(BANK)_SS.lib SDC=constraints/$(TOP).$*.sdc \
+		ODB=$(TOP_BUILD)/final.odb SPEF=$(TOP_BUILD)/final.spef BLOCK_LIBERTY=$(HANDOFF_BANK)/$(BANK)_SS.lib \
+		SDC=constraints/$(TOP).$*.sdc \
 		OUT=$@ $(HANDOFF_OPENROAD) flow/handoff/mode_sdc.tcl)
 
 # READ-BACK
@@ -106,3 +106,24 @@ handoff-read-back-fault:
 	@grep -E "^FAIL $(TOP) +lef\+liberty SS .*syntax error" $(HANDOFF_FAULT)/read_back.rpt \
 		|| { tail -5 $(HANDOFF_FAULT)/read_back.log; echo "the read-back failed, but not on the truncated Liberty"; exit 1; }
 	@echo "the read-back failed the truncated Liberty, as it must"
+
+# The top's functional SDC with the clock at 900 ps must fail the read-back on its slack.
+HANDOFF_SLACK_FAULT := $(HANDOFF_DIR)/slack_fault
+handoff-read-back-slack-fault:
+	@rm -rf $(HANDOFF_SLACK_FAULT) && mkdir -p $(HANDOFF_SLACK_FAULT)/$(TOP)
+	@for file in $(HANDOFF_TOP_FILES); do test -s $$file || { echo "$$file is missing"; exit 1; }; \
+		ln -s $(abspath $(HANDOFF_TOP))/$$(basename $$file) $(HANDOFF_SLACK_FAULT)/$(TOP)/; done
+	@rm $(HANDOFF_SLACK_FAULT)/$(TOP)/$(TOP).func.sdc
+	@sed -E 's/^(create_clock .*-period )1041\.7[0-9]*/\1900/' $(HANDOFF_TOP)/$(TOP).func.sdc \
+		> $(HANDOFF_SLACK_FAULT)/$(TOP)/$(TOP).func.sdc
+	@grep -q -- '-period 900 ' $(HANDOFF_SLACK_FAULT)/$(TOP)/$(TOP).func.sdc \
+		|| { echo "no clock of 1041.7 ps to shorten in $(HANDOFF_TOP)/$(TOP).func.sdc"; exit 1; }
+	@if PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/handoff/read_back.py --bank $(HANDOFF_BANK) \
+		--top $(HANDOFF_SLACK_FAULT)/$(TOP) --top-def $(TOP_BUILD)/final.def --parts timing \
+		--report $(HANDOFF_SLACK_FAULT)/read_back.rpt --log-dir $(HANDOFF_SLACK_FAULT)/logs \
+		> $(HANDOFF_SLACK_FAULT)/read_back.log 2>&1; then \
+		echo "the read-back passed a functional SDC with a 900 ps clock"; exit 1; \
+	fi
+	@grep -E "^FAIL $(TOP) +slack func SS .*do not time clean" $(HANDOFF_SLACK_FAULT)/read_back.rpt \
+		|| { tail -5 $(HANDOFF_SLACK_FAULT)/read_back.log; echo "the read-back failed, but not on the slack"; exit 1; }
+	@echo "the read-back failed the 900 ps clock, as it must"

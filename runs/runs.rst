@@ -294,3 +294,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - 0 router markers
      - 44,476, 79.1%
      - :doc:`t6_top_route_fix`
+   * - H1
+     - 89a04ff and this record, on R6 and T6
+     - both
+     - hand-off views and read-back
+     - +16.4 (top ``func`` SDC at SS, after the change)
+     -
+     - +18.4 SS
+     -
+     -
+     -
+     - :doc:`h1_handoff_t6`

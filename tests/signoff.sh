@@ -32,6 +32,8 @@ step reset-bypass make prove-reset-bypass
 
 # HAND-OFF
 step handoff make handoff
+step handoff-fault make handoff-read-back-fault
+step handoff-slack-fault make handoff-read-back-slack-fault
 
 echo "wall time $SECONDS s"
 summary "sign-off suite"

@@ -200,9 +200,15 @@ def judge_timing(report, level, item, result, mode, blocks):
     text = (f"{values['instances'][0]} instances{blocks_text}, parasitics on every driver"
             + (f" (port {unloaded} drives nothing)" if unloaded else "") + f", clock {clocks}")
     report.check(not problems, level, item, "; ".join(problems) if problems else text)
-    if "slack" in values:
-        report.note(f"{mode} at SS: setup WNS {values['slack'][1]} ps, hold WNS {values['slack'][3]} ps "
-                    "(read back for information, not judged here)")
+    # The views are those of a signed-off layout, so they must time clean as handed off. The
+    # sign-off itself is not repeated here: only SS is read, and only the worst slack of each kind.
+    if "slack" not in values:
+        report.check(False, level, f"slack {mode} SS", "the session gave no slack line")
+        return
+    setup, hold = float(values["slack"][1]), float(values["slack"][3])
+    report.check(setup >= 0 and hold >= 0, level, f"slack {mode} SS",
+                 f"setup WNS {setup:.1f} ps, hold WNS {hold:.1f} ps"
+                 + ("" if setup >= 0 and hold >= 0 else ": the handed-off views do not time clean"))
 
 
 def main():
