@@ -370,3 +370,44 @@ at SS, and the nets at the four slew pins and the unbuffered port were read.
      - moderate
      - The flavour-swap and final stages read the SDC again after the parasitics.
      - A timing session on T5's final database with the SDC read before and after the SPEF.
+
+Review of the hand-off of runs R6 and T6
+----------------------------------------
+
+The read-back report of ``make handoff`` on R6 and T6, the written SDCs of both modes, and the
+route stage logs of R6 and of the clean run's bank (started at commit b479273) were read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-22
+     - The top's handed-off functional SDC read -6.0 ps of setup at SS where sign-off reads
+       +16.4 ps on the same layout. The hand-off wrote each mode's SDC from the final database
+       without its parasitics, so the register nearest the mean clock arrival, which the written
+       SDC names as the budgets' ``-reference_pin``, was another one than sign-off's (the cause
+       of LR-21, in the hand-off). The read-back printed the slack without judging it, so it
+       passed. The bank's functional SDC, copied from its views stage, names another register
+       too, though its slack reads the same.
+     - moderate
+     - ``flow/handoff/mode_sdc.tcl`` reads the SPEF before the SDC, and the bank's functional
+       SDC is written the same way. The read-back fails when a mode's worst setup or hold slack
+       at SS is negative.
+     - The second read-back of run H1 (+16.4 ps); the SDC written the old way fails it;
+       ``make handoff-read-back-slack-fault``.
+   * - LR-23
+     - The detailed router does not repeat itself at a fixed thread count. The clean run's bank
+       route stage logs the same lines as R6's up to the router's first pass and then 6,184
+       markers where R6 had 6,186 (both reached 0 on the fifth pass). The top's global route in
+       the clean run also differs from T5's (setup at SS -54.6 ps before repair against -54.1),
+       since its placement reads the bank's timing views. A clean run therefore gives a layout
+       of its own rather than a copy of R6 and T6.
+     - minor
+     - None in the flow; the release figures are those of the clean run, judged by its own
+       sign-off.
+     - The clean run's own sign-off, once it finishes.

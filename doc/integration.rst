@@ -11,8 +11,9 @@ and at 100 MHz in scan shift (``shift``). The ports and their protocol are in
 Each figure names the run that produced it. The bank is signed off with run R6, which rebuilt it
 from synthesis in an empty build folder and passed all 28 checks of its whole sign-off run. Every
 figure that its sign-off recorded is the same as in run R5.
-Run T5, on the bank views of R6, is the top's latest whole sign-off run, and the top is not signed
-off yet (see Limitations).
+The top is signed off with run T6, on the bank views of R6. T6 continued from run T5's routed
+layout with the ``route_fix`` stage, so figures of the stages up to routing are T5's and hold for
+T6 (see Limitations).
 
 Pins
 ----
@@ -230,24 +231,24 @@ The top meets these budgets in three ways:
      - Figure
      - Run
    * - setup at SS, bank views (sign-off)
-     - +7.0 ps, ``quad1_valid`` to a clock gate copy's enable (``_64555__split5/ENA``)
-     - T5
+     - +16.4 ps, ``quad1_valid`` to a clock gate copy's enable (``_64555__split5/ENA``)
+     - T6
    * - hold at FF, bank views (sign-off)
-     - +2.6 ps, ``u_crossbar.lane_data[332]`` to ``gen_station[1].u_lane1.q[68]``
-     - T5
+     - +2.5 ps, ``u_crossbar.lane_data[332]`` to ``gen_station[1].u_lane1.q[68]``
+     - T6
    * - setup at SS, flat timing
-     - +7.0 ps at the top, +1.9 ps inside every bank copy (paths inside the bank), in ``func``
-     - T5
+     - +16.4 ps at the top, +1.9 ps inside every bank copy (paths inside the bank), in ``func``
+     - T6
    * - hold at FF, flat timing
-     - +2.6 ps at the top, +7.2 ps inside every bank copy (paths inside the bank), both modes
-     - T5
+     - +2.5 ps at the top, +7.2 ps inside every bank copy (paths inside the bank), both modes
+     - T6
    * - before the input hold budget and the slew limit
      - Flat hold -2.5 ps at FF at 11 bank input registers on a 0 ps input hold budget (T2).
        Flat setup -31.6 ps at ``u_bank_ne``'s chain input from an edge of 495 ps (T3).
      - T2, T3
 
 Flat timing reads the netlists and extracted parasitics that sign-off writes for both levels,
-with the bank's SPEF read once for each copy, and every driver was annotated in run T5.
+with the bank's SPEF read once for each copy, and every driver was annotated in runs T5 and T6.
 
 The bank's own side of these budgets is met in run R6, with the figures of run R5. Its worst
 setup slack is +1.9 ps at SS (``l3_accumulated[42]`` to ``l4_partial_sum[61]`` of lane 1) and
@@ -301,10 +302,12 @@ The top's own ports have these budgets towards the chip.
      - not checked
      - 4,000 / 0
 
-In run T5's sign-off the worst setup path at SS starts at a quad port (the +7.0 ps above), and
-the worst hold path at SS ends at a quad entry register (+11.2 ps, ``quad1_data[184]`` to
-``u_quad_input1.entry_slots[546]``). The outputs keep +178.9 ps of setup at SS
-(``scan_out[1]``) and +28.2 ps of hold at FF (``scan_out[2]``).
+In run T6's sign-off the worst setup path at SS starts at a quad port (the +16.4 ps above), and
+the worst hold path at SS ends at a quad entry register's scan input (+18.4 ps,
+``gen_station[3].u_credit.q[0]`` to ``u_quad_input1.entry_slots[549]``). The outputs keep
++179.6 ps of setup at SS (``scan_out[1]``) and +27.8 ps of hold at FF (``scan_out[2]``). In
+run T5, before the ``route_fix`` stage and the flavour swap on sign-off's budgets, setup read
++7.0 ps at SS.
 
 ``rst_n`` is asynchronous in ``func`` and enters only the reset synchronizer, so it has a
 maximum delay and no hold check. In ``shift`` it is timed like the other inputs, except into
@@ -373,9 +376,9 @@ lanes. They clock those registers one buffer late, because the path into them fr
      - 250.3
      - T5, clock tree
    * - spine register mean, extracted
-     - 401.8
-     - 242.7
-     - T5, sign-off
+     - 402.1
+     - 242.9
+     - T6, sign-off
    * - bank register mean from its ``clk`` pin
      - 337.9
      - 188.5
@@ -395,10 +398,10 @@ lanes. They clock those registers one buffer late, because the path into them fr
      - Clock slew at TT (at most 60 ps)
      - Run
    * - top
-     - 96.2 ps
-     - 50.5 / 29.8 ps, worst at ``u_quad_input1.entry_pending[4]``
+     - 96.2 ps (T5)
+     - 51.0 / 29.8 ps, worst at ``u_quad_input1.entry_pending[3]``
      - 45.6 ps
-     - T5
+     - T6
    * - bank
      - 69.8 ps
      - 45.7 / 40.4 ps
@@ -521,7 +524,7 @@ mode is constrained.
 stands at the bank only so that the top and every bank share one test interface. In ``func``
 both ``scan_en`` and ``test_mode`` must be 0.
 
-The scan shift simulation passed on the final netlist of run T5 (``make scan-shift-top``, 8
+The scan shift simulation passed on the final netlists of runs T5 and T6 (``make scan-shift-top``, 8
 chains in 8,149 shift cycles), with no mismatch, no unknown after the fill and no SRAM enable at
 1 in any of the 24 macros. On the bank it passed on the final netlists of runs R5 and R6 (``make
 scan-shift-bank``, 4 chains in 2,662 shift cycles).
@@ -575,7 +578,7 @@ The 3% static drop a rail is shared between the levels, because their drops add.
      - 2.5%
      - 2.481% on VDD (17.4 mV, worst in ``u_bank_ne`` at (184.752, 207.216) um) and 1.464%
        on VSS (10.2 mV, in ``u_bank_se``), fed at the 250 and 224 points above
-     - T5
+     - T6
 
 .. list-table::
    :header-rows: 1
@@ -591,10 +594,10 @@ The 3% static drop a rail is shared between the levels, because their drops add.
    * - top in the workload at TT, sign-off
      - 227.8 mW, of which 212.8 mW are the four banks, each counted at the 53.2 mW of its own
        run, and the rest the top's cells (8.04 mW internal, 6.85 mW switching, 0.05 mW
-       leakage, 4.33 mW of it in the clock), run T5
+       leakage, 4.33 mW of it in the clock), run T5; T6's sign-off reads the same 227.8 mW
    * - idle against full load, standard cells of both levels
-     - 5.918 mW against 68.228 mW, 8.67% (at most 15%), at TT on the final netlists of runs
-       T5 and R6 with their extracted parasitics (``make idle-power POWER_STAGE=final``)
+     - 5.919 mW against 68.234 mW, 8.67% (at most 15%), at TT on the final netlists of runs
+       T6 and R6 with their extracted parasitics (``make idle-power POWER_STAGE=final``)
 
 Views
 -----
@@ -701,59 +704,24 @@ Limitations
   Icarus each stop at one lane and elaborate two (run R5).
 - ASAP7 has no LVS deck, so sign-off's LVS traces the GDS's metal and vias to the cells' pins
   and extracts no device, and at the top it traces the bank copies to their pins only. The DRC
-  deck ran on 129 of the top's 644 windows (run T5) and on 36 of the bank's 104 (run R6).
-- The bank is signed off (run R6, 28 checks passed). The top is not. Its sign-off run T5 ended
-  with ``SIGNOFF FAIL mielec_rop (not signed off): 24 passed; failed: rtl, routing, drc, lvs;
-  open: electrical``. The rtl, routing, drc and lvs checks failed only because their pending
-  rows found nothing left to fail, and those rows are removed, so the electrical check is the
-  one that stays open.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 14 56 16
-
-   * - Level
-     - Check
-     - Figure and cause
-     - Run
-   * - top
-     - electrical, slew
-     - 4 pins over the 0.32 ns slew limit at SS in both modes, the worst 0.3397 ns at
-       ``_37746_/B`` and then 0.327 ns at ``_59292_/A``. They lie on two nets, each driven by a
-       scan flop's QN (``gen_station[0].u_response.q[5]`` and ``u_crossbar.lane_data[589]``,
-       ``SDFHx1`` in LVT with no faster flavour) with its functional load about 100 um away,
-       so the flavour swap after routing cannot mend them.
-     - T5
-   * - top
-     - electrical, port buffers
-     - ``quad1_data[184]`` meets two entry registers (``u_quad_input1.entry_slots[182]`` and
-       ``[546]``) with no buffer between. The tree stage takes the quad input buffers out, and
-       hold repair put no buffer back on this port because its hold was met without one.
-     - T5
-
-The flow now has a ``route_fix`` stage (``flow/top/eco_route.tcl``) between the route stage and
-the flavour swap of the ``eco`` stage, which reads its database. On the routed layout it puts a
-``BUFx4_ASAP7_75t_L`` beside the driver of every net over the slew limit at SS and a
-``BUFx2_ASAP7_75t_R`` at every input port whose net reaches anything but a buffer. Only the new
-cells are placed, with every other cell locked, and only the nets on them are routed again. Run
-T5's layout and its sign-off came before the stage, and no sign-off run has judged it yet.
-
-Two further points are open at the top and are not sign-off misses:
-
+  deck ran on 129 of the top's 644 windows (runs T5 and T6) and on 36 of the bank's 104 (run R6).
+- Both levels are signed off: the bank with ``SIGNOFF PASS rop_bank: 28 passed`` (run R6) and
+  the top with ``SIGNOFF PASS mielec_rop: 29 passed; not applicable: frozen, antenna, rebuilt,
+  faults, record`` (run T6), and ``signoff/pending`` is empty. T6 continued from T5's routed
+  layout: the ``route_fix`` stage (``flow/top/eco_route.tcl``) put a ``BUFx4_ASAP7_75t_L`` beside
+  the drivers of T5's two nets over the slew limit and a ``BUFx2_ASAP7_75t_R`` at its two input
+  ports that met logic unbuffered, and routed the layout again to 0 markers. Its sign-off reads
+  setup +16.4 ps at SS, hold +2.5 ps at FF and a static drop of 2.48% on VDD, and the electrical
+  check, T5's one miss, passes.
+- The release asks for one ``make signoff`` from a clean checkout. Such a run was started at
+  commit b479273 and had not finished when these notes were written, so the figures here are
+  those of runs R6 and T6, which were built stage by stage in one working checkout. The
+  detailed router does not repeat itself exactly at a fixed thread count: the clean run's bank,
+  whose route stage log matches R6's line for line up to the router's first pass (the tree
+  stage's database is byte-identical), read 6,184 markers after that pass where R6 read 6,186, so
+  a clean run gives a layout of its own.
 - About 1,420 hold buffers sit at the quad inputs just south of the pin band, because the input
   budget counts from a reference register's early clock path while the entry registers capture
   on their late one (see Clock, and LR-18 in :doc:`design_review`). It is not fixed, since a
   lead of the entry registers large enough to cover it would exceed the port register skew
   limit.
-- The final stage's own timing of run T5 reads hold -7.3 ps at SS and -0.9 ps at FF at two quad
-  input registers (``quad1_data[184]`` to ``u_quad_input1.entry_slots[182]``, ``quad0_data[368]``
-  to ``u_quad_input0.entry_type[0]``), and setup +15.0 ps at SS. Sign-off's timing and flat
-  timing read hold +11.2 ps at SS and +2.6 ps at FF and setup +7.0 ps at SS on the same
-  layout. The item is not in ``signoff/pending``, because sign-off's timing passes.
-
-In run T5's sign-off the top's setup and hold, clock slew and port register skew, equivalence
-with the RTL and the synthesized netlist, every bench run on the final netlist, mutants, power and
-static drop pass, and flat timing of the top with its four bank copies passes in both modes at SS
-and FF. ``make handoff`` has not been run on runs R6 and T5, and one ``make signoff`` from a
-clean checkout has not been run at all. Runs R6 and T5 were built stage by stage from committed
-files in one working checkout whose build folder started empty.

@@ -110,9 +110,14 @@ netlist is byte-identical after it.
 
 `signoff/pending` is empty: nothing fails at either level's sign-off.
 
-- One `make signoff` from a clean checkout, and with it release 1.0, has not been run. On this
-  machine the top alone takes about five hours to GDS, most of it in the detailed router.
-- `make handoff` with its read-back last ran on runs R5 and T4.
+- One `make signoff` from a clean checkout, and with it release 1.0, has not finished. One was
+  started at commit b479273 in a fresh clone with an empty build folder; its bank passed the
+  suite's first step in 6,005 s, and its top was in the detailed router when this was written.
+  On this machine the top alone takes about five hours to GDS, most of it in the detailed router.
+- `make handoff` and its read-back pass on runs R6 and T6 (run H1). Each mode's SDC is now
+  written on the extracted parasitics, so that its budget reference is sign-off's: written
+  without them, the top's functional SDC read -6.0 ps of setup at SS (design review, LR-22).
+  The read-back now fails on a negative slack at SS in either mode.
 - About 1,420 hold buffers sit at the quad inputs, because the input budget counts from a
   reference register's early clock path while the entry registers capture on their late one
   (design review, LR-18).
@@ -127,6 +132,10 @@ behind the shift mode's hold exception run in CI (pass, run C6); the probe bench
 one-minus-alpha enumeration pass, the enumeration in CI.
 
 ## Known weaknesses
+
+- The detailed router does not repeat itself exactly at a fixed thread count (design review,
+  LR-23): a clean run gives a layout of its own, not a copy of R6 and T6, and must be judged by
+  its own sign-off.
 
 - Mutants survive at both levels. The top catches 27 of 30 and 19 of 20 in control logic, the
   bank 29 of 30 and 18 of 20 in control logic. None of the survivors shows at the ports in any
