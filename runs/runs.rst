@@ -305,3 +305,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      -
      - :doc:`h1_handoff_t6`
+   * - C7
+     - 1f48069
+     - both
+     - ``make check``, 19 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`c7_clean_checkout`
