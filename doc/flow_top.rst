@@ -146,8 +146,9 @@ Results
 -------
 
 These figures come from run T6 (run record "T6: buffers on T5's routed layout for the electrical
-misses"), on the bank views of run R6. Every stage up to the detailed router is run T5's; T6 adds the ``route_fix`` stage on T5's
-routed layout. Where a figure is sign-off's reading, the table says so.
+misses"), on the bank views of run R6. Every stage up to the detailed router is run T5's; T6
+adds the ``route_fix`` stage on T5's routed layout. Where a figure is sign-off's reading, the
+table says so.
 
 ============================== ===========================
 item                           result
