@@ -319,11 +319,11 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
    * - S1
      - b479273, clean clone
      - both
-     - in progress: bank to views (same figures as R6); top in the detailed router
+     - in progress: bank to views (same figures as R6); top routed, route_fix not run
      - +19.1 (top, global route after repair)
      - 0
      - +16.0 FF (top, global route)
      -
-     - 84 router markers after pass 8 (top)
+     - 5 router markers after 14 passes (top)
      -
      - :doc:`s1_clean_signoff`

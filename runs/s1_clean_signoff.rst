@@ -39,12 +39,15 @@ The synthesized netlist and the floorplan database are byte-identical to T5's; p
 reads the bank's timing views, is not. The detailed router started at 13:03::
 
     markers by pass: 34,317 (26 min), 14,219 (41 min), 13,573 (44 min), 2,757, 852, 340, 162,
-                     84 (pass 8, at 16:06), ...
+                     84, 74, 64, 36, 15, 6, 5 (route 13,863 s)
+    router violations                 5
     T5 for comparison: 32,592 (37 min), 12,194 (50 min), 11,112 (37 min), 1,897, 361, 117, 47,
                      24, ..., 0 on pass 13
 
-The router converges more slowly than T5's did; the stage stops after 14 passes, and the
-``route_fix`` stage that follows takes the whole layout again.
+The router converged more slowly than T5's did and stopped after its 14 passes with 5 markers
+(``route.odb`` was written at 16:55). The ``route_fix`` stage that follows takes the whole
+layout again from its global routes and runs the router until it reports no marker; it had
+just started when the session ended, and is redone when the run is continued.
 
-Not reached in this session: the rest of the detailed route, ``route_fix``, the flavour swap,
+Not reached in this session: ``route_fix``, the flavour swap,
 the final stage, both sign-off runs, the own checks and the hand-off.

@@ -112,7 +112,8 @@ netlist is byte-identical after it.
 
 - One `make signoff` from a clean checkout, and with it release 1.0, has not finished. One was
   started at commit b479273 in a fresh clone with an empty build folder; its bank passed the
-  suite's first step in 6,005 s, and its top was in the detailed router when this was written.
+  suite's first step in 6,005 s, and its top's route stage ended with 5 router markers after its
+  14 passes; `route_fix`, which routes the whole layout again, had not run when this was written.
   On this machine the top alone takes about five hours to GDS, most of it in the detailed router.
 - `make handoff` and its read-back pass on runs R6 and T6 (run H1). Each mode's SDC is now
   written on the extracted parasitics, so that its budget reference is sign-off's: written
