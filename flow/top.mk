@@ -224,18 +224,21 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 
 # Buffers on the routed layout where a flavour swap cannot serve, and routing of their nets. The
 # detailed router can stop on a pin without an access point on nets that were not touched; the
-# nets of the pins that its log names are then routed again too, at most three attempts. The list
-# starts empty each time the stage runs, so that no pin of an earlier layout or run is carried.
+# nets of the pins that its log names are then routed again too, at most three attempts, and the
+# log of each failed attempt is kept. The list starts empty each time the stage runs, so that no
+# pin of an earlier layout or run is carried. The stage clears the stored pin access first (see
+# flow/top/eco_route.tcl, section PIN ACCESS AFRESH).
 $(TOP_BUILD)/route_fix.odb: $(TOP_BUILD)/route_fix.stamp
 	$(call top_stage,route_extract,$(TOP_AFTER_ENV) EXTRACT_ODB=route.odb EXTRACT_SPEF=route_extracted.spef \
 		$(TOP_OPENROAD) flow/top/eco_extract.tcl)
-	@rm -f $(TOP_BUILD)/route_fix_access.txt $(TOP_BUILD)/route_fix.log
+	@rm -f $(TOP_BUILD)/route_fix_access.txt $(TOP_BUILD)/route_fix.log $(TOP_BUILD)/route_fix_attempt*.log
 	@for attempt in 1 2 3; do \
 		grep -o 'DRT-1231\] Pin [^ ]*' $(TOP_BUILD)/route_fix.log 2>/dev/null | sed 's/.* Pin //' \
 			>> $(TOP_BUILD)/route_fix_access.txt; \
 		start=$$(date +%s); \
 		$(TOP_ENV) $(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/eco_route.tcl > $(TOP_BUILD)/route_fix.log 2>&1 \
 			&& { echo "route_fix $$(( $$(date +%s) - start )) s, attempt $$attempt" | tee $(TOP_BUILD)/route_fix.runtime; break; }; \
+		cp $(TOP_BUILD)/route_fix.log $(TOP_BUILD)/route_fix_attempt$$attempt.log; \
 		grep -q 'DRT-1231' $(TOP_BUILD)/route_fix.log && [ $$attempt -lt 3 ] || { tail -30 $(TOP_BUILD)/route_fix.log; exit 1; }; \
 		echo "route_fix attempt $$attempt stopped on a pin without access point, again with its net"; \
 	done
