@@ -317,9 +317,9 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      - :doc:`c7_clean_checkout`
    * - S1
-     - b479273, clean clone
+     - b479273, clean clone; continued at 64798c8 and 48acf5d
      - both
-     - in progress: bank to views (same figures as R6); top routed, route_fix not run
+     - in progress: bank signed off (SIGNOFF PASS, also with --release); top routed, route_fix stopped three times on DRT-1231, continued
      - +19.1 (top, global route after repair)
      - 0
      - +16.0 FF (top, global route)

@@ -23,6 +23,17 @@ are byte-identical to R6's. The route stage's log matches R6's line for line up 
 detailed router's first pass, which ended at 6,184 markers where R6's ended at 6,186, so the
 layout is not a copy of R6's (design review, LR-23), and the bank's timing views differ.
 
+The bank's layout was then judged with the release bars, beside the top's stages, in a folder
+of its own (``signoff run signoff/rop_bank.toml --release -j 6``, 981 s)::
+
+    SIGNOFF PASS rop_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+    faults
+
+The lock check has nothing to compare in the clone's folder; ``signoff lock`` in the working
+checkout passes (0 of 2 locked files missing or changed). The mutants check lists the bank's
+three survivors known from R6 (the rounding constant, and the two terms of the root gate's
+enable; see the README's known weaknesses).
+
 Top
 ---
 
@@ -47,7 +58,53 @@ reads the bank's timing views, is not. The detailed router started at 13:03::
 The router converged more slowly than T5's did and stopped after its 14 passes with 5 markers
 (``route.odb`` was written at 16:55). The ``route_fix`` stage that follows takes the whole
 layout again from its global routes and runs the router until it reports no marker; it had
-just started when the session ended, and is redone when the run is continued.
+just started when the session ended.
 
-Not reached in this session: ``route_fix``, the flavour swap,
-the final stage, both sign-off runs, the own checks and the hand-off.
+Second invocation: ``route_fix`` stops three times
+--------------------------------------------------
+
+``make signoff`` was started again at 17:29 UTC in the same clone, after a fast-forward to commit
+64798c8 (changes to the hand-off, the suite's later steps, the ``route_fix`` recipe's start and
+documents; no input of a finished stage). The bank's step was up to date (4 s). The top's
+``route_fix`` stage found one net over the slew limit at SS (``net4549``, driven by the placement
+buffer ``place4550``, 31 loads) and one input port without a buffer (``test_mode``), and added a
+buffer to each. Its detailed router then stopped three times on DRT-1231, a pin without an access
+point, on scan pins of flops that no change touched::
+
+    attempt 1  17:31 to about 18:47   first pass 912 markers; stopped in a later pass
+    attempt 2  about 18:47 to 18:51   stopped early
+    attempt 3  18:51 to 19:50         passes 938, 812; stopped at the start of the third pass:
+      [ERROR DRT-1231] Pin u_normalizer_odd.gen_color\[2\].u_div.triple_3\[3\]$_DFF_P_/SI does not have access point
+
+    pins listed for routing again after attempts 1 and 2:
+      u_normalizer_even.gen_color\[1\].u_div.triple_3\[6\]$_DFF_P_/SE
+      u_normalizer_odd.alpha_q\[6\]$_SDFF_PP0_/SI
+      gen_station\[0\].u_lane0.q\[72\]$_DFF_P_/SE
+
+The logs of attempts 1 and 2 were overwritten by the next attempt (the recipe now keeps each
+one); the lines above are from the suite's log, the access list and the third attempt's log.
+None of the flops lies near a new buffer (the two buffers are at 98.1, 229.5 um and 83.2,
+1.4 um; the flops at 91.5, 63.5; 116.3, 64.8 and 136.6, 263.0 um), and each failing pin has a
+stored preferred access point in ``route.odb``. The step ``top`` of the suite failed on it.
+
+The suite went on to its next step: ``make signoff-bank`` gave, on S1's bank::
+
+    SIGNOFF PASS rop_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+    faults, record
+    setup +1.9 ps, hold +7.2 ps (the figures of R6), power 53.2 mW
+
+Its step ``signoff-top`` started ``route_fix`` again; the suite was stopped there, at 20:11.
+
+Counting T6, five of six attempts of ``route_fix`` have stopped on DRT-1231, while no route
+stage, at either level, has. The difference: on a routed database the router reuses the access
+points that the route stage stored, and runs no pin access (its log has no ``Start pin access``),
+while the route stage computes them on the placement that it routes. Clearing the stored access
+points in a scratch session on S1's ``route.odb`` made the router run its pin access again.
+From commit 48acf5d the stage clears them before the router, and keeps each failed attempt's
+log. This is a cure by reasoning on the evidence above, not a proven cause.
+
+Third invocation
+----------------
+
+``make signoff`` was started again at 20:12 UTC in the same clone at commit 48acf5d. The bank's
+step was up to date (3 s); the top goes on at ``route_fix``, whose stamp changed.
