@@ -411,3 +411,34 @@ route stage logs of R6 and of the clean run's bank (started at commit b479273) w
      - None in the flow; the release figures are those of the clean run, judged by its own
        sign-off.
      - The clean run's own sign-off, once it finishes.
+
+Review of the clean run's ``route_fix`` stops
+---------------------------------------------
+
+The suite's log of the clean run's second invocation, the access list and third attempt log of
+its ``route_fix`` stage, run T6's record, the route stage logs of both levels, and the stored
+access points of the failing pins in the clean run's ``route.odb`` were read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-24
+     - The top's ``route_fix`` stage stopped three times in the clean run on DRT-1231 (a pin
+       without access point), each time on the scan pin of a flop that no change touched, and
+       once in run T6: five of six attempts. The stage's retry, which routes the named pins'
+       nets again, did not cure it, since each attempt stopped on other pins. No route stage
+       has stopped so. On a routed database the router reuses the access points that the
+       route stage stored and runs no pin access of its own; the failing pins each had a stored
+       preferred access point.
+     - major (the release run cannot reach GDS)
+     - ``flow/top/eco_route.tcl`` clears the stored pin access of every cell pin before the
+       router, which then computes it afresh (its log shows ``Start pin access``), and the
+       recipe keeps the log of each failed attempt. The cause inside the router is not known;
+       the fix rests on the difference between the stages that stopped and those that did not.
+     - The clean run's third invocation (one run; a single pass does not prove the cure).
