@@ -437,8 +437,13 @@ access points of the failing pins in the clean run's ``route.odb`` were read.
        route stage stored and runs no pin access of its own; the failing pins each had a stored
        preferred access point.
      - major (the release run cannot reach GDS)
-     - ``flow/top/eco_route.tcl`` clears the stored pin access of every cell pin before the
-       router, which then computes it afresh (its log shows ``Start pin access``), and the
-       recipe keeps the log of each failed attempt. The cause inside the router is not known;
-       the fix rests on the difference between the stages that stopped and those that did not.
-     - The clean run's third invocation (one run; a single pass does not prove the cure).
+     - First, ``flow/top/eco_route.tcl`` cleared the stored pin access before the router, which
+       then computed it afresh (its log shows ``Start pin access``); the clean run's third
+       invocation then stopped on the same pins as its second: ``triple_3[6]/SE`` of
+       ``gen_color[1]`` in the first attempt, ``alpha_q[6]/SI`` and ``gen_station[0]``'s
+       ``q[72]/SE`` in the second. That change was taken out again. The stops repeat for the
+       same list of rerouted nets, so the recipe now keeps the log of each failed attempt beside
+       the routed database, routes again the nets of every pin that those logs name, in later
+       invocations too, and fails when an attempt names no new pin or after six attempts. The
+       cause inside the router is not known.
+     - The clean run's fourth invocation.

@@ -103,8 +103,25 @@ points in a scratch session on S1's ``route.odb`` made the router run its pin ac
 From commit 48acf5d the stage clears them before the router, and keeps each failed attempt's
 log. This is a cure by reasoning on the evidence above, not a proven cause.
 
-Third invocation
-----------------
+Third invocation: the same stops with pin access afresh
+-------------------------------------------------------
 
 ``make signoff`` was started again at 20:12 UTC in the same clone at commit 48acf5d. The bank's
-step was up to date (3 s); the top goes on at ``route_fix``, whose stamp changed.
+step was up to date (3 s). The top's ``route_fix`` cleared the stored access points, and its
+router ran its own pin access (``#stdCellPinNoAp = 0``), then stopped as in the second
+invocation::
+
+    attempt 1  20:13 to about 20:26   stopped in the first pass (30%, 302 markers):
+      [ERROR DRT-1231] Pin u_normalizer_even.gen_color\[1\].u_div.triple_3\[6\]$_DFF_P_/SE does not have access point
+    attempt 2  about 20:27 to 21:31   passes 912, 812; stopped in the third:
+      [ERROR DRT-1231] Pin u_normalizer_odd.alpha_q\[6\]$_SDFF_PP0_/SI does not have access point
+      [ERROR DRT-1231] Pin gen_station\[0\].u_lane0.q\[72\]$_DFF_P_/SE does not have access point
+    attempt 3  from 21:31, with the three pins' nets routed again
+
+The pins are the same as the second invocation's, attempt by attempt, so the stops repeat for
+the same list of rerouted nets, and fresh pin access does not cure them (design review, LR-24).
+In a scratch session on S1's ``route.odb``, the incremental global route changed the guides of no
+net but the two that got a buffer, so changed guides are not the cause either. From commit
+(the next one) the pin access is no longer cleared, and the recipe keeps the logs of failed
+attempts beside the routed database, so that an invocation goes on with every pin that earlier
+attempts named, up to six attempts, failing when an attempt names no new pin.

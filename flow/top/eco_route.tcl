@@ -130,8 +130,10 @@ foreach inst $new_insts {
   }
 }
 # The router stopped its third pass with DRT-1231 (a pin without an access point) on three scan
-# pins of untouched flops (run T6's first start). The make recipe then lists the pins that its log
-# names, and their nets are routed again as well.
+# pins of untouched flops (run T6's first start). The make recipe then lists the pins that the logs
+# of failed attempts name, and their nets are routed again as well. Clearing the stored pin access
+# before the router, so that it computed pin access afresh, changed nothing: it stopped on the same
+# pins (run S1).
 set access_pins 0
 if {[file exists $out/route_fix_access.txt]} {
   set file [open $out/route_fix_access.txt]
@@ -155,38 +157,6 @@ puts $report [format "%-32s %6d" "buffers added" [llength $new_insts]]
 puts $report [format "%-32s %6d" "nets routed again" [dict size $nets]]
 flush $report
 global_route -end_incremental -congestion_report_file $out/route_fix_congestion.rpt
-
-# PIN ACCESS AFRESH
-# On a routed database the router reuses the access points that the route stage stored, and runs
-# no pin access of its own. Every stop on DRT-1231 (a pin without access point) came in this stage
-# that way: five of six attempts in runs T6 and S1, each on the scan pin of a flop that no change
-# touched and that has a stored preferred access point. The route stages, whose router computes
-# pin access on the placement that it routes, never stopped so. The stored access points of every
-# cell pin are cleared here, so that the router computes pin access afresh (about 3 minutes).
-set access_indices [dict create]
-foreach inst [$block getInsts] {
-  dict set access_indices [$inst getPinAccessIdx] 1
-}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        foreach index [dict keys $access_indices] { $mpin clearPinAccess $index }
-      }
-    }
-  }
-}
-set stored_access 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[llength [$iterm getPrefAccessPoints]]} { incr stored_access }
-  }
-}
-if {$stored_access} {
-  error "pin access: $stored_access cell pins still hold a stored access point"
-}
-puts $report [format "%-32s %6d" "pin access sets cleared" [dict size $access_indices]]
-flush $report
 
 detailed_route -output_drc $out/route_fix_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
 set markers 0
