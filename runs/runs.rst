@@ -316,6 +316,17 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      -
      - :doc:`c7_clean_checkout`
+   * - C8
+     - 81a00e5
+     - both
+     - ``make check``, 19 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`c8_clean_checkout`
    * - S1
      - b479273, clean clone; continued at 64798c8 and 48acf5d
      - both

@@ -122,6 +122,6 @@ The pins are the same as the second invocation's, attempt by attempt, so the sto
 the same list of rerouted nets, and fresh pin access does not cure them (design review, LR-24).
 In a scratch session on S1's ``route.odb``, the incremental global route changed the guides of no
 net but the two that got a buffer, so changed guides are not the cause either. From commit
-(the next one) the pin access is no longer cleared, and the recipe keeps the logs of failed
+81a00e5 the pin access is no longer cleared, and the recipe keeps the logs of failed
 attempts beside the routed database, so that an invocation goes on with every pin that earlier
 attempts named, up to six attempts, failing when an attempt names no new pin.

@@ -110,11 +110,16 @@ netlist is byte-identical after it.
 
 `signoff/pending` is empty: nothing fails at either level's sign-off.
 
-- One `make signoff` from a clean checkout, and with it release 1.0, has not finished. One was
-  started at commit b479273 in a fresh clone with an empty build folder; its bank passed the
-  suite's first step in 6,005 s, and its top's route stage ended with 5 router markers after its
-  14 passes; `route_fix`, which routes the whole layout again, had not run when this was written.
-  On this machine the top alone takes about five hours to GDS, most of it in the detailed router.
+- One `make signoff` from a clean checkout, and with it release 1.0, has not finished (run S1,
+  `runs/s1_clean_signoff.rst`). It was started at commit b479273 in a fresh clone with an empty
+  build folder and continued in the same folder at later commits. Its bank passes sign-off, with
+  the release bars too (`SIGNOFF PASS rop_bank: 28 passed`). Its top is routed (5 router markers
+  left after the route stage's 14 passes), and the `route_fix` stage, which buffers one slew net
+  and the `test_mode` port and routes the layout again, has stopped in six attempts on DRT-1231,
+  a pin without an access point, on scan pins of flops that no change touched (design review,
+  LR-24). The stops repeat for the same list of rerouted nets; the stage now reroutes the nets of
+  every pin that earlier attempts named. On this machine the top alone takes about five hours to
+  GDS, most of it in the detailed router.
 - `make handoff` and its read-back pass on runs R6 and T6 (run H1). Each mode's SDC is now
   written on the extracted parasitics, so that its budget reference is sign-off's: written
   without them, the top's functional SDC read -6.0 ps of setup at SS (design review, LR-22).
