@@ -116,7 +116,9 @@ invocation::
     attempt 2  about 20:27 to 21:31   passes 912, 812; stopped in the third:
       [ERROR DRT-1231] Pin u_normalizer_odd.alpha_q\[6\]$_SDFF_PP0_/SI does not have access point
       [ERROR DRT-1231] Pin gen_station\[0\].u_lane0.q\[72\]$_DFF_P_/SE does not have access point
-    attempt 3  from 21:31, with the three pins' nets routed again
+    attempt 3  21:31 to 22:35, with the three pins' nets routed again; passes 938, 812;
+               stopped in the third, as in the second invocation:
+      [ERROR DRT-1231] Pin u_normalizer_odd.gen_color\[2\].u_div.triple_3\[3\]$_DFF_P_/SI does not have access point
 
 The pins are the same as the second invocation's, attempt by attempt, so the stops repeat for
 the same list of rerouted nets, and fresh pin access does not cure them (design review, LR-24).
@@ -125,3 +127,14 @@ net but the two that got a buffer, so changed guides are not the cause either. F
 81a00e5 the pin access is no longer cleared, and the recipe keeps the logs of failed
 attempts beside the routed database, so that an invocation goes on with every pin that earlier
 attempts named, up to six attempts, failing when an attempt names no new pin.
+
+The suite went on to ``make signoff-bank`` and was stopped there at 22:36, since its next step
+would have started ``route_fix`` again with the old recipe.
+
+Fourth invocation
+-----------------
+
+``make signoff`` was started again at 22:35 UTC in the same clone at commit 749371d (the recipe
+of 81a00e5; the other changes are records). The bank's step was up to date (4 s). The top's
+``route_fix`` read the three kept attempt logs and routes the nets of all four pins again in its
+first attempt.
