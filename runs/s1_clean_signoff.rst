@@ -138,3 +138,12 @@ Fourth invocation
 of 81a00e5; the other changes are records). The bank's step was up to date (4 s). The top's
 ``route_fix`` read the three kept attempt logs and routes the nets of all four pins again in its
 first attempt.
+
+Its first attempt (22:38 to about 23:50; passes 941, 811) stopped at the start of the third pass
+on a fifth pin, and the second attempt started with the five pins' nets::
+
+    [ERROR DRT-1231] Pin gen_station\[3\].u_lane1.q\[10\]$_DFF_P_/SE does not have access point
+    route_fix attempt 1 stopped on 1 new pins without access point, again with their nets
+
+So far each rerouted list has moved the stop to other scan pins rather than ending it; whether
+the list converges is not yet known.

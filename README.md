@@ -115,10 +115,11 @@ netlist is byte-identical after it.
   build folder and continued in the same folder at later commits. Its bank passes sign-off, with
   the release bars too (`SIGNOFF PASS rop_bank: 28 passed`). Its top is routed (5 router markers
   left after the route stage's 14 passes), and the `route_fix` stage, which buffers one slew net
-  and the `test_mode` port and routes the layout again, has stopped in six attempts (three in each of two invocations) on DRT-1231,
+  and the `test_mode` port and routes the layout again, has stopped in seven attempts (three in each of two invocations, one in a fourth) on DRT-1231,
   a pin without an access point, on scan pins of flops that no change touched (design review,
   LR-24). The stops repeat for the same list of rerouted nets; the stage now reroutes the nets of
-  every pin that earlier attempts named, and a fourth invocation runs it so. On this machine the top alone takes about five hours to
+  every pin that earlier attempts named, and a fourth invocation runs it so (five pins after its
+  first attempt). On this machine the top alone takes about five hours to
   GDS, most of it in the detailed router.
 - `make handoff` and its read-back pass on runs R6 and T6 (run H1). Each mode's SDC is now
   written on the extracted parasitics, so that its budget reference is sign-off's: written
