@@ -147,3 +147,11 @@ on a fifth pin, and the second attempt started with the five pins' nets::
 
 So far each rerouted list has moved the stop to other scan pins rather than ending it; whether
 the list converges is not yet known.
+
+The second attempt got past the third pass, where the earlier attempts had stopped. At 01:06 UTC
+it was in its fifth pass::
+
+    markers by pass: 957, 811, 801, 25, (fifth pass running, 17 at half way)
+
+This record ends there; the stage, and the suite after it, were still running when the session
+ended.
