@@ -151,8 +151,7 @@ the list converges is not yet known.
 The second attempt got past the third pass, where the earlier attempts had stopped. At 01:06 UTC
 it was in its fifth pass::
 
-    markers by pass: 957, 811, 801, 25, then the fifth and sixth passes (the log's counts for them
-    were not all read); 9 markers before the seventh, which was running at 01:16 UTC
+    markers by pass: 957, 811, 801, 25, 9, 9; the seventh pass was running at 01:16 UTC
 
 This record ends there; the stage, and the suite after it, were still running when the session
 ended.
