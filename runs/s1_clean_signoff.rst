@@ -153,5 +153,14 @@ it was in its fifth pass::
 
     markers by pass: 957, 811, 801, 25, 9, 9; the seventh pass was running at 01:16 UTC
 
-This record ends there; the stage, and the suite after it, were still running when the session
-ended.
+The session ended during the seventh pass (its log's last line, at 01:18 UTC, reads 60 % done
+with 9 violations), and the stop ended the suite. The attempt left no log of its own, since only a
+failed attempt keeps one, so the fifth invocation starts again from the same five pins.
+
+Fifth invocation
+----------------
+
+``make signoff`` was started again at 01:52 UTC 12-25 in the same clone, fast-forwarded to commit
+6bcc3b8 (records only since 749371d, so no stage input changed). The bank's step was up to date
+(5 s). The top extracts the routed database again and then runs ``route_fix`` with the five pins'
+nets routed again from its first attempt.
