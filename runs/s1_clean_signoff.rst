@@ -164,3 +164,24 @@ Fifth invocation
 6bcc3b8 (records only since 749371d, so no stage input changed). The bank's step was up to date
 (5 s). The top extracts the routed database again and then runs ``route_fix`` with the five pins'
 nets routed again from its first attempt.
+
+The attempt ended with no marker, and no pin without access point, at 03:30 UTC::
+
+    route_extract 60 s
+    markers by pass: 957, 811, 801, 25, 9, 9, 0 (the same counts as the fourth invocation's
+                     second attempt, pass for pass, with the same five pins' nets)
+    route_fix 5505 s, attempt 1, pins rerouted for access: 5
+    nets over the slew limit (SS) 1 (net4549), input ports without a buffer 1 (test_mode)
+    buffers added 2, nets routed again 9, router violations 0
+
+The ECO stage and the final stage followed::
+
+    eco 211 s, on the extracted routes:  setup SS -35.2 ps (TNS -374.8 ps), hold SS +14.3 ps,
+                                         hold FF +11.3 ps
+      pass 0: 78 paths under 10 ps, 546 cells swapped, slack 17.8 ps at SS; 0 swaps taken back
+    final 265 s:   setup SS +17.8 ps, hold SS +14.4 ps, setup FF +228.9 ps, hold FF +10.0 ps
+                   47,020 standard cells (taps aside), 79.5% utilization, SLVT 1.2%
+
+    --- top passed in 6087 s
+
+The suite went on to the bank's sign-off at 03:33 UTC.
