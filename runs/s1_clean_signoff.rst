@@ -185,3 +185,41 @@ The ECO stage and the final stage followed::
     --- top passed in 6087 s
 
 The suite went on to the bank's sign-off at 03:33 UTC.
+
+Sign-off
+--------
+
+``make signoff-bank SIGNOFF_FLAGS=--record`` passed again (1,295 s) on the same bank layout::
+
+    SIGNOFF PASS rop_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+    faults, record
+    setup +1.862 ps, hold +7.199 ps, 53.205 mW, 10,358 um2, 18,943 synthesized cells
+
+``make signoff-top SIGNOFF_FLAGS="--record -j 12"`` passed (3,220 s; the drc check is the last,
+at 3,198 s)::
+
+    SIGNOFF PASS mielec_rop: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults,
+    record
+    setup SS +17.847 ps, hold FF +9.997 ps (hold SS +14.359 ps), setup FF +227.253 ps
+    router violations 0, DRC violations 0 (129 of 644 windows), LVS traced clean
+    IR drop 2.48% (17.37 mV), power 228.4 mW (212.8 mW of it in the macros), clock slew 38.1 ps,
+    clock skew 85.7 ps, 47,020 placed cells, 79.5% utilization, cell area 6,654.9 um2
+    lines 100%, branches 99.7%, mutants 90% (control 95%), 107,224 cells at all levels
+
+With ``--record``, both runs wrote their figures to the clone's ``runs/signoff.csv`` and the
+record check was not applicable. The commit that follows this record takes that file.
+
+The release bars were run beside the suite, each level in a folder of its own. The bank's
+(``--release -j 6``, on the second invocation's bank, which is the same layout) passed with 28
+checks. The top's first run with ``--release -j 6`` started at 03:33, before the suite's
+``signoff-top`` had written its record, so it compared with T6's figures and failed on that
+alone::
+
+    FAIL  record       26 of 27 items passed, 0 s
+            fail cell_area_um2: 6654.9, recorded as 6468.4 (within 129)
+    SIGNOFF FAIL mielec_rop (not signed off): 28 passed; failed: record; not applicable: lock,
+    frozen, antenna, rebuilt, faults
+
+S1's top has 2.9% more cell area than T6's: its placement read the bank views of S1, whose
+layout is not a copy of R6's (LR-23), and its ECO swapped 546 cells. The top's release run was
+started again at 04:58, after the record was written.
