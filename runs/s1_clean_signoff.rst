@@ -223,3 +223,20 @@ alone::
 S1's top has 2.9% more cell area than T6's: its placement read the bank views of S1, whose
 layout is not a copy of R6's (LR-23), and its ECO swapped 546 cells. The top's release run was
 started again at 04:58, after the record was written.
+
+Layout pictures
+---------------
+
+The final stages of S1 wrote the layout pictures, committed as ``s1_top_gds.png`` (the merged
+GDS of the top with the four bank copies), ``s1_top_final.png`` (the top's final database),
+``s1_pin_zone.png`` (the cells under the north pin zone) and ``s1_bank_final.png`` (the bank's
+final database).
+
+.. image:: s1_top_gds.png
+   :width: 360
+
+.. image:: s1_pin_zone.png
+   :width: 600
+
+.. image:: s1_bank_final.png
+   :width: 300
