@@ -410,7 +410,8 @@ route stage logs of R6 and of the clean run's bank (started at commit b479273) w
      - minor
      - None in the flow; the release figures are those of the clean run, judged by its own
        sign-off.
-     - The clean run's own sign-off, once it finishes.
+     - The clean run's own sign-off: ``SIGNOFF PASS rop_bank: 27 passed`` and ``SIGNOFF PASS
+       mielec_rop: 28 passed``, with its own figures (the top's cell area is 2.9% above T6's).
 
 Review of the clean run's ``route_fix`` stops
 ---------------------------------------------
@@ -446,4 +447,8 @@ access points of the failing pins in the clean run's ``route.odb`` were read.
        the routed database, routes again the nets of every pin that those logs name, in later
        invocations too, and fails when an attempt names no new pin or after six attempts. The
        cause inside the router is not known.
-     - The clean run's fourth invocation.
+     - The clean run's fourth and fifth invocations: the first attempt of the fourth stopped on
+       a fifth pin (``gen_station[3].u_lane1.q[10]/SE``); with the five pins' nets routed again,
+       the router passed its third pass, and in the fifth invocation it reached 0 markers on its
+       seventh pass (957, 811, 801, 25, 9, 9, 0; the fourth invocation's second attempt logged
+       the same counts before the session ended). The stage then passed, in 5,505 s.
