@@ -8,12 +8,13 @@ bumps on M9. The block has one clock, ``clk``, at 960 MHz in the functional mode
 and at 100 MHz in scan shift (``shift``). The ports and their protocol are in
 :doc:`interface`, and the sizes and budgets used here are derived in :doc:`plan`.
 
-Each figure names the run that produced it. The bank is signed off with run R6, which rebuilt it
-from synthesis in an empty build folder and passed all 28 checks of its whole sign-off run. Every
-figure that its sign-off recorded is the same as in run R5.
-The top is signed off with run T6, on the bank views of R6. T6 continued from run T5's routed
-layout with the ``route_fix`` stage, so figures of the stages up to routing are T5's and hold for
-T6 (see Limitations).
+Each figure names the run that produced it. Release 1.0 hands off the layouts of run S1, one
+``make signoff`` from a clean checkout, which signed off both levels. S1's bank reads the same
+sign-off figures as run R6, and S1's synthesized top netlist and floorplan database are
+byte-identical to those of run T5, so the pin figures below, read in T5, hold for S1. The
+timing, clock and power figures of S1's top are its own and are given with the run's name;
+figures that name T5 or T6 come from the working runs, whose layout differs from S1's after
+placement (see Limitations).
 
 Pins
 ----
@@ -231,16 +232,22 @@ The top meets these budgets in three ways:
      - Figure
      - Run
    * - setup at SS, bank views (sign-off)
-     - +16.4 ps, ``quad1_valid`` to a clock gate copy's enable (``_64555__split5/ENA``)
-     - T6
+     - +17.8 ps, ``u_quad_input0.entry_slots[178]`` to ``u_crossbar.lane_data[222]``
+     - S1
    * - hold at FF, bank views (sign-off)
-     - +2.5 ps, ``u_crossbar.lane_data[332]`` to ``gen_station[1].u_lane1.q[68]``
-     - T6
+     - +10.0 ps, ``u_crossbar.lane_data[78]`` to ``u_crossbar.lane_data[80]`` (scan input)
+     - S1
    * - setup at SS, flat timing
-     - +16.4 ps at the top, +1.9 ps inside every bank copy (paths inside the bank), in ``func``
-     - T6
+     - +17.8 ps at the top, +1.9 ps inside every bank copy (paths inside the bank), in ``func``
+     - S1
    * - hold at FF, flat timing
-     - +2.5 ps at the top, +7.2 ps inside every bank copy (paths inside the bank), both modes
+     - +10.0 ps at the top; +1.0 ps in ``u_bank_se`` (into its input register
+       ``rreq_index_q[6]``) and +7.2 ps in the other three copies (paths inside the bank), both
+       modes
+     - S1
+   * - setup at SS and hold at FF, working runs
+     - sign-off +16.4 ps and +2.5 ps; flat timing +16.4 ps and +2.5 ps at the top, +1.9 ps and
+       +7.2 ps in every bank copy
      - T6
    * - before the input hold budget and the slew limit
      - Flat hold -2.5 ps at FF at 11 bank input registers on a 0 ps input hold budget (T2).
@@ -248,7 +255,8 @@ The top meets these budgets in three ways:
      - T2, T3
 
 Flat timing reads the netlists and extracted parasitics that sign-off writes for both levels,
-with the bank's SPEF read once for each copy, and every driver was annotated in runs T5 and T6.
+with the bank's SPEF read once for each copy, and every driver was annotated in runs T5, T6
+and S1.
 
 The bank's own side of these budgets is met in run R6, with the figures of run R5. Its worst
 setup slack is +1.9 ps at SS (``l3_accumulated[42]`` to ``l4_partial_sum[61]`` of lane 1) and
@@ -302,6 +310,10 @@ The top's own ports have these budgets towards the chip.
      - not checked
      - 4,000 / 0
 
+In run S1's sign-off the worst setup path at SS starts at a quad entry register (the +17.8 ps
+above), the worst hold path at SS ends at a wire station's scan input (+14.4 ps,
+``u_quad_input0.entry_slots[539]`` to ``gen_station[2].u_clear.q[63]``), and the outputs keep
++172.8 ps of setup at SS (``scan_out[0]``) and +25.4 ps of hold at FF (``resolve_data[58]``).
 In run T6's sign-off the worst setup path at SS starts at a quad port (the +16.4 ps above), and
 the worst hold path at SS ends at a quad entry register's scan input (+18.4 ps,
 ``gen_station[3].u_credit.q[0]`` to ``u_quad_input1.entry_slots[549]``). The outputs keep
@@ -379,6 +391,10 @@ lanes. They clock those registers one buffer late, because the path into them fr
      - 402.1
      - 242.9
      - T6, sign-off
+   * - spine register mean, extracted
+     - 392.5
+     - 238.5
+     - S1, sign-off
    * - bank register mean from its ``clk`` pin
      - 337.9
      - 188.5
@@ -397,6 +413,11 @@ lanes. They clock those registers one buffer late, because the path into them fr
      - Port register skew, SS / FF (at most 52.1 ps)
      - Clock slew at TT (at most 60 ps)
      - Run
+   * - top
+     - 85.7 ps
+     - 45.4 / 30.3 ps, worst at ``u_output.resolve_data[65]`` and ``[66]``
+     - 38.1 ps
+     - S1, sign-off
    * - top
      - 96.2 ps (T5)
      - 51.0 / 29.8 ps, worst at ``u_quad_input1.entry_pending[3]``
@@ -506,11 +527,11 @@ inputs then match the synthesized netlist, and only the ``scan_out`` ports are r
      - 8
      - 2,711 (inverting) on chains 0 to 4 and 2,710 on chains 5 to 7, each two bank chains
        and then a spine segment of 947 or 946 (spread 0.04%)
-     - T5
+     - T5 and S1
    * - bank
      - 4
      - 882 each, none inverting
-     - R6
+     - R6 and S1
 
 The shift mode runs ``clk`` at 10 ns with ``scan_en`` and ``test_mode`` held at 1. Every
 clock gate is open, since its test enable is ``scan_en``. The SRAM wrappers hold the macros'
@@ -524,9 +545,9 @@ mode is constrained.
 stands at the bank only so that the top and every bank share one test interface. In ``func``
 both ``scan_en`` and ``test_mode`` must be 0.
 
-The scan shift simulation passed on the final netlists of runs T5 and T6 (``make scan-shift-top``, 8
+The scan shift simulation passed on the final netlists of runs T5, T6 and S1 (``make scan-shift-top``, 8
 chains in 8,149 shift cycles), with no mismatch, no unknown after the fill and no SRAM enable at
-1 in any of the 24 macros. On the bank it passed on the final netlists of runs R5 and R6 (``make
+1 in any of the 24 macros. On the bank it passed on the final netlists of runs R5, R6 and S1 (``make
 scan-shift-bank``, 4 chains in 2,662 shift cycles).
 
 Power
@@ -573,12 +594,12 @@ The 3% static drop a rail is shared between the levels, because their drops add.
      - 0.5%
      - 0.335% on VDD (2.35 mV) and 0.302% on VSS (2.11 mV), fed over its own 24 VDD and 23
        VSS pin shapes on M6, worst at lane 1's revealage macro
-     - R6
+     - R6 and S1
    * - top
      - 2.5%
      - 2.481% on VDD (17.4 mV, worst in ``u_bank_ne`` at (184.752, 207.216) um) and 1.464%
        on VSS (10.2 mV, in ``u_bank_se``), fed at the 250 and 224 points above
-     - T6
+     - T6 and S1
 
 .. list-table::
    :header-rows: 1
@@ -595,6 +616,9 @@ The 3% static drop a rail is shared between the levels, because their drops add.
      - 227.8 mW, of which 212.8 mW are the four banks, each counted at the 53.2 mW of its own
        run, and the rest the top's cells (8.04 mW internal, 6.85 mW switching, 0.05 mW
        leakage, 4.33 mW of it in the clock), run T5; T6's sign-off reads the same 227.8 mW
+   * - top in the workload at TT, sign-off, release run
+     - 228.4 mW, of which 212.8 mW are the four banks, and the rest the top's cells (8.49 mW
+       internal, 7.05 mW switching, 0.05 mW leakage, 4.30 mW of it in the clock), run S1
    * - idle against full load, standard cells of both levels
      - 5.919 mW against 68.234 mW, 8.67% (at most 15%), at TT on the final netlists of runs
        T6 and R6 with their extracted parasitics (``make idle-power POWER_STAGE=final``)
@@ -704,22 +728,25 @@ Limitations
   Icarus each stop at one lane and elaborate two (run R5).
 - ASAP7 has no LVS deck, so sign-off's LVS traces the GDS's metal and vias to the cells' pins
   and extracts no device, and at the top it traces the bank copies to their pins only. The DRC
-  deck ran on 129 of the top's 644 windows (runs T5 and T6) and on 36 of the bank's 104 (run R6).
-- Both levels are signed off: the bank with ``SIGNOFF PASS rop_bank: 28 passed`` (run R6) and
-  the top with ``SIGNOFF PASS mielec_rop: 29 passed; not applicable: frozen, antenna, rebuilt,
-  faults, record`` (run T6), and ``signoff/pending`` is empty. T6 continued from T5's routed
-  layout: the ``route_fix`` stage (``flow/top/eco_route.tcl``) put a ``BUFx4_ASAP7_75t_L`` beside
-  the drivers of T5's two nets over the slew limit and a ``BUFx2_ASAP7_75t_R`` at its two input
-  ports that met logic unbuffered, and routed the layout again to 0 markers. Its sign-off reads
-  setup +16.4 ps at SS, hold +2.5 ps at FF and a static drop of 2.48% on VDD, and the electrical
-  check, T5's one miss, passes.
-- The release asks for one ``make signoff`` from a clean checkout. Such a run was started at
-  commit b479273 and had not finished when these notes were written, so the figures here are
-  those of runs R6 and T6, which were built stage by stage in one working checkout. The
-  detailed router does not repeat itself exactly at a fixed thread count: the clean run's bank,
-  whose route stage log matches R6's line for line up to the router's first pass (the tree
-  stage's database is byte-identical), read 6,184 markers after that pass where R6 read 6,186, so
-  a clean run gives a layout of its own.
+  deck ran on 129 of the top's 644 windows (runs T5, T6 and S1) and on 36 of the bank's 104 (runs R6
+  and S1).
+- Release 1.0 rests on run S1, one ``make signoff`` from a clean checkout: its sign-off steps
+  gave ``SIGNOFF PASS rop_bank: 27 passed`` and ``SIGNOFF PASS mielec_rop: 28 passed``, and the
+  release bars on the same layouts ``SIGNOFF PASS rop_bank: 28 passed`` and ``SIGNOFF PASS
+  mielec_rop: 29 passed``; ``signoff/pending`` is empty. S1 was started at commit b479273 and
+  continued in the same build folder after each session stop, by the same command, up to commit
+  6bcc3b8; the stages up to the top's route stage were not redone, since their inputs' content
+  did not change. The top's ``route_fix`` stage (``flow/top/eco_route.tcl``) put a
+  ``BUFx4_ASAP7_75t_L`` beside the driver of one net over the slew limit (``net4549``) and a
+  ``BUFx2_ASAP7_75t_R`` at the ``test_mode`` port, and routed the layout again to 0 markers in
+  its fifth invocation; its earlier attempts stopped on pins without an access point (LR-24 in
+  :doc:`design_review`).
+- The working runs R6 and T6 also pass sign-off (28 and 29 checks). T6 continued from T5's
+  routed layout with the same ``route_fix`` stage. The detailed router does not repeat itself
+  exactly at a fixed thread count: S1's bank, whose route stage log matches R6's line for line
+  up to the router's first pass (the tree stage's database is byte-identical), read 6,184
+  markers after that pass where R6 read 6,186, so S1's layouts are their own, and S1's top has
+  2.9% more cell area than T6's.
 - About 1,420 hold buffers sit at the quad inputs just south of the pin band, because the input
   budget counts from a reference register's early clock path while the entry registers capture
   on their late one (see Clock, and LR-18 in :doc:`design_review`). It is not fixed, since a
