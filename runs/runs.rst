@@ -327,14 +327,25 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      -
      - :doc:`c8_clean_checkout`
-   * - S1
-     - b479273, clean clone; continued at 64798c8 and 48acf5d
+   * - C9
+     - c36c152
      - both
-     - in progress: bank signed off (SIGNOFF PASS, also with --release); top routed, route_fix stopped three times on DRT-1231, continued
-     - +19.1 (top, global route after repair)
+     - ``make check``, 19 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`c9_clean_checkout`
+   * - S1
+     - b479273, clean clone; continued at 64798c8, 48acf5d, 749371d and 6bcc3b8
+     - both
+     - ``make signoff``: sign-off at both levels (SIGNOFF PASS, also with --release), own checks, hand-off
+     - +1.9 (bank), +17.8 (top, sign-off)
      - 0
-     - +16.0 FF (top, global route)
+     - +7.2 FF (bank), +10.0 FF (top)
      -
-     - 5 router markers after 14 passes (top)
-     -
+     - 0 router markers, DRC and LVS clean
+     - 47,020 cells, 79.5% (top)
      - :doc:`s1_clean_signoff`
