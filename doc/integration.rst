@@ -622,6 +622,8 @@ The 3% static drop a rail is shared between the levels, because their drops add.
    * - idle against full load, standard cells of both levels
      - 5.919 mW against 68.234 mW, 8.67% (at most 15%), at TT on the final netlists of runs
        T6 and R6 with their extracted parasitics (``make idle-power POWER_STAGE=final``)
+   * - idle against full load, standard cells of both levels, release run
+     - 5.891 mW against 68.859 mW, 8.55% (at most 15%), at TT on the final netlists of run S1
 
 Views
 -----

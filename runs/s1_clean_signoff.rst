@@ -240,3 +240,36 @@ final database).
 
 .. image:: s1_bank_final.png
    :width: 300
+
+Own checks
+----------
+
+The suite's own checks ran on S1's final layouts, one after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make flat-timing``
+     - 323 s
+     - FLAT TIMING PASS: ``func`` setup +17.8 ps at SS (top; +1.9 ps in every bank copy),
+       hold +10.0 ps at FF at the top and +1.0 ps in ``u_bank_se`` (``rreq_index_q[6]``), +7.2 ps
+       in the other copies; ``shift`` passes at SS and FF
+   * - ``make flat-timing-fault``
+     - 315 s
+     - fails as expected on ``u_bank_sw`` without SPEF and on a 900 ps period
+   * - ``make scan-shift-bank``
+     - 159 s
+     - SCAN SHIFT PASS: 4 chains of 882, 2,662 shift cycles, 6 macros without an enable at 1
+   * - ``make scan-shift-top``
+     - 3,647 s
+     - SCAN SHIFT PASS: 8 chains (2,711 on chains 0 to 4, inverting; 2,710 on 5 to 7), 8,149
+       shift cycles, 24 macros without an enable at 1
+   * - ``make scan-shift-fault``
+     - 123 s
+     - passes (the check fails on its bad input)
+   * - ``make idle-power POWER_STAGE=final``
+     - 1,361 s
+     - IDLE POWER PASS: 5.891 mW idle against 68.859 mW in the workload (standard cells), 8.55%

@@ -12,8 +12,8 @@ The picture is the merged GDS of the top level from run S1, the clean release ru
 the middle column, with its quad pins on the north edge, and the four bank copies around it with
 their own layout from the same run (M1 to M5; the SRAM macros are black boxes without layout).
 
-**Status: release 1.0, both levels signed off from one clean `make signoff` (run S1, at commit
-@S1COMMIT@).** The run started in a fresh clone with an empty build folder and was continued
+**Status: release 1.0, both levels signed off from one clean `make signoff` (run S1, started at commit
+b479273 and finished at 6bcc3b8).** The run started in a fresh clone with an empty build folder and was continued
 in the same folder by the same command after each session stop (`runs/s1_clean_signoff.rst`).
 Its own sign-off steps gave `SIGNOFF PASS rop_bank: 27 passed` and `SIGNOFF PASS mielec_rop: 28
 passed` (each with `--record`), and the release bars, run on the same build folder, gave
@@ -46,7 +46,7 @@ recorded by S1. The bank's figures in S1 equal those of run R6.
 | bank outline | at most 10,360 um2 | 10,358 um2 (79.92 x 129.6 um) | S1 |
 | die | at most 61,710 um2 | 61,705 um2 (225.828 x 273.24 um) | S1 |
 | SLVT | at most 32% at each level | @VT@ | S1 |
-| idle power | at most 15% of full load | @IDLE@ | S1 |
+| idle power | at most 15% of full load | 8.55% on the final netlists (5.891 against 68.859 mW of standard cells) | S1 |
 | static IR drop | bank 0.5%, top 2.5% | bank 0.335%, top 2.48% (VDD), 1.46% (VSS) | S1 |
 | power at full load | estimate | bank 53.2 mW, top 228.4 mW (212.8 mW in the macros, from their typical model) | S1 |
 | clock slew | at most 60 ps at TT | bank 32.6 ps; top 38.1 ps | S1 |
@@ -134,7 +134,7 @@ release bars.
   margin, so that the stage has nothing to mend, are not done.
 
 Own checks on the final layouts of run S1, in its suite: flat timing in both modes at SS and FF
-(passes), scan shift at both levels (passes), idle power on the final netlists (@IDLE@), the
+(passes), scan shift at both levels (passes), idle power on the final netlists (8.55%, passes), the
 SLVT share and both floorplan checks (pass), the reset-fold proofs, the four-state check and the
 reset bypass proof behind the shift mode's hold exception (pass), and the hand-off with its
 read-back (@HANDOFF@). Each of the suite's fault targets failed its check on its bad input, as
