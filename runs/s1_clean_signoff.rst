@@ -273,3 +273,16 @@ The suite's own checks ran on S1's final layouts, one after the other:
    * - ``make idle-power POWER_STAGE=final``
      - 1,361 s
      - IDLE POWER PASS: 5.891 mW idle against 68.859 mW in the workload (standard cells), 8.55%
+   * - ``make idle-power-fault POWER_STAGE=final``
+     - 513 s
+     - passes (the workload window fails as idle)
+   * - ``make check-vt`` and its fault case
+     - 1 s
+     - PASS: bank SLVT 4,699 of 28,962 cells (16.2%), top 565 of 47,020 (1.2%)
+   * - ``make check-floorplan-bank``
+     - 5 s
+     - passes (3,528 scan flops, none with its scan enable off ``scan_en``)
+   * - ``make check-floorplan-top`` on ``final.odb``
+     - 38 s
+     - passes: 79.5% utilization, 0 cells within 1.08 um of a bank, 745 north and 181 south
+       pins in the zone, 0 supply shapes at the pin zone's edges

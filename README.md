@@ -45,7 +45,7 @@ recorded by S1. The bank's figures in S1 equal those of run R6.
 | resolve latency | at most 12 edges, every bank | 11 at each of the four banks, on the final netlist | S1 |
 | bank outline | at most 10,360 um2 | 10,358 um2 (79.92 x 129.6 um) | S1 |
 | die | at most 61,710 um2 | 61,705 um2 (225.828 x 273.24 um) | S1 |
-| SLVT | at most 32% at each level | @VT@ | S1 |
+| SLVT | at most 32% at each level | bank 16.2%, top 1.2% | S1 |
 | idle power | at most 15% of full load | 8.55% on the final netlists (5.891 against 68.859 mW of standard cells) | S1 |
 | static IR drop | bank 0.5%, top 2.5% | bank 0.335%, top 2.48% (VDD), 1.46% (VSS) | S1 |
 | power at full load | estimate | bank 53.2 mW, top 228.4 mW (212.8 mW in the macros, from their typical model) | S1 |
