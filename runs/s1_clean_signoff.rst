@@ -286,3 +286,13 @@ The suite's own checks ran on S1's final layouts, one after the other:
      - 38 s
      - passes: 79.5% utilization, 0 cells within 1.08 um of a bank, 745 north and 181 south
        pins in the zone, 0 supply shapes at the pin zone's edges
+   * - ``make prove-fold-bank``
+     - 377 s
+     - passes
+   * - ``make prove-fold-top``
+     - running
+     - Yosys's ``equiv_simple`` proved 14,473 cells; its ``equiv_induct`` pass had been running
+       since 06:46 UTC and was still running at 07:13 UTC
+
+The steps after it (``make fourstate``, ``make prove-reset-bypass``, ``make handoff`` and the
+hand-off's two fault cases) had not started when this was written.

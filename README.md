@@ -12,22 +12,25 @@ The picture is the merged GDS of the top level from run S1, the clean release ru
 the middle column, with its quad pins on the north edge, and the four bank copies around it with
 their own layout from the same run (M1 to M5; the SRAM macros are black boxes without layout).
 
-**Status: release 1.0, both levels signed off from one clean `make signoff` (run S1, started at commit
-b479273 and finished at 6bcc3b8).** The run started in a fresh clone with an empty build folder and was continued
-in the same folder by the same command after each session stop (`runs/s1_clean_signoff.rst`).
-Its own sign-off steps gave `SIGNOFF PASS rop_bank: 27 passed` and `SIGNOFF PASS mielec_rop: 28
+**Status: both levels are signed off from one clean `make signoff` with the release bars
+(run S1, started at commit b479273 and continued to 6bcc3b8); release 1.0 waits for the run's
+last steps.** The run started in a fresh clone with an empty build folder and was continued in
+the same folder by the same command after each session stop (`runs/s1_clean_signoff.rst`). Its
+own sign-off steps gave `SIGNOFF PASS rop_bank: 27 passed` and `SIGNOFF PASS mielec_rop: 28
 passed` (each with `--record`), and the release bars, run on the same build folder, gave
 `SIGNOFF PASS rop_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
 faults` and `SIGNOFF PASS mielec_rop: 29 passed; not applicable: lock, frozen, antenna,
-rebuilt, faults`. Every own check of the suite passed, and so did the hand-off with its
-read-back (@SUITE@). `signoff/pending` is empty.
+rebuilt, faults`. `signoff/pending` is empty. Every own check that the suite has run on S1's
+layouts passed (see Open items). Its last steps, the top's reset-fold proof, the four-state
+check, the reset bypass proof and `make handoff` with its read-back and fault cases, had not
+finished when this was written, so release 1.0 is not yet declared.
 
 - The lock check has nothing to compare in a clone's folder; `signoff lock` in the working
   checkout passes (0 of 2 locked files missing or changed).
 - The detailed router does not repeat itself exactly (LR-23), so S1's layout is its own and
   not a copy of the working runs R6 and T6, which also pass sign-off (28 and 29 checks). The
   `route_fix` stage of S1 needed five invocations of `make signoff` to reach 0 markers (see
-  Known weaknesses).
+  Open items).
 
 ## Targets and results
 
@@ -134,12 +137,15 @@ release bars.
   margin, so that the stage has nothing to mend, are not done.
 
 Own checks on the final layouts of run S1, in its suite: flat timing in both modes at SS and FF
-(passes), scan shift at both levels (passes), idle power on the final netlists (8.55%, passes), the
-SLVT share and both floorplan checks (pass), the reset-fold proofs, the four-state check and the
-reset bypass proof behind the shift mode's hold exception (pass), and the hand-off with its
-read-back (@HANDOFF@). Each of the suite's fault targets failed its check on its bad input, as
-it must. The same checks passed on the working runs R6 and T6. CI (`.ci/run`) passed 19 steps
-from a clean clone of commit c36c152 (run C9).
+(passes), scan shift at both levels (passes), idle power on the final netlists (8.55%, passes),
+the SLVT share and both floorplan checks (pass), and the bank's reset-fold proof (passes). Each
+of the suite's fault targets run so far failed its check on its bad input, as it must. The top's
+reset-fold proof was still running (in Yosys's induction pass, for more than 25 minutes), and
+the four-state check, the reset bypass proof and the hand-off were still to come. On the working
+runs R6 and T6 flat timing, scan shift, idle power, the SLVT share and the floorplan checks
+passed, and `make handoff` with its read-back (run H1). CI (`.ci/run`) passed 19 steps from a
+clean clone of commit c36c152 (run C9), among them the four-state check and the reset bypass
+proof with their fault cases.
 
 ## Known weaknesses
 
