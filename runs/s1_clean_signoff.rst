@@ -222,7 +222,15 @@ alone::
 
 S1's top has 2.9% more cell area than T6's: its placement read the bank views of S1, whose
 layout is not a copy of R6's (LR-23), and its ECO swapped 546 cells. The top's release run was
-started again at 04:58, after the record was written.
+started again at 04:58, after the record was written (``--release -j 8``, beside the suite's own
+checks), and passed::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS mielec_rop: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+No file that the bank's sign-off reads (``signoff/``, ``designs/``, ``constraints/``, ``rtl/``,
+``tb/`` and the bank's flow) changed between the commit of the bank's release run (64798c8) and
+6bcc3b8, and the bank's layout is the one built in the first invocation.
 
 Layout pictures
 ---------------
