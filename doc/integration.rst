@@ -709,6 +709,13 @@ bank with the bank GDS's 451,905 instances).
      - +5,504.6 ps
      - +36.2 ps
 
+On the layouts of run S1 the read-back passed on every view as well (the same 274 and 754 setup
+and hold arcs, 382,610 components in the top's GDS and DEF, the merged bank with 451,904
+instances). Its slacks at SS: bank ``func`` +1.9 ps setup and +16.0 ps hold, bank ``shift``
++4,510.6 ps and +27.7 ps, top ``func`` +17.8 ps and +14.4 ps, top ``shift`` +5,470.3 ps and
++32.8 ps. With the 900 ps clock the top's functional views read -123.9 ps of setup, and the
+read-back failed on it, as it must.
+
 The first read-back on T6 wrote each mode's SDC from the database without its parasitics, as the
 hand-off of runs R5 and T4 had done. The reference register of the budgets then came out another
 one than sign-off's, and the top's functional views read -6.0 ps of setup at SS where sign-off
@@ -742,10 +749,10 @@ Limitations
   ``BUFx4_ASAP7_75t_L`` beside the driver of one net over the slew limit (``net4549``) and a
   ``BUFx2_ASAP7_75t_R`` at the ``test_mode`` port, and routed the layout again to 0 markers in
   its fifth invocation; its earlier attempts stopped on pins without an access point (LR-24 in
-  :doc:`design_review`). The run's last steps, the top's reset-fold proof, the four-state check,
-  the reset bypass proof and ``make handoff`` with its read-back, had not finished when these
-  notes were written; the hand-off views described here were read back on runs R6 and T6 (run
-  H1).
+  :doc:`design_review`). ``make handoff`` wrote the views of S1's layouts and read them back
+  (all 35 lines pass), as it did on runs R6 and T6 (run H1). The run's last steps, the top's
+  reset-fold proof, the four-state check and the reset bypass proof, had not finished when these
+  notes were written.
 - The working runs R6 and T6 also pass sign-off (28 and 29 checks). T6 continued from T5's
   routed layout with the same ``route_fix`` stage. The detailed router does not repeat itself
   exactly at a fixed thread count: S1's bank, whose route stage log matches R6's line for line

@@ -302,5 +302,32 @@ The suite's own checks ran on S1's final layouts, one after the other:
      - Yosys's ``equiv_simple`` proved 14,473 cells; its ``equiv_induct`` pass had been running
        since 06:46 UTC and was still running at 07:13 UTC
 
-The steps after it (``make fourstate``, ``make prove-reset-bypass``, ``make handoff`` and the
-hand-off's two fault cases) had not started when this was written.
+The suite's steps after it are ``make fourstate``, ``make prove-reset-bypass``, ``make handoff``
+and the hand-off's two fault cases.
+
+Hand-off, run by hand beside the proof
+--------------------------------------
+
+Since the proof held the suite, ``make handoff HANDOFF_THREADS=4`` was run by hand in the same
+clone and build folder at 07:14 UTC, beside the proof (the hand-off's targets read the final
+files of both levels and no stage's stamp). It wrote all nine views of each level in
+``build/handoff/`` and read them back in about ten minutes; 35 of 35 lines pass::
+
+    PASS rop_bank   lef+liberty SS/TT/FF   79.92 x 129.6 um, 444 signal pins in both
+    PASS rop_bank   slack func SS          setup WNS 1.9 ps, hold WNS 16.0 ps
+    PASS rop_bank   slack shift SS         setup WNS 4510.6 ps, hold WNS 27.7 ps
+    PASS mielec_rop lef+liberty SS/TT/FF   225.828 x 273.24 um, 926 signal pins in both
+    PASS mielec_rop corner order           slowest clock-to-output SS 667.4 ps, TT 507.5 ps, FF 414.1 ps
+    PASS mielec_rop netlist+spef+sdc func  382610 instances, 4 rop_bank, parasitics on every driver
+    PASS mielec_rop slack func SS          setup WNS 17.8 ps, hold WNS 14.4 ps
+    PASS mielec_rop slack shift SS         setup WNS 5470.3 ps, hold WNS 32.8 ps
+    PASS mielec_rop gds instances          382610 DEF components, as many instances of each master
+    PASS mielec_rop gds u_bank_ne/nw/se/sw r0, m90, m0 and r180 at their DEF places (N, FN, FS, S)
+    HANDOFF READ-BACK PASS
+
+The two fault cases, run by hand after it, failed the read-back as they must::
+
+    FAIL mielec_rop lef+liberty SS   ... line 13323, syntax error   (the truncated Liberty)
+    FAIL mielec_rop slack func SS    setup WNS -123.9 ps            (the 900 ps clock)
+
+The suite's own ``make handoff`` step will find the views up to date.

@@ -21,9 +21,10 @@ passed` (each with `--record`), and the release bars, run on the same build fold
 `SIGNOFF PASS rop_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
 faults` and `SIGNOFF PASS mielec_rop: 29 passed; not applicable: lock, frozen, antenna,
 rebuilt, faults`. `signoff/pending` is empty. Every own check that the suite has run on S1's
-layouts passed (see Open items). Its last steps, the top's reset-fold proof, the four-state
-check, the reset bypass proof and `make handoff` with its read-back and fault cases, had not
-finished when this was written, so release 1.0 is not yet declared.
+layouts passed (see Open items), and so did `make handoff` with its read-back and both fault
+cases, run by hand in the same build beside the suite. The suite's last steps, the top's
+reset-fold proof (running), the four-state check and the reset bypass proof, had not finished
+when this was written, so release 1.0 is not yet declared.
 
 - The lock check has nothing to compare in a clone's folder; `signoff lock` in the working
   checkout passes (0 of 2 locked files missing or changed).
@@ -140,8 +141,11 @@ Own checks on the final layouts of run S1, in its suite: flat timing in both mod
 (passes), scan shift at both levels (passes), idle power on the final netlists (8.55%, passes),
 the SLVT share and both floorplan checks (pass), and the bank's reset-fold proof (passes). Each
 of the suite's fault targets run so far failed its check on its bad input, as it must. The top's
-reset-fold proof was still running (in Yosys's induction pass, for more than 25 minutes), and
-the four-state check, the reset bypass proof and the hand-off were still to come. On the working
+reset-fold proof was still running (in Yosys's induction pass, for more than 40 minutes), and
+the four-state check and the reset bypass proof were still to come. `make handoff` wrote every
+view of both levels from S1's layouts and read them back (35 of 35 lines pass, setup +17.8 ps
+and hold +14.4 ps at SS in the top's functional SDC), and both its fault cases failed as they
+must; it was run by hand in the same clone and build beside the proof. On the working
 runs R6 and T6 flat timing, scan shift, idle power, the SLVT share and the floorplan checks
 passed, and `make handoff` with its read-back (run H1). CI (`.ci/run`) passed 19 steps from a
 clean clone of commit c36c152 (run C9), among them the four-state check and the reset bypass
