@@ -8,8 +8,8 @@ bumps on M9. The block has one clock, ``clk``, at 960 MHz in the functional mode
 and at 100 MHz in scan shift (``shift``). The ports and their protocol are in
 :doc:`interface`, and the sizes and budgets used here are derived in :doc:`plan`.
 
-Each figure names the run that produced it. Release 1.0 is to hand off the layouts of run S1,
-one ``make signoff`` from a clean checkout, which signed off both levels. S1's bank reads the same
+Each figure names the run that produced it. Release 1.0 hands off the layouts of run S1, one
+``make signoff`` from a clean checkout, which signed off both levels. S1's bank reads the same
 sign-off figures as run R6, and S1's synthesized top netlist and floorplan database are
 byte-identical to those of run T5, so the pin figures below, read in T5, hold for S1. The
 timing, clock and power figures of S1's top are its own and are given with the run's name;
@@ -739,7 +739,7 @@ Limitations
   and extracts no device, and at the top it traces the bank copies to their pins only. The DRC
   deck ran on 129 of the top's 644 windows (runs T5, T6 and S1) and on 36 of the bank's 104 (runs R6
   and S1).
-- The release is to rest on run S1, one ``make signoff`` from a clean checkout: its sign-off steps
+- Release 1.0 rests on run S1, one ``make signoff`` from a clean checkout: its sign-off steps
   gave ``SIGNOFF PASS rop_bank: 27 passed`` and ``SIGNOFF PASS mielec_rop: 28 passed``, and the
   release bars on the same layouts ``SIGNOFF PASS rop_bank: 28 passed`` and ``SIGNOFF PASS
   mielec_rop: 29 passed``; ``signoff/pending`` is empty. S1 was started at commit b479273 and
@@ -750,9 +750,8 @@ Limitations
   ``BUFx2_ASAP7_75t_R`` at the ``test_mode`` port, and routed the layout again to 0 markers in
   its fifth invocation; its earlier attempts stopped on pins without an access point (LR-24 in
   :doc:`design_review`). ``make handoff`` wrote the views of S1's layouts and read them back
-  (all 35 lines pass), as it did on runs R6 and T6 (run H1). The run's last steps, the top's
-  reset-fold proof, the four-state check and the reset bypass proof, had not finished when these
-  notes were written.
+  (all 35 lines pass), as it did on runs R6 and T6 (run H1). Every step of the run's suite
+  passed (22 of 22).
 - The working runs R6 and T6 also pass sign-off (28 and 29 checks). T6 continued from T5's
   routed layout with the same ``route_fix`` stage. The detailed router does not repeat itself
   exactly at a fixed thread count: S1's bank, whose route stage log matches R6's line for line

@@ -341,7 +341,7 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
    * - S1
      - b479273, clean clone; continued at 64798c8, 48acf5d, 749371d and 6bcc3b8
      - both
-     - ``make signoff``: sign-off at both levels (SIGNOFF PASS, also with --release), own checks, hand-off
+     - ``make signoff``, 22 of 22 steps: sign-off at both levels (SIGNOFF PASS, also with --release), own checks, hand-off; release 1.0
      - +1.9 (bank), +17.8 (top, sign-off)
      - 0
      - +7.2 FF (bank), +10.0 FF (top)

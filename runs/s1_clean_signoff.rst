@@ -1,5 +1,5 @@
-S1: one make signoff from a clean checkout (in progress)
-=========================================================
+S1: one make signoff from a clean checkout
+==========================================
 
 ``make signoff`` (the sign-off suite, ``tests/signoff.sh``) was started at 10:53 UTC on
 2026-12-24 in a fresh clone of commit b479273 whose build folder was empty. The clone and its
@@ -298,12 +298,37 @@ The suite's own checks ran on S1's final layouts, one after the other:
      - 377 s
      - passes
    * - ``make prove-fold-top``
-     - running
-     - Yosys's ``equiv_simple`` proved 14,473 cells; its ``equiv_induct`` pass had been running
-       since 06:46 UTC and was still running at 07:13 UTC
+     - 3,648 s
+     - passes: 34,607 equivalence cells proven, 14,473 by ``equiv_simple`` (291 s) and the rest
+       by one induction step of ``equiv_induct`` (3,348 s); the first time the top's proof was
+       timed
+   * - ``make fourstate``
+     - 15 s
+     - FOURSTATE PASS (1,024 beats)
+   * - ``make prove-reset-bypass``
+     - 0 s
+     - passes: ``rst_sync_n`` equals ``rst_n`` with ``test_mode`` high
+   * - ``make handoff``
+     - 8 s
+     - passes; the views and their read-back were up to date (see below)
+   * - ``make handoff-read-back-fault``, ``make handoff-read-back-slack-fault``
+     - 3 s, 149 s
+     - pass (the read-back fails on the truncated Liberty and on the 900 ps clock)
 
-The suite's steps after it are ``make fourstate``, ``make prove-reset-bypass``, ``make handoff``
-and the hand-off's two fault cases.
+The fifth invocation ended at 07:47 UTC 12-25::
+
+    wall time 21292 s
+    sign-off suite: 22 passed, 0 failed
+
+Its wall time adds to those of the earlier invocations, read from their start times and from
+the last writes of their logs and databases: the first ran from 10:53 until the session ended
+after the top's route stage (``route.odb`` at 16:54; the second started at 17:29), about 6 h;
+the second from 17:29 to about 20:11 and the third from 20:12 to 22:36, each to its three
+``route_fix`` stops and the bank's sign-off; the fourth from 22:35 until the session ended in
+``route_fix`` at about 01:20. S1 thus took about 20 h of wall time in all. Of it, the top's
+detailed routing took about 12 h 40 min: the route stage (13,863 s) and nine ``route_fix``
+attempts (8,112 s and 8,421 s of the second and third invocations' top steps, about 2 h 45 min
+in the fourth, 5,505 s in the fifth).
 
 Hand-off, run by hand beside the proof
 --------------------------------------
@@ -330,4 +355,4 @@ The two fault cases, run by hand after it, failed the read-back as they must::
     FAIL mielec_rop lef+liberty SS   ... line 13323, syntax error   (the truncated Liberty)
     FAIL mielec_rop slack func SS    setup WNS -123.9 ps            (the 900 ps clock)
 
-The suite's own ``make handoff`` step will find the views up to date.
+The suite's own ``make handoff`` step found the views up to date (8 s).

@@ -12,19 +12,18 @@ The picture is the merged GDS of the top level from run S1, the clean release ru
 the middle column, with its quad pins on the north edge, and the four bank copies around it with
 their own layout from the same run (M1 to M5; the SRAM macros are black boxes without layout).
 
-**Status: both levels are signed off from one clean `make signoff` with the release bars
-(run S1, started at commit b479273 and continued to 6bcc3b8); release 1.0 waits for the run's
-last steps.** The run started in a fresh clone with an empty build folder and was continued in
-the same folder by the same command after each session stop (`runs/s1_clean_signoff.rst`). Its
-own sign-off steps gave `SIGNOFF PASS rop_bank: 27 passed` and `SIGNOFF PASS mielec_rop: 28
-passed` (each with `--record`), and the release bars, run on the same build folder, gave
-`SIGNOFF PASS rop_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-faults` and `SIGNOFF PASS mielec_rop: 29 passed; not applicable: lock, frozen, antenna,
-rebuilt, faults`. `signoff/pending` is empty. Every own check that the suite has run on S1's
-layouts passed (see Open items), and so did `make handoff` with its read-back and both fault
-cases, run by hand in the same build beside the suite. The suite's last steps, the top's
-reset-fold proof (running), the four-state check and the reset bypass proof, had not finished
-when this was written, so release 1.0 is not yet declared.
+**Status: release 1.0, both levels signed off from one clean `make signoff` (run S1, started
+at commit b479273 and continued to 6bcc3b8).** The run started in a fresh clone with an empty
+build folder and was continued in the same folder by the same command after each session stop
+(`runs/s1_clean_signoff.rst`); its last invocation ended with `sign-off suite: 22 passed, 0
+failed` (wall time 21,292 s). Its own sign-off steps gave `SIGNOFF PASS rop_bank: 27 passed` and
+`SIGNOFF PASS mielec_rop: 28 passed` (each with `--record`), and the release bars, run on the
+same build folder, gave `SIGNOFF PASS rop_bank: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults` and `SIGNOFF PASS mielec_rop: 29 passed; not applicable: lock,
+frozen, antenna, rebuilt, faults`. Every own check of the suite passed, and so did `make
+handoff` with its read-back and both fault cases (run by hand in the same build beside the
+suite's top fold proof; the suite's step then found the views up to date). `signoff/pending` is
+empty.
 
 - The lock check has nothing to compare in a clone's folder; `signoff lock` in the working
   checkout passes (0 of 2 locked files missing or changed).
@@ -139,13 +138,14 @@ release bars.
 
 Own checks on the final layouts of run S1, in its suite: flat timing in both modes at SS and FF
 (passes), scan shift at both levels (passes), idle power on the final netlists (8.55%, passes),
-the SLVT share and both floorplan checks (pass), and the bank's reset-fold proof (passes). Each
-of the suite's fault targets run so far failed its check on its bad input, as it must. The top's
-reset-fold proof was still running (in Yosys's induction pass, for more than 40 minutes), and
-the four-state check and the reset bypass proof were still to come. `make handoff` wrote every
+the SLVT share and both floorplan checks (pass), the reset-fold proofs of both levels (the top's
+in 3,648 s, 34,607 equivalence cells proven), the four-state check and the reset bypass proof
+behind the shift mode's hold exception (pass). Each of the suite's fault targets failed its check
+on its bad input, as it must. `make handoff` wrote every
 view of both levels from S1's layouts and read them back (35 of 35 lines pass, setup +17.8 ps
 and hold +14.4 ps at SS in the top's functional SDC), and both its fault cases failed as they
-must; it was run by hand in the same clone and build beside the proof. On the working
+must; it was run by hand in the same clone and build beside the top's fold proof, and the
+suite's own step found its views up to date. On the working
 runs R6 and T6 flat timing, scan shift, idle power, the SLVT share and the floorplan checks
 passed, and `make handoff` with its read-back (run H1). CI (`.ci/run`) passed 19 steps from a
 clean clone of commit c36c152 (run C9), among them the four-state check and the reset bypass
