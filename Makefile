@@ -18,4 +18,4 @@ check:
 	bash tests/check.sh
 
 signoff:
-	bash tests/signoff.sh
+	python3 tests/signoff.py

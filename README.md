@@ -75,6 +75,7 @@ make flat-timing    # both levels timed flat in OpenSTA, every mode at SS and FF
 make scan-shift-bank scan-shift-top   # shift a pattern through every scan chain
 make idle-power POWER_STAGE=final     # idle against full-load power on the final netlists
 make check-floorplan-bank check-floorplan-top check-vt   # floorplan figures and SLVT share
+make pin-plan-top PIN_PLAN_RUN=<run>  # the top's pin plan, written again from its placement
 make prove-fold-bank prove-fold-top prove-reset-bypass   # proofs behind the flow and the SDC
 make enumerate-one-minus-alpha        # the bank's surviving mutant against every alpha value
 make handoff        # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of both levels, read back
@@ -84,6 +85,14 @@ Each own check has a fault target (`…-fault`) that feeds it a bad input and pa
 check fails on it. `.ci/run` installs what CI needs and runs `make check`. `build/` is the output
 folder; it may be a link to a cache folder. Stages are redone when the content of their inputs
 changes.
+
+`make signoff` (`tests/signoff.py`) runs its steps side by side. A step starts once the steps it
+waits for have passed and its threads and memory fit in the budget, 14 threads and 40 GB unless
+`SIGNOFF_THREADS` and `SIGNOFF_MEMORY` set it otherwise. A step whose prerequisite failed is not
+run and counts as failed. Each step's log and the table of start times, durations and results
+(`times.txt`) are written to `build/signoff_suite`, or to `SIGNOFF_LOG_DIR`, relative to the
+repository. `SIGNOFF_DRY=1` replaces every command by a sleep of its time in run S1 divided by
+2,000, and `SIGNOFF_DRY_FAIL` names the steps whose stand-in fails.
 
 The project needs these tools, as installed on the `chip` machine: `signoff` 1.6 (the sign-off
 command; only its SIGNOFF PASS signs a level off), Yosys 0.69 with `read_slang`, OpenROAD 26Q2,
