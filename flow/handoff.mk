@@ -15,7 +15,8 @@ HANDOFF_TOP_FILES := $(call handoff_files,$(HANDOFF_TOP),$(TOP))
 HANDOFF_READ_BACK := PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/handoff/read_back.py --bank $(HANDOFF_BANK) \
 	--top $(HANDOFF_TOP) --top-def $(TOP_BUILD)/final.def --jobs $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-read-back handoff-read-back-fault handoff-read-back-slack-fault
+.PHONY: handoff handoff-read-back handoff-read-back-fault handoff-read-back-slack-fault \
+	handoff-read-back-gds-fault
 
 handoff: $(HANDOFF_DIR)/read_back.done
 
@@ -127,3 +128,25 @@ handoff-read-back-slack-fault:
 	@grep -E "^FAIL $(TOP) +slack func SS .*do not time clean" $(HANDOFF_SLACK_FAULT)/read_back.rpt \
 		|| { tail -5 $(HANDOFF_SLACK_FAULT)/read_back.log; echo "the read-back failed, but not on the slack"; exit 1; }
 	@echo "the read-back failed the 900 ps clock, as it must"
+
+# The top's GDS with one library cell of the bank as a second cell NAME$1 and another with its
+# shapes twice must fail the read-back on both.
+HANDOFF_GDS_FAULT := $(HANDOFF_DIR)/gds_fault
+handoff-read-back-gds-fault:
+	@rm -rf $(HANDOFF_GDS_FAULT) && mkdir -p $(HANDOFF_GDS_FAULT)/$(TOP)
+	@for file in $(HANDOFF_TOP)/$(TOP).gds $(HANDOFF_TOP)/$(TOP).lef; do \
+		test -s $$file || { echo "$$file is missing"; exit 1; }; done
+	@ln -s $(abspath $(HANDOFF_TOP))/$(TOP).lef $(HANDOFF_GDS_FAULT)/$(TOP)/
+	@klayout -zz -r flow/handoff/double_cell.py -rd gds_file=$(HANDOFF_TOP)/$(TOP).gds -rd bank_cell=$(BANK) \
+		-rd out_file=$(HANDOFF_GDS_FAULT)/$(TOP)/$(TOP).gds
+	@if PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/handoff/read_back.py --bank $(HANDOFF_BANK) \
+		--top $(HANDOFF_GDS_FAULT)/$(TOP) --top-def $(TOP_BUILD)/final.def --parts gds \
+		--report $(HANDOFF_GDS_FAULT)/read_back.rpt --log-dir $(HANDOFF_GDS_FAULT)/logs \
+		> $(HANDOFF_GDS_FAULT)/read_back.log 2>&1; then \
+		echo "the read-back passed a GDS with library cells twice"; exit 1; \
+	fi
+	@grep -E "^FAIL $(TOP) +gds (cell_stems|kit_shapes) " $(HANDOFF_GDS_FAULT)/read_back.rpt \
+		> $(HANDOFF_GDS_FAULT)/caught.txt; cat $(HANDOFF_GDS_FAULT)/caught.txt; \
+		test $$(wc -l < $(HANDOFF_GDS_FAULT)/caught.txt) -eq 2 \
+		|| { tail -5 $(HANDOFF_GDS_FAULT)/read_back.log; echo "the read-back failed, but not on both doubled cells"; exit 1; }
+	@echo "the read-back failed the library cells twice, as it must"

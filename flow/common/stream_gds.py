@@ -1,5 +1,6 @@
 # Run as: klayout -zz -r stream_gds.py -rd def_file=... -rd lef_files="..." -rd gds_files="..."
 #   -rd tech_file=asap7.lyt -rd top=NAME -rd allow_empty=REGEX -rd out_file=out.gds
+import hashlib
 import os
 import re
 import sys
@@ -98,11 +99,72 @@ for macro, count in sorted(unknown.items()):
 
 # CELL LAYOUTS
 # Cells read from the LEF are emptied and replaced by the kit's GDS. Vias keep their DEF geometry.
+# By default KLayout adds a read cell's shapes to a cell of the same name already there, so a
+# block's GDS, which carries the library cells it places, drew each of them twice. The emptied
+# cells are marked as ghosts, which a read fills, and a read cell whose name is taken otherwise is
+# dropped in favour of the cell there. That cell must have the same layout.
+def layer_key(layout, layer):
+    info = layout.get_info(layer)
+    return f"{info.layer}/{info.datatype}"
+
+
+def shape_counts(layout, cell):
+    counts = {layer_key(layout, layer): cell.shapes(layer).size() for layer in layout.layer_indexes()
+              if cell.shapes(layer).size()}
+    counts["instances"] = sum(instance.size() for instance in cell.each_inst())
+    return counts
+
+
+def content(layout, cell):
+    digests = {}
+    for layer in layout.layer_indexes():
+        shapes = sorted(f"text {shape.dtext}" if shape.is_text() else str(shape.dpolygon)
+                        for shape in cell.shapes(layer).each())
+        if shapes:
+            digests[layer_key(layout, layer)] = (len(shapes), hashlib.sha1("\n".join(shapes).encode()).hexdigest())
+    children = sorted(f"{layout.cell(instance.cell_index).name} {instance.dcplx_trans} {instance.na} {instance.nb} "
+                      f"{instance.da} {instance.db}" for instance in cell.each_inst())
+    digests["instances"] = (len(children), hashlib.sha1("\n".join(children).encode()).hexdigest())
+    return digests
+
+
+origin = {}
 for cell in layout.each_cell():
-    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+    if cell.cell_index() == top_index:
+        continue
+    if cell.name.startswith("VIA_"):
+        origin[cell.name] = ("the DEF", shape_counts(layout, cell))
+    else:
         cell.clear()
+        cell.ghost_cell = True
+
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in gds_files.split():
-    layout.read(path)
+    incoming = pya.Layout()
+    incoming.read(path)
+    same = 0
+    for cell in incoming.each_cell():
+        present = layout.cell(cell.name)
+        if present is None or present.is_ghost_cell():
+            origin[cell.name] = (path, shape_counts(incoming, cell))
+            continue
+        theirs, ours = content(incoming, cell), content(layout, present)
+        if theirs == ours:
+            same += 1
+            continue
+        differences = [f"{key} {ours.get(key, (0,))[0]} against {theirs.get(key, (0,))[0]}"
+                       for key in sorted(set(theirs) | set(ours)) if theirs.get(key) != ours.get(key)]
+        print(f"ERROR cell {cell.name} of {path} differs from the one from {origin.get(cell.name, ('the DEF',))[0]}: "
+              f"{', '.join(differences[:4])}{' ...' if len(differences) > 4 else ''}")
+        errors += 1
+    layout.read(path, merge)
+    if same:
+        print(f"{path}: {same} cells already read, the same layout in both")
+
+# A ghost is written as a reference without its structure, so a cell left empty is made plain again.
+for cell in layout.each_cell():
+    cell.ghost_cell = False
 
 result = pya.Layout()
 result.dbu = layout.dbu
@@ -118,6 +180,25 @@ for cell in result.each_cell():
             errors += 1
     if cell.name != top and cell.parent_cells() == 0:
         print(f"ERROR orphan cell {cell.name}")
+        errors += 1
+
+# ONE CELL A NAME
+# Each cell streamed once, with one copy of the layout it was read with.
+stems = {}
+for cell in result.each_cell():
+    stems.setdefault(re.sub(r"\$\d+$", "", cell.name), []).append(cell.name)
+    if cell.name in origin:
+        path, counts = origin[cell.name]
+        streamed = shape_counts(result, cell)
+        if streamed != counts:
+            differences = [f"{key} {streamed.get(key, 0)} against {counts.get(key, 0)}"
+                           for key in sorted(set(streamed) | set(counts)) if streamed.get(key) != counts.get(key)]
+            print(f"ERROR cell {cell.name} is streamed with other shape counts than in {path}: "
+                  f"{', '.join(differences[:4])}{' ...' if len(differences) > 4 else ''}")
+            errors += 1
+for names in stems.values():
+    if len(names) > 1:
+        print(f"ERROR cells {' '.join(sorted(names))} share a name")
         errors += 1
 
 # BLOCK PLACEMENT

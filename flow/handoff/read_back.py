@@ -13,6 +13,7 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 COPIES = 4
 PARTS = ("views", "gds", "timing")
+KIT_GDS = [f"gds/asap7sc7p5t_28_{tag}_220121a.gds" for tag in ("L", "R", "SL")]
 TIMEOUT = 3600
 DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "bidirect"}
 PHYSICAL_ONLY = ("CORE_SPACER", "CORE_WELLTAP")
@@ -266,7 +267,8 @@ def main():
                                                       openroad("flow/handoff/read_timing.tcl"), env, log_dir)
         if "gds" in parts and present[TOP] and present[BANK]:
             variables = {"gds_file": levels[TOP]["gds"], "def_file": top_def, "bank_gds": levels[BANK]["gds"],
-                         "bank_lef": levels[BANK]["lef"], "bank_cell": BANK, "copies": str(COPIES)}
+                         "bank_lef": levels[BANK]["lef"], "bank_cell": BANK, "copies": str(COPIES),
+                         "kit_gds": " ".join(os.path.join(os.environ.get("PLATFORM_DIR", ""), path) for path in KIT_GDS)}
             command = ["klayout", "-zz", "-r", "flow/handoff/read_gds.py"]
             for name, value in variables.items():
                 command += ["-rd", f"{name}={value}"]

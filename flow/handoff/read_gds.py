@@ -1,5 +1,6 @@
 # Run as: klayout -zz -r read_gds.py -rd gds_file=top.gds -rd def_file=top.def -rd bank_gds=bank.gds
-#   -rd bank_lef=bank.lef -rd bank_cell=NAME -rd copies=4
+#   -rd bank_lef=bank.lef -rd bank_cell=NAME -rd copies=4 -rd kit_gds="kit.gds ..."
+import os
 import re
 import sys
 
@@ -84,6 +85,38 @@ def instance_counts(cell):
     return counts
 
 
+def shape_counts(layout, cell):
+    counts = {}
+    for layer in layout.layer_indexes():
+        if cell.shapes(layer).size():
+            info = layout.get_info(layer)
+            counts[f"{info.layer}/{info.datatype}"] = cell.shapes(layer).size()
+    return counts
+
+
+# A library cell read twice into one layout comes out either as a second cell named NAME$1 or as
+# one cell with every shape twice, depending on how the reads were merged.
+def duplicates(layout, label, kit_layout):
+    stems = {}
+    for cell in layout.each_cell():
+        stems.setdefault(re.sub(r"\$\d+$", "", cell.name), []).append(cell.name)
+    shared = [" ".join(sorted(names)) for stem, names in sorted(stems.items()) if len(names) > 1]
+    report(not shared, f"{label}cell_stems", f"{layout.cells()} cells, each name once" if not shared
+           else f"more than one cell of a name ({len(shared)}): {', '.join(shared[:3])}")
+    compared, different = 0, []
+    for cell in layout.each_cell():
+        kit_cell = kit_layout.cell(re.sub(r"\$\d+$", "", cell.name))
+        if kit_cell is None:
+            continue
+        compared += 1
+        ours, theirs = shape_counts(layout, cell), shape_counts(kit_layout, kit_cell)
+        if ours != theirs:
+            different.append(f"{cell.name} {sum(ours.values())} shapes, the kit's {sum(theirs.values())}")
+    report(compared and not different, f"{label}kit_shapes",
+           f"{compared} library cells with the kit's shape count on every layer" if not different
+           else f"{len(different)} of {compared} library cells differ from the kit's GDS: {', '.join(different[:3])}")
+
+
 def um(box, dbu):
     return f"({box.left * dbu:g} {box.bottom * dbu:g}) ({box.right * dbu:g} {box.top * dbu:g})"
 
@@ -92,6 +125,14 @@ try:
     copies = int(copies)
     design, units, die, components = read_def(def_file)
     bank_width, bank_height = lef_size(bank_lef, bank_cell)
+
+    kit_files = kit_gds.split()
+    absent = [path for path in kit_files if not os.path.isfile(path)]
+    if not kit_files or absent:
+        raise ValueError(f"kit GDS missing: {' '.join(absent) or 'none given'}")
+    kit_layout = pya.Layout()
+    for path in kit_files:
+        kit_layout.read(path)
 
     # TOP CELL
     layout = pya.Layout()
@@ -130,6 +171,9 @@ try:
     report(not empty, "cell_layout", "every DEF master has layout" if not empty else f"empty {' '.join(empty[:5])}")
     report(not miscounted, "instances", f"{len(components)} DEF components, as many instances of each master in the GDS"
            if not miscounted else f"counts differ: {', '.join(miscounted[:5])}")
+
+    # LIBRARY CELLS
+    duplicates(layout, "", kit_layout)
 
     # BANK COPIES
     banks = [(name, place) for name, master, place in components if master == bank_cell]
@@ -170,6 +214,7 @@ try:
             merged_count = sum(instance_counts(bank).values())
             report(own_count == merged_count and own.bbox() == bank.bbox(), "bank_merged",
                    f"{merged_count} instances in the top's {bank_cell}, {own_count} in the bank's GDS")
+        duplicates(bank_layout, "bank_", kit_layout)
 except Exception as error:
     report(False, "read", f"{type(error).__name__}: {error}")
 
