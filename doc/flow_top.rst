@@ -64,6 +64,15 @@ decoder and crossbar are drawn to the north half by the quad pins, and the norma
 output buffer to the south half by the resolve pins. Region guides for these groups were tried
 and stopped global placement (GPL-0301), so the flow has none.
 
+Every pin is placed where the committed pin plan (``flow/top/pin_plan.txt``) puts it, so that a
+rebuild does not move the pins. ``make pin-plan-top PIN_PLAN_RUN=<run>`` writes the plan again
+from ``build/mielec_rop/place.odb``. Each port's target is the mean x of the cells it meets, and
+the ports of an edge take slots in the order of their targets at the least total distance (see
+:doc:`integration`, section "Pins").
+The floorplan stops on a plan that leaves out a port, names one the netlist lacks, or puts a pin
+off its tracks, outside the zone or closer than three tracks to its neighbour on the same layer.
+``make floorplan-top-plan-fault`` feeds it five such plans, and each must fail on its own fault.
+
 Power grid
 ----------
 
@@ -141,6 +150,11 @@ Detailed route and final
   stand: a cell that was added, moved or resized stops the stage.
 - The final stage places fillers of every Vt, writes the database, DEF and netlist ahead of
   extraction, extracts with OpenRCX, and streams the GDS with the bank's GDS merged.
+- The bank's GDS carries the library cells it places. KLayout would add their shapes a second
+  time to the cells read from the kit, so the stream keeps the kit's cell and points the bank's
+  instances at it. It stops when such a cell differs from the kit's, when two cells share a
+  name stem (``NAME`` and ``NAME$1``), or when a cell is streamed with other shape counts than
+  it was read with.
 
 Results
 -------

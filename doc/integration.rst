@@ -11,22 +11,21 @@ and at 100 MHz in scan shift (``shift``). The ports and their protocol are in
 Each figure names the run that produced it. Release 1.0 hands off the layouts of run S1, one
 ``make signoff`` from a clean checkout, which signed off both levels. S1's bank reads the same
 sign-off figures as run R6, and S1's synthesized top netlist and floorplan database are
-byte-identical to those of run T5, so the pin figures below, read in T5, hold for S1. The
-timing, clock and power figures of S1's top are its own and are given with the run's name;
-figures that name T5 or T6 come from the working runs, whose layout differs from S1's after
-placement (see Limitations).
+byte-identical to those of run T5, so the pin figures of the released layout, read in T5, hold
+for S1. The timing, clock and power figures of S1's top are its own and are given with the
+run's name; figures that name T5 or T6 come from the working runs, whose layout differs from
+S1's after placement (see Limitations).
 
 Pins
 ----
 
 Every signal pin of the top lies in the floorplan's pin zone over the spine, from x = 82.08 to
-143.712 um, on the north or the south edge. The east and west edges have no pins. The flow fixes
-the edge, the layers and the spacing of each group. The order along an edge is left to the pin
-placer, which orders by wire length, so the order to use is the one in the final DEF of the
-layout that is handed off, or in the hand-off LEF written from it. In run T5 the placer kept the
-bits of each quad port together in stretches. On M5, ``quad1`` took x = 82.67 to 90.01 um and
-114.92 to 143.44 um, with ``quad0`` between them. On M7, ``quad1`` took x = 82.19 to 105.23 um
-and ``quad0`` 105.42 to 143.63 um.
+143.712 um, on the north or the south edge. The east and west edges have no pins. The edge, the
+layer and the x of every pin are given by the pin plan, ``flow/top/pin_plan.txt``, which the
+floorplan follows exactly, so the pins stay where they are when a rebuild's inputs change. The
+floorplan stops if the plan leaves out a port of the netlist, names a port that the netlist
+lacks, or puts a pin off its layer's tracks, outside the zone or closer to its neighbour on the
+same layer than the spacing below.
 
 .. list-table::
    :header-rows: 1
@@ -50,10 +49,32 @@ and ``quad0`` 105.42 to 143.63 um.
      - M5, M7
      - three tracks
 
-In run T5 the north edge used 424 of its 428 M5 slots and all 321 M7 slots, with ``clk`` on
-M5 at x = 143.58 um. On the south edge the resolve port and ``rst_n`` (x = 112.72 um) were on M7
-from x = 89.30 to 120.40 um, and the 18 scan and test pins on M5 at both ends of the zone. No
-straps run in the pin zone.
+The plan is written by ``make pin-plan-top`` (``flow/top/pin_plan.tcl``) from a placed top, and
+its first line names the build that it was read from. Each port gets a target, the mean x of
+the cells that it meets beyond any buffers or inverters. For a quad input these are its entry
+registers, for an output the register that drives it, and for a scan input the bank's scan pin,
+since the scan stage stitches the spine's chains again after placement. The slots are every
+third track of M5 and of M7 in the zone. The ports of an edge take slots in the order of their
+targets, which is the order that gives the least total distance from target to pin. The plan
+changes only when it is written again.
+
+This order does not keep a port's bits together. In the current plan the bits of ``quad0`` and
+``quad1`` alternate along the north edge in stretches of at most 16 pins, with 185 bits of each
+port on either side of the zone's middle. Both ports' valid and ready pins lie at the west end,
+from x = 84.54 to 86.352 um, and ``clk`` is on M5 at x = 97.644 um. The north edge uses 426 of
+its 428 M5 slots and 319 of its 321 M7 slots. On the south edge the resolve port takes x = 94.044
+to 125.724 um, with ``rst_n`` (101.244 um), ``test_mode`` (109.02 um) and ``scan_en``
+(111.468 um) among its pins. ``scan_in[7:4]`` lie at the west end beside the west banks' scan
+pins and ``scan_in[3:0]`` at the east end, and ``scan_out`` takes x = 129.036 to 142.428 um.
+No straps run in the pin zone.
+
+The layouts of release 1.0 were built before the plan, with the order along each edge left to
+the pin placer, so for them the order is the one in the final DEF or the hand-off LEF. In run T5
+the placer kept the bits of each quad port together in stretches. On M5, ``quad1`` took x =
+82.67 to 90.01 um and 114.92 to 143.44 um, with ``quad0`` between them, and on M7 ``quad1``
+took x = 82.19 to 105.23 um and ``quad0`` 105.42 to 143.63 um. ``clk`` was on M5 at
+x = 143.58 um. On the south edge the resolve port and ``rst_n`` (x = 112.72 um) were on M7 from
+x = 89.30 to 120.40 um, and the 18 scan and test pins on M5 at both ends of the zone.
 
 The rows under the north pins also carry the pins' via stacks from M5 and M7, so the flow keeps
 logic out of them where it can:
@@ -671,11 +692,17 @@ use, and a missing file, a failed session or a warning fails it:
 - The top's GDS in KLayout against its DEF: the top cell, the die outline, every master as a
   cell with layout, the instance counts, each bank copy at its place and orientation, and the
   merged bank against the bank's own GDS.
+- Both GDS files against the kit's GDS: each cell name once (no ``NAME`` beside a ``NAME$1``),
+  and every library cell with the kit's shape count on every layer, so that a cell read twice
+  fails in either form.
 
 ``make handoff-read-back-fault`` feeds the read-back a top SS Liberty cut in half and passes
 only if the read-back fails on that view. ``make handoff-read-back-slack-fault`` feeds it the
 top's functional SDC with the clock at 900 ps and passes only if the read-back fails on that
 mode's slack (it read -125.3 ps of setup on the views of run T6).
+``make handoff-read-back-gds-fault`` makes a copy of the top's GDS in which the bank places a
+second cell ``NAME$1`` of one library cell and another library cell has its shapes twice
+(``flow/handoff/double_cell.py``), and passes only if the read-back fails both checks on it.
 
 ``make handoff`` ran on the final layouts of runs R6 and T6 (run record "H1: hand-off views of runs R6 and T6")
 and its read-back passed on every view of both levels: each LEF with each corner's Liberty (274

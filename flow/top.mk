@@ -10,8 +10,9 @@ BANK_VIEWS ?= build/rop_bank/views
 TOP_BANK_VIEWS_DEP ?= $(BANK_VIEWS_DONE)
 BANK_PLACE_VIEWS ?= $(TOP_BUILD)/bank_place_views
 BANK_VIEW_SOURCE ?= build/rop_bank/place.odb
+TOP_PIN_PLAN ?= flow/top/pin_plan.txt
 TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SETTINGS=$(TOP_SETTINGS) BUILD_DIR=$(TOP_BUILD) \
-	BANK_VIEW_DIR=$(BANK_VIEWS)
+	BANK_VIEW_DIR=$(BANK_VIEWS) PIN_PLAN=$(TOP_PIN_PLAN)
 TOP_OPENROAD := openroad -exit -no_init -threads 4
 TOP_STAMP := python3 flow/common/stamp.py
 
@@ -52,7 +53,7 @@ $(BANK_PLACE_VIEWS)/views.stamp: top-stamp-force
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v $(TOP_BANK_VIEWS_DEP) top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/synth.v $(BANK_VIEWS)/rop_bank.lef $(BANK_VIEWS)/rop_bank_SS.lib \
-		$(TOP_SETTINGS) flow/common/platform.tcl flow/top/floorplan.tcl constraints/$(TOP).func.sdc
+		$(TOP_SETTINGS) $(TOP_PIN_PLAN) flow/common/platform.tcl flow/top/floorplan.tcl constraints/$(TOP).func.sdc
 
 $(TOP_BUILD)/pdn.stamp: $(TOP_BUILD)/floorplan.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/floorplan.odb $(TOP_SETTINGS) flow/common/platform.tcl flow/top/pdn.tcl
@@ -87,6 +88,46 @@ $(BANK_PLACE_VIEWS)/rop_bank.lef: $(BANK_PLACE_VIEWS)/views.stamp
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	$(call top_stage,floorplan,$(TOP_OPENROAD) flow/top/floorplan.tcl)
 	@grep -E '^(floorplan|bank|region)' $(TOP_BUILD)/floorplan.log
+
+# PIN PLAN
+# The plan is written from a placed top and committed. Writing it again makes the floorplan stale,
+# so the placement it came from is read as it is and never rebuilt from here.
+PIN_PLAN_SOURCE ?= $(TOP_BUILD)/place.odb
+.PHONY: pin-plan-top floorplan-top-plan-fault
+pin-plan-top:
+	@test -n "$(PIN_PLAN_RUN)" || { echo "pin-plan-top needs PIN_PLAN_RUN, the run that made $(PIN_PLAN_SOURCE)"; exit 1; }
+	@test -f $(PIN_PLAN_SOURCE) || { echo "$(PIN_PLAN_SOURCE) is missing"; exit 1; }
+	@$(TOP_ENV) PIN_PLAN_ODB=$(PIN_PLAN_SOURCE) PIN_PLAN_RUN="$(PIN_PLAN_RUN)" \
+		$(TOP_OPENROAD) flow/top/pin_plan.tcl > $(TOP_BUILD)/pin_plan.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/pin_plan.log; exit 1; }
+	@grep '^pin plan' $(TOP_BUILD)/pin_plan.log
+
+# Each plan below must stop the floorplan with its own message: a port left out, a port the
+# netlist lacks, a pin off its tracks, a pin outside the zone and two M5 pins one track apart. They
+# run in a folder of their own, so that a plan which passed by mistake would not replace the
+# floorplan.
+PLAN_FAULT_DIR := $(TOP_BUILD)/plan_fault
+floorplan-top-plan-fault: $(TOP_BUILD)/synth.v $(TOP_BANK_VIEWS_DEP)
+	@mkdir -p $(PLAN_FAULT_DIR)
+	@cp $(TOP_BUILD)/synth.v $(PLAN_FAULT_DIR)/synth.v
+	@grep -v '^quad1_data\[7\] ' $(TOP_PIN_PLAN) > $(PLAN_FAULT_DIR)/missing.txt
+	@{ cat $(TOP_PIN_PLAN); echo "quad2_valid north M5 100.044"; } > $(PLAN_FAULT_DIR)/unknown.txt
+	@awk '$$1 == "clk" { $$4 = sprintf("%.3f", $$4 + 0.001) } { print }' $(TOP_PIN_PLAN) > $(PLAN_FAULT_DIR)/off_track.txt
+	@awk '$$1 == "rst_n" { $$3 = "M5"; $$4 = "10.044" } { print }' $(TOP_PIN_PLAN) > $(PLAN_FAULT_DIR)/outside.txt
+	@awk '$$2 == "north" && $$3 == "M5" && ++count == 2 { $$4 = sprintf("%.3f", first + 0.048) } \
+		count == 1 && first == "" { first = $$4 } { print }' $(TOP_PIN_PLAN) > $(PLAN_FAULT_DIR)/spacing.txt
+	@for fault in "missing:quad1_data\[7\] of the netlist is missing" "unknown:quad2_valid, which the netlist lacks" \
+			"off_track:clk at .* is off the M[57] tracks" "outside:rst_n at .* is outside the pin zone" \
+			"spacing:stand 0.048 um apart on M5"; do \
+		plan=$${fault%%:*}; message=$${fault#*:}; \
+		if $(TOP_ENV) BUILD_DIR=$(PLAN_FAULT_DIR) PIN_PLAN=$(PLAN_FAULT_DIR)/$$plan.txt $(TOP_OPENROAD) \
+				flow/top/floorplan.tcl > $(PLAN_FAULT_DIR)/$$plan.log 2>&1; then \
+			echo "the floorplan took the $$plan plan"; exit 1; \
+		fi; \
+		grep -E "^pin plan: .*$$message" $(PLAN_FAULT_DIR)/$$plan.log \
+			|| { tail -5 $(PLAN_FAULT_DIR)/$$plan.log; echo "the $$plan plan failed, but not on its fault"; exit 1; }; \
+	done
+	@echo "the floorplan stopped on a missing port, an unknown port, a pin off its tracks, one outside the zone and two too close, as it must"
 
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.stamp
 	$(call top_stage,pdn,$(TOP_OPENROAD) flow/top/pdn.tcl)

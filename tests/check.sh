@@ -21,6 +21,7 @@ step floorplan-bank-fault make check-floorplan-bank-fault
 # The bank is not routed here, so the top is placed on views written from the bank's placement.
 early_views="BANK_PLACE_VIEWS=build/rop_bank/views BANK_VIEWS=build/rop_bank/views TOP_BANK_VIEWS_DEP=build/rop_bank/views/rop_bank.lef"
 step place-top make place-top $early_views
+step pin-plan-fault make floorplan-top-plan-fault $early_views
 step power-sources make check-power-sources-top $early_views
 step power-sources-fault make check-power-sources-top-fault $early_views
 step floorplan-top make check-floorplan-top

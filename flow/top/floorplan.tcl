@@ -129,10 +129,104 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # PINS
 # Quad ports and clk on the north edge over the spine, the resolve and test ports on the south.
+# Every port takes the edge, layer and x of the committed pin plan, which flow/top/pin_plan.tcl
+# writes from a placed top, so that a rebuild keeps the pins where chip integration has them.
 set zone_west [expr {$spine_center - $pin_zone / 2}]
 set zone_east [expr {$spine_center + $pin_zone / 2}]
-set_io_pin_constraint -pin_names $north_port_list -region top:$zone_west-$zone_east
-set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:$zone_west-$zone_east
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance $pin_tracks -min_distance_in_tracks
+set plan_file $::env(PIN_PLAN)
+set plan_errors {}
+proc plan_error {message} {
+  lappend ::plan_errors $message
+  puts "pin plan: $message"
+}
+
+set plan [dict create]
+set source [open $plan_file]
+set line_number 0
+while {[gets $source line] >= 0} {
+  incr line_number
+  if {[regexp {^\s*(#|$)} $line]} continue
+  if {![regexp {^(\S+)\s+(north|south)\s+(\S+)\s+(-?[0-9]+\.[0-9]+)\s*$} $line -> name edge layer x]} {
+    plan_error "line $line_number of $plan_file cannot be read: $line"
+  } elseif {[dict exists $plan $name]} {
+    plan_error "$name stands twice in $plan_file"
+  } else {
+    dict set plan $name [list $edge $layer $x]
+  }
+}
+close $source
+
+set netlist_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  lappend netlist_ports $name
+  if {![dict exists $plan $name]} { plan_error "port $name of the netlist is missing from $plan_file" }
+}
+set layer_tracks [dict create]
+set pin_sizes [dict create]
+foreach layer_name $pin_layers {
+  set layer [$tech findLayer $layer_name]
+  foreach x [[$block findTrackGrid $layer] getGridX] {
+    dict set layer_tracks $layer_name $x 1
+  }
+  # Minimum width, and the length that meets the minimum area
+  set width [um [$layer getWidth]]
+  dict set pin_sizes $layer_name [list $width [expr {ceil([$layer getArea] / $width / 0.001 - 1e-6) * 0.001}]]
+}
+set taken [dict create]
+dict for {name entry} $plan {
+  lassign $entry edge layer x
+  if {$name ni $netlist_ports} {
+    plan_error "$plan_file names port $name, which the netlist lacks"
+    continue
+  }
+  set wanted {}
+  foreach side {north south} patterns [list $north_ports $south_ports] {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { lappend wanted $side; break }
+    }
+  }
+  if {[llength $wanted] != 1} {
+    plan_error "$name matches [llength $wanted] of the north and south port lists"
+  } elseif {$edge ne $wanted} {
+    plan_error "$name is on the $edge edge in $plan_file, its port list puts it on the $wanted edge"
+  } elseif {$layer ni $pin_layers} {
+    plan_error "$name is on $layer, pins go on [join $pin_layers { or }]"
+  } elseif {![dict exists $layer_tracks $layer [expr {round($x * $dbu)}]]} {
+    plan_error "$name at $x um is off the $layer tracks"
+  } elseif {$x - [lindex [dict get $pin_sizes $layer] 0] / 2 < $zone_west - 1e-6
+      || $x + [lindex [dict get $pin_sizes $layer] 0] / 2 > $zone_east + 1e-6} {
+    plan_error [format "%s at %s um is outside the pin zone, %.3f to %.3f um" $name $x $zone_west $zone_east]
+  } else {
+    dict lappend taken "$edge $layer" [list [expr {round($x * $dbu)}] $name]
+  }
+}
+dict for {key pins} $taken {
+  lassign $key edge layer
+  set spacing [expr {$pin_tracks * [[$tech findLayer $layer] getPitchX]}]
+  set pins [lsort -integer -index 0 $pins]
+  foreach left [lrange $pins 0 end-1] right [lrange $pins 1 end] {
+    if {[lindex $right 0] - [lindex $left 0] < $spacing} {
+      plan_error [format "%s and %s stand %.3f um apart on %s, closer than %d tracks" \
+        [lindex $left 1] [lindex $right 1] [um [expr {[lindex $right 0] - [lindex $left 0]}]] $layer $pin_tracks]
+    }
+  }
+}
+if {[llength $plan_errors]} {
+  set faults [expr {[llength $plan_errors] == 1 ? "fault" : "[llength $plan_errors] faults"}]
+  error "pin plan: no pin placed, for the $faults above in $plan_file"
+}
+
+dict for {name entry} $plan {
+  lassign $entry edge layer x
+  place_pin -pin_name $name -layer $layer -location [list $x [expr {$edge eq "north" ? $die_height : 0}]] \
+    -pin_size [dict get $pin_sizes $layer] -force_to_die_boundary
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  if {[$box xMin] + [$box xMax] != 2 * round($x * $dbu) || [[$box getTechLayer] getName] ne $layer} {
+    error "pin plan: $name was placed at [um [expr {([$box xMin] + [$box xMax]) / 2}]] um, the plan says $x um on $layer"
+  }
+}
+puts "pin plan: [dict size $plan] pins placed from $plan_file"
 
 write_db $out/floorplan.odb

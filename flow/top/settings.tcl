@@ -22,7 +22,8 @@ set keep_constant_registers 1          ;# a register of constant input stays a f
 set core_inset 1.08                     ;# 4 rows, and half an odd number of M4 pitches
 set bank_halo 1.08
 set channel_limit 12.0
-set pin_tracks 3                         ;# north pin spacing on M5 and M7
+set pin_tracks 3                         ;# pin spacing on M5 and M7
+set pin_layers {M5 M7}
 set north_ports {quad0_* quad1_* clk}
 set south_ports {resolve_* rst_n scan_* test_mode}
 set tap_distance 25
