@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/platform.tcl
 source [file dirname [info script]]/../common/corners.tcl
+source [file dirname [info script]]/../common/hold_groups.tcl
 source $::env(LEVEL_SETTINGS)
 set build $::env(BUILD_DIR)
 set_thread_count $threads
@@ -43,6 +44,87 @@ source [file dirname [info script]]/../common/gate_split.tcl
 # database for them (CTS-0118).
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -dont_use_dummy_load \
     -repair_clock_nets
+
+# PORT FLOP LATENCY
+# The port flops hang on the ungated clock ahead of the root gate, and the tree builder delays that
+# branch by a chain of buffers until it matches the deepest gated registers, about 60 ps after the
+# mean at SS. Their input hold then asked for two buffers a port and their scan hops for more. The
+# chain is shortened, one buffer at a time, until the port flops' mean is port_flop_lead ahead of
+# the registers' mean.
+proc net_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc ungated_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [net_loads $net] {
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend queue [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+proc sink_mean {sinks corner} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach iterm $sinks {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $times clk $corner]} continue
+        set total [expr {$total + [sta::time_sta_ui [dict get $times clk $corner]]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set port_chain {}
+foreach iterm [net_loads $clock_net] {
+    set net $clock_net
+    set inst [$iterm getInst]
+    while {[string match delaybuf_* [$inst getName]]} {
+        lappend port_chain $inst
+        set net [[$inst findITerm Y] getNet]
+        set loads [net_loads $net]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+    }
+    if {[llength $port_chain]} break
+}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+set port_flops [ungated_sinks $clock_net]
+set chain_before [llength $port_chain]
+set port_mean_before [sink_mean $port_flops SS]
+while {[llength $port_chain]} {
+    if {[sink_mean $port_flops SS] <= [mean_clock_arrival clk SS] - $port_flop_lead} break
+    set inst [lindex $port_chain end]
+    set port_chain [lrange $port_chain 0 end-1]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [net_loads $output] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+}
+set port_report [format "port flops %d, delay chain %d of %d buffers kept, mean %.1f ps at SS (was %.1f), registers %.1f ps" \
+    [llength $port_flops] [llength $port_chain] $chain_before [sink_mean $port_flops SS] $port_mean_before \
+    [mean_clock_arrival clk SS]]
+puts $port_report
 
 # The macros' clock is the root gate's output, so each macro gets a buffer of its own by its clock
 # pins, fed from the part of the tree between that gate and the leaf gates. The feed is the net whose
@@ -162,11 +244,15 @@ foreach inst [$block getInsts] {
 }
 set cells_tree [llength [$block getInsts]]
 
+source [file dirname [info script]]/scan_order.tcl
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean clock arrival, so the SDC is read again on the finished tree.
 read_sdc $sdc_func
 estimate_parasitics -placement
 set report [open $build/cts.rpt w]
+puts $report $port_report
+puts $report $scan_order_report
 foreach line $feed_report {
     puts $report "macro clock $line"
 }
@@ -178,6 +264,7 @@ foreach entry [lsort -unique [lmap entry $macro_pins {lindex $entry 0}]] {
 }
 puts $report "before repair"
 corner_summary $report $corners
+hold_groups $report $corners $hold_margin
 
 # TIMING REPAIR
 repair_timing -setup -repair_tns 100
@@ -189,6 +276,8 @@ check_placement -verbose
 estimate_parasitics -placement
 puts $report "after repair"
 corner_summary $report $corners
+hold_groups $report $corners $hold_margin
+cell_classes $report
 set cells_after [llength [$block getInsts]]
 puts $report [format "%-24s %10d" "cells added by the tree" [expr {$cells_tree - $cells_before}]]
 puts $report [format "%-24s %10d" "cells added by repair" [expr {$cells_after - $cells_tree}]]

@@ -53,6 +53,8 @@ set scan_exclude {}
 
 # SCAN CHAINS
 set scan_band_height 2.7                ;# serpentine band, ten rows
+set scan_order_window 96                ;# flops walked again by clock arrival after the tree
+set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # CLOCK TREE AND REPAIR
 set corners {SS FF}
@@ -65,6 +67,7 @@ set macro_clock_lead 130                ;# ps at SS, feed of a macro's clock buf
 set macro_feed_ps_per_um 0.5            ;# weight of distance against arrival when choosing the feed
 set useful_skew_registers {u_lane\.l5_reveal\\?\[}   ;# launched by the revealage multiply, twenty cells deep
 set useful_skew_buffer BUFx4_ASAP7_75t_L
+set port_flop_lead 15                   ;# ps at SS, port flops ahead of the registers' mean
 set hold_margin 10                      ;# ps beyond the hold uncertainty, for the port flops and flat timing
 
 # ROUTING

@@ -2,7 +2,7 @@
 SCAN_SHIFT_DIR := build/scan_shift
 SCAN_SHIFT_MACROS := rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_64x64.sv
 SCAN_SHIFT_BANK_NETLIST ?= build/rop_bank/final.v
-SCAN_SHIFT_BANK_CHAINS ?= build/rop_bank/scan_chains.txt
+SCAN_SHIFT_BANK_CHAINS ?= build/rop_bank/scan_chains_cts.txt
 SCAN_SHIFT_TOP_CHAINS ?= build/mielec_rop/scan_chains.txt
 SCAN_SHIFT_TOP_DB ?= build/mielec_rop/scan.odb
 # The top is simulated from its final netlist once it exists, else from its scan database.
