@@ -206,12 +206,13 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(B
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		$(BANK_LATENCY_REPORT) $(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl \
 		flow/common/corners.tcl flow/common/cell_report.py flow/top/cts.tcl flow/top/scan_common.tcl \
-		flow/top/scan_order.tcl flow/top/early_clock.tcl flow/common/gate_split.tcl constraints/$(TOP).func.sdc
+		flow/top/scan_order.tcl flow/top/early_clock.tcl flow/common/gate_split.tcl flow/common/hold_groups.tcl \
+		constraints/$(TOP).func.sdc
 
 $(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts_equiv.done top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/cts.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
-		flow/top/groute.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
+		flow/top/groute.tcl flow/top/scan_common.tcl flow/common/hold_groups.tcl constraints/$(TOP).func.sdc
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/groute.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/groute.odb $(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl \
@@ -259,36 +260,17 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.stamp
 	$(call top_stage,groute,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/groute.tcl)
 	@cat $(TOP_BUILD)/groute.rpt
 
-# A new routed database starts the route_fix stage's attempt logs afresh (see below).
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
-	@rm -f $(TOP_BUILD)/route_fix_attempt*.log
 	$(call top_stage,route,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/route.tcl)
 	@cat $(TOP_BUILD)/route.rpt
 
-# Buffers on the routed layout where a flavour swap cannot serve, and routing of their nets.
-# On this routed database the detailed router stops on DRT-1231, a pin without an access point, on
-# nets that were not touched, and it does so on the same pins each time for the same list of
-# rerouted nets (run S1). The log of each failed attempt is kept beside the routed database, until
-# the route stage writes a new one, and every attempt, in this or a later invocation, routes again
-# the nets of all the pins that those logs name. The stage fails when an attempt names no pin that
-# the logs did not already hold, or after six attempts in one invocation.
+# Buffers on the routed layout where a flavour swap cannot serve, and routing of their nets. The
+# tree and global-route stages leave no input port bare and repair slew with a margin, so this stage
+# normally finds nothing and passes the routed database on unchanged.
 $(TOP_BUILD)/route_fix.odb: $(TOP_BUILD)/route_fix.stamp
 	$(call top_stage,route_extract,$(TOP_AFTER_ENV) EXTRACT_ODB=route.odb EXTRACT_SPEF=route_extracted.spef \
 		$(TOP_OPENROAD) flow/top/eco_extract.tcl)
-	@for attempt in 1 2 3 4 5 6; do \
-		cat /dev/null $(TOP_BUILD)/route_fix_attempt*.log 2>/dev/null | grep -o 'DRT-1231\] Pin [^ ]*' \
-			| sed 's/.* Pin //' | sort -u > $(TOP_BUILD)/route_fix_access.txt; \
-		start=$$(date +%s); \
-		$(TOP_ENV) $(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/eco_route.tcl > $(TOP_BUILD)/route_fix.log 2>&1 \
-			&& { echo "route_fix $$(( $$(date +%s) - start )) s, attempt $$attempt, pins rerouted for access:" \
-				"$$(wc -l < $(TOP_BUILD)/route_fix_access.txt)" | tee $(TOP_BUILD)/route_fix.runtime; break; }; \
-		kept=$$(ls $(TOP_BUILD)/route_fix_attempt*.log 2>/dev/null | wc -l); \
-		cp $(TOP_BUILD)/route_fix.log $(TOP_BUILD)/route_fix_attempt$$((kept + 1)).log; \
-		new=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(TOP_BUILD)/route_fix.log | sed 's/.* Pin //' | sort -u \
-			| comm -23 - $(TOP_BUILD)/route_fix_access.txt | wc -l); \
-		[ $$new -gt 0 ] && [ $$attempt -lt 6 ] || { tail -30 $(TOP_BUILD)/route_fix.log; exit 1; }; \
-		echo "route_fix attempt $$attempt stopped on $$new new pins without access point, again with their nets"; \
-	done
+	$(call top_stage,route_fix,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/eco_route.tcl)
 	@cat $(TOP_BUILD)/route_fix.rpt
 
 # Flavour swap on the extracted routes

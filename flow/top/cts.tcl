@@ -1,5 +1,6 @@
 source flow/common/platform.tcl
 source flow/common/corners.tcl
+source flow/common/hold_groups.tcl
 source $::env(LEVEL_SETTINGS)
 source flow/top/settings_after_place.tcl
 source flow/top/scan_common.tcl
@@ -25,9 +26,11 @@ set dbu [$block getDbUnitsPerMicron]
 set cells_before [llength [$block getInsts]]
 
 # PORT BUFFERS
-# The scan enable is under case analysis, which buffer_ports and repair_design skip. It is released
-# here so that its port gets a buffer and its loads a tree, and set again with the SDC below.
+# The scan enable and test mode are under case analysis, which buffer_ports and repair_design skip.
+# They are released here so that their ports get a buffer and their loads a tree, and set again
+# with the SDC below.
 unset_case_analysis [get_ports $test_enable]
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
 
 # The quad ports each feed two entry registers. Their input buffers would sit under the north pins,
@@ -284,11 +287,13 @@ foreach line $early_report {
 }
 puts $report "before repair"
 corner_summary $report $corners
+hold_groups $report $corners $hold_margin
 flush $report
 
 # TIMING REPAIR
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set bare_inputs [buffer_bare_inputs $block $port_buffer]
 detailed_placement
 check_placement -verbose
 
@@ -296,6 +301,9 @@ check_placement -verbose
 estimate_parasitics -placement
 puts $report "after repair"
 corner_summary $report $corners
+hold_groups $report $corners $hold_margin
+puts $report "bare input ports buffered: [llength $bare_inputs] $bare_inputs"
+cell_classes $report
 set cells_after [llength [$block getInsts]]
 puts $report [format "%-32s %10d" "cells added by port buffers" [expr {$cells_ports - $cells_before}]]
 puts $report [format "%-32s %10d" "cells added by the tree" [expr {$cells_clock - $cells_ports}]]

@@ -6,8 +6,7 @@ source flow/top/scan_common.tcl
 source flow/top/eco_common.tcl
 set out $::env(BUILD_DIR)
 set views $::env(BANK_TIMING_DIR)
-set eco_route_threads 14                 ;# the stage runs alone
-set_thread_count $eco_route_threads
+set_thread_count $route_threads
 set eco_slew_buffer BUFx4_ASAP7_75t_L    ;# beside a driver over the slew limit
 set eco_port_buffer BUFx2_ASAP7_75t_R    ;# as the hold buffers at the other quad ports
 
@@ -129,26 +128,6 @@ foreach inst $new_insts {
     }
   }
 }
-# The router stopped its third pass with DRT-1231 (a pin without an access point) on three scan
-# pins of untouched flops (run T6's first start). The make recipe then lists the pins that the logs
-# of failed attempts name, and their nets are routed again as well. Clearing the stored pin access
-# before the router, so that it computed pin access afresh, changed nothing: it stopped on the same
-# pins (run S1).
-set access_pins 0
-if {[file exists $out/route_fix_access.txt]} {
-  set file [open $out/route_fix_access.txt]
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^(.+)/([^/]+)$} [string trim $line] -> inst_name pin_name]} continue
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    dict set nets [[$iterm getNet] getName] [$iterm getNet]
-    incr access_pins
-  }
-  close $file
-}
-puts $report [format "%-32s %6d" "pins without access, rerouted" $access_pins]
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

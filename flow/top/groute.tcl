@@ -1,5 +1,6 @@
 source flow/common/platform.tcl
 source flow/common/corners.tcl
+source flow/common/hold_groups.tcl
 source $::env(LEVEL_SETTINGS)
 source flow/top/settings_after_place.tcl
 source flow/top/scan_common.tcl
@@ -39,6 +40,7 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $out/
 estimate_parasitics -global_routing
 puts $report "global route"
 corner_summary $report $corners
+hold_groups $report $corners $hold_margin
 flush $report
 
 # REPAIR ON THE GLOBAL ROUTES
@@ -55,12 +57,15 @@ repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
 read_sdc $sdc_func
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set bare_inputs [buffer_bare_inputs $block $port_buffer]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
 estimate_parasitics -global_routing
 puts $report "after repair"
 corner_summary $report $corners
+puts $report "bare input ports buffered: [llength $bare_inputs] $bare_inputs"
+cell_classes $report
 flush $report
 
 # ANTENNAS

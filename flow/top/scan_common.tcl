@@ -48,3 +48,30 @@ proc release_port_names {block} {
   }
   return $renamed
 }
+
+# An input port that reaches a register or gate with no buffer between gets one at its pin, since
+# sign-off asks for a buffer at each port that switches. Hold repair leaves a quad port bare where
+# its hold was met without the buffer that the tree stage took away (run S1), and buffer_ports
+# skips test_mode under case analysis.
+proc buffer_bare_inputs {block buffer_cell} {
+  set dbu [$block getDbUnitsPerMicron]
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend names [$bterm getName] [$net getName]
+        break
+      }
+    }
+  }
+  foreach {port net} $names {
+    set box [[$block findBTerm $port] getBBox]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name input_bare -net_name input_bare_net
+  }
+  return [dict keys $names]
+}
