@@ -22,13 +22,13 @@ Step = collections.namedtuple("Step", "name threads memory seconds waits command
 # each step waits for the step that builds every stage behind its own target.
 STEPS = [
     # LAYOUT
-    # The top is built in two steps because route_fix runs the router on 14 threads
-    # (flow/top/eco_route.tcl) and must run alone, while the route stage takes 10.
+    # The top is built in two steps, so that the time to its routed layout and the time after it
+    # are recorded apart.
     Step("bank-synth", 1, 2, 55, [], "make synth-bank"),
     Step("bank", 8, 6, 5950, ["bank-synth"], "make views-bank"),
     Step("top-synth", 1, 2, 74, [], "make synth-top"),
     Step("top-route", 10, 17, 8845, ["top-synth", "bank"], "make route-top"),
-    Step("top", 14, 24, 6041, ["top-route"], "make final-top"),
+    Step("top", 10, 24, 900, ["top-route"], "make final-top"),
 
     # SIGN-OFF
     # Both runs record into runs/signoff.csv, so the top's waits for the bank's to avoid a lost row.

@@ -268,7 +268,7 @@ hold_groups $report $corners $hold_margin
 
 # TIMING REPAIR
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 

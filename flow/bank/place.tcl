@@ -31,7 +31,10 @@ if {[llength $unconstrained]} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# The timing-driven passes buffer nets as they go, and kept 4,281 buffers (15% of the bank's cells,
+# run R7). They are undone here, and the repair below buffers only what the placed netlist needs:
+# 2,400 cells fewer and better setup after the tree (trial B4).
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement

@@ -30,7 +30,7 @@ corner_summary $report $corners
 set route_setup_margin 10
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt

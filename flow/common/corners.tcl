@@ -48,3 +48,10 @@ proc cell_list {path} {
     set core [$block getCoreArea]
     return [expr {100.0 * $used / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]
 }
+
+# Hold repair with the kit's delay cells, which setup and design repair keep out of.
+proc repair_hold {args} {
+    unset_dont_use $::kit_hold_cells
+    repair_timing -hold {*}$args
+    set_dont_use $::kit_hold_cells
+}

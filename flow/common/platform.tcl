@@ -51,6 +51,8 @@ set kit_dont_use_repair {
     *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDFL*
 }
 set kit_dont_use_synth [concat $kit_dont_use_repair SDF* ICG*]
+# The delay cells fall under *xp*, and hold repair alone may use them.
+set kit_hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # ROW GRID
 set kit_row_height 0.27
