@@ -33,29 +33,29 @@ unset_case_analysis [get_ports $test_enable]
 unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
 
-# The quad ports each feed two entry registers. Their input buffers would sit under the north pins,
-# where the pins' own via stacks need the rows, so they are taken out again. A port that also feeds
-# logic keeps its buffer, which sign-off's electrical check asks for (quad0_valid, quad1_valid and
-# two quad0_data bits met logic directly in run T4).
-if {!$quad_input_buffers} {
-  set quad_buffers {}
-  set quad_buffers_kept 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || ![regexp {^quad[01]_} [$bterm getName]]} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-      set buffer [$iterm getInst]
-      if {![string match input* [$buffer getName]]} continue
-      set logic_loads 0
-      foreach load [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[$load isInputSignal] && ![string match *DF* [[[$load getInst] getMaster] getName]]} { incr logic_loads }
-      }
-      if {$logic_loads} { incr quad_buffers_kept } else { lappend quad_buffers [$buffer getName] }
+# The quad ports each feed two entry registers, whose input hold at FF needs about 20 ps of delay
+# beyond the port's own wire: the budget counts from a reference register's early clock path, the
+# entry registers capture on their late one, and their clock leads the mean by at most the port skew
+# limit. Hold repair put one or two buffers at each such port instead (1,420 in run T5). The port's
+# own buffer is a delay cell that covers it. A port that also feeds logic keeps its plain buffer.
+set quad_delay_cells 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^quad[01]_} [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match input* [$buffer getName]]} continue
+    set logic_loads 0
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && ![string match *DF* [[[$load getInst] getMaster] getName]]} { incr logic_loads }
+    }
+    if {!$logic_loads} {
+      $buffer swapMaster [$db findMaster $quad_port_buffer]
+      set_dont_touch [get_cells [$buffer getName]]
+      incr quad_delay_cells
     }
   }
-  puts "quad input buffers kept for logic loads: $quad_buffers_kept"
-  if {[llength $quad_buffers]} { remove_buffers {*}$quad_buffers }
-  puts "quad input buffers removed: [llength $quad_buffers], port names released: [release_port_names $block]"
 }
+puts "quad port buffers made delay cells: $quad_delay_cells"
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -292,7 +292,7 @@ flush $report
 
 # TIMING REPAIR
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set bare_inputs [buffer_bare_inputs $block $port_buffer]
 detailed_placement
 check_placement -verbose

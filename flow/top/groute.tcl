@@ -56,7 +56,7 @@ foreach port [list $test_enable test_mode] {
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
 read_sdc $sdc_func
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set bare_inputs [buffer_bare_inputs $block $port_buffer]
 detailed_placement
 check_placement -verbose

@@ -18,7 +18,7 @@ set early_clock_lead 30                  ;# ps at SS ahead of the spine mean, in
 set early_clock_buffer BUFx12f_ASAP7_75t_L
 set early_buffer_delay 20                ;# ps at SS, a root buffer with its gates as its load
 set early_root_groups 4                  ;# root buffers, each for the gates of one stretch of the pins
-set quad_input_buffers 0                 ;# the quad ports keep no input buffer under the pins
+set quad_port_buffer HB3xp67_ASAP7_75t_R ;# about 30 ps at FF, the quad ports' hold budget
 set port_buffer BUFx2_ASAP7_75t_R        ;# at a port that hold repair left bare
 set delay_buffer BUFx4_ASAP7_75t_L       ;# ahead of the spine tree, to meet the banks' latency
 set delay_chain_limit 40
