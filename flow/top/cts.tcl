@@ -50,7 +50,6 @@ foreach bterm [$block getBTerms] {
     }
     if {!$logic_loads} {
       $buffer swapMaster [$db findMaster $quad_port_buffer]
-      set_dont_touch [get_cells [$buffer getName]]
       incr quad_delay_cells
     }
   }

@@ -61,7 +61,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
   foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       dict set port_nets [$net getName] $bterm
       break
     }

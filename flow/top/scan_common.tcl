@@ -61,7 +61,7 @@ proc buffer_bare_inputs {block buffer_cell} {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     foreach iterm [$net getITerms] {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
         lappend names [$bterm getName] [$net getName]
         break
       }
