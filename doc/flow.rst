@@ -164,21 +164,24 @@ timing-driven global placement at a target density of 0.62, ``repair_design``,
 to M6. Timing is read at SS with the functional SDC and ideal clocks. The stage fails on any
 endpoint without a constraint, scan inputs aside until the chains are stitched.
 
-=========================  ===========
-figure                     value
-=========================  ===========
-setup WNS (SS)             -9.3 ps
-setup TNS (SS)             -253.0 ps
-utilization                46.9%
-standard cells             22,624
-taps                       2,046
-SLVT share                 10.7%
-=========================  ===========
+The timing-driven passes of global placement run ``repair_design`` as they go, and by default keep
+what it inserts. In run R7 that was 4,281 buffers, 15% of the bank's cells, sized on the rough
+estimates of a half-spread placement. Global placement now keeps none of them
+(``-keep_resize_below_overflow 0``), and the ``repair_design`` after it buffers what the placed
+netlist needs. Trial B4 (R7's floorplan, this placement and R7's tree stage) against R7:
 
-The target at placement is a WNS of -52 ps or better, so this run meets it. The worst paths are in
-the lanes' FP16 stages (the one-minus-alpha register into L3, the forwarding select into the L4
-partial sum, and the revealage multiply into L5). Global placement's own ``repair_design`` adds about
-2,900 buffers (7.5% of area), most of them ``BUFx2`` on long or heavily loaded nets.
+=========================  ===============  ===============
+figure                     R7               B4
+=========================  ===============  ===============
+setup WNS / TNS (SS)       -7.1 / -178 ps   -11.7 / -113 ps
+standard cells             22,364           19,964
+utilization                46.9%            45.4%
+SLVT share                 11.7%            20.2%
+after the tree stage       25,957 cells,    23,401 cells,
+                           setup -3.9 ps    setup -2.3 ps
+=========================  ===============  ===============
+
+Setup repair then swaps more cells to SLVT, well inside the specification's 32%.
 
 Scan chains
 -----------
@@ -192,9 +195,11 @@ runs from ``scan_in[k]`` through ``SI`` and ``QN`` of each flop to ``scan_out[k]
 cell on ``scan_out`` is removed. The chains take about 5,200 um of wire (Manhattan, flop to flop).
 
 ``SDFHx1`` has only ``QN``, so a chain of n flops shows ``scan_in`` at ``scan_out`` n clocks later,
-inverted when n is odd. The order is written to ``build/rop_bank/scan_chains.txt`` for the scan
-shift simulation: a table of chain, length and ports, then one line a flop with chain, position
-(0 next to ``scan_in``) and the flop's name as the netlist writes it.
+inverted when n is odd. The order is written to ``build/rop_bank/scan_chains.txt``: a table of
+chain, length and ports, then one line a flop with chain, position (0 next to ``scan_in``) and the
+flop's name as the netlist writes it. The tree stage orders each chain again by clock arrival (see
+below) and writes the final order, in the same form, to ``build/rop_bank/scan_chains_cts.txt``,
+which the scan shift simulation reads.
 
 ``SI`` keeps its setup and hold checks when ``scan_en`` is held at 0, so the functional repair after
 the tree also fixes hold between neighbours on a chain. Shift mode has the same hold checks.
@@ -221,11 +226,45 @@ and times and repairs both.
   weighted by distance. The macros are so clocked 70 to 85 ps (SS) and 40 to 50 ps (FF) ahead of
   the registers' mean. That covers most of their 50 ps input hold, and their 218 ps read still
   reaches the capturing registers well after the edge.
+- Port flops. The ungated port flops hang ahead of the root gate, and the tree builder delays
+  their branch by a chain of buffers until it matches the deepest gated registers. In run R7's tree
+  that put them 60 ps after the register mean at SS, and their input hold asked for two buffers a
+  port. The chain is cut, one buffer from its end at a time, until the port flops' mean is 15 ps
+  (``port_flop_lead``) ahead of the registers' mean, well inside the port skew limit: 11 of 15
+  buffers are kept, and the port flops move from 367.8 to 306.1 ps at SS (registers 326.5 ps).
+- Scan order. The stitch by location hops between leaves whose clocks arrive up to 70 ps apart, and
+  each hop from an early to a late leaf misses hold by as much. ``flow/bank/scan_order.tcl`` cuts
+  each chain into windows of 96 flops in their placement order and walks each window again leaf by
+  leaf, latest leaf first and nearest neighbour within a leaf. Every hop inside a window then stays
+  on one leaf or runs from a later leaf to an earlier one. The chains take 15,500 um of wire
+  instead of 5,300 um. ``scan_out`` gets a buffer of its own from the new last flop.
 - ``set ::clock_tree_built 1`` and the SDC is read again, so the port budgets count from the
   register nearest the mean arrival (``at_mean_arrival``).
-- ``repair_timing -setup``, then ``repair_timing -hold -hold_margin 10`` (ps) at both corners, and
-  detailed placement. The margin covers the 10 ps that the port flops need beyond the uncertainty
-  and the few picoseconds by which flat timing reads a block's hold worse.
+- ``repair_timing -setup``, then hold repair with a margin of 10 ps at both corners, and detailed
+  placement. The margin covers the 10 ps that the port flops need beyond the uncertainty and the
+  few picoseconds by which flat timing reads a block's hold worse. Hold repair may use the kit's
+  delay cells (``HB1xp67`` to ``HB4xp67``), which the platform's ``*xp*`` pattern bars from every
+  other repair.
+
+The tree stage reports its hold endpoints by group before and after repair: port registers (the
+path starts at an input port), scan hops (it ends on ``SI``), macro outputs, and the rest.
+
+=====================================  ===========  ===========  ===========
+tree stage                             B1           B2           R7
+=====================================  ===========  ===========  ===========
+port flop chain cut                    no           yes          yes
+scan order by clock arrival            no           no           yes
+hold endpoints under 10 ps (FF)        2,578        2,571        954
+of them port registers                 273          273          273
+of them scan hops                      2,213        2,211        608
+worst hold before repair (FF)          -95.9 ps     -59.8 ps     -95.5 ps
+hold buffers added                     5,210        4,253        2,492
+setup WNS after repair (SS)            -2.8 ps      -2.7 ps      -3.9 ps
+=====================================  ===========  ===========  ===========
+
+B1 and B2 are trial tree stages on R7's placement. In R7 the worst hold before repair is the first
+hop of a chain, from the ``scan_in`` port to an output register whose branch the tree delays by
+14 buffers; it is one endpoint a chain.
 
 ==============================  ======================  ==================
 figure (placement parasitics)   before repair           after repair

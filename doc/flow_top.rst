@@ -121,9 +121,42 @@ Clock tree
   spine's mean arrival is brought to the banks' port flops' arrival (the bank pin's arrival plus
   the view's ``min_clock_tree_path``) by a chain of BUFx4 ahead of the spine's root.
 - The SDC is read again on the built tree, since the port budgets count from the mean arrival.
-  Setup and hold are then repaired together, scan hops included, with a hold margin of 16 ps
-  beyond the uncertainty. Flat timing read up to 9 ps less hold at the banks' input registers than
-  the bank views gave.
+  Setup and hold are then repaired together, scan hops included, with a hold margin of 10 ps
+  beyond the uncertainty, as in the bank. Hold repair may use the kit's delay cells
+  (``HB1xp67`` to ``HB4xp67``), which every other repair leaves alone. The stage reports its hold
+  endpoints by group before and after repair (port registers, scan hops, macro outputs, the rest)
+  and its cells by class.
+
+Port buffers come first in the stage. ``buffer_ports`` skips ports under case analysis, so
+``scan_en`` and ``test_mode`` are released for it. The quad ports each feed two entry registers,
+whose input hold at FF needs about 20 ps of delay: the budget counts from a reference register's
+early clock path, the entry registers capture on their late one, and their early clock may lead
+the mean by no more than the port skew limit allows. Each such port's own input buffer is
+therefore a delay cell (``HB3xp67``, about 30 ps at FF), which takes the place of the one or two
+hold buffers that repair put there before. A quad port that also feeds logic keeps a plain
+buffer. After hold repair, any input port that still meets a register or gate directly gets a
+``BUFx2`` at its pin, here and again after the repair on the global routes.
+
+============================================  ==========  ==========  ==========
+trial tree stage on the same placement        T7a         T7b         T7c
+============================================  ==========  ==========  ==========
+quad port buffers                             removed     HB3xp67     HB3xp67
+hold repair cells                             BUFx2       with HB     with HB
+hold margin                                   16 ps       16 ps       8 ps
+hold endpoints under the margin (FF)          3,502       2,317       741
+of them port registers (mostly quad)          1,471       285         79
+hold cells added                              4,810       2,081       599
+port buffers                                  187         915         915
+utilization                                   79.1%       79.0%       78.7%
+============================================  ==========  ==========  ==========
+
+The trials ran on a placement made with bank views from the bank's placement and timing views
+from its tree stage (run R7), so their figures are trial figures. A further trial hung each clock
+gate whose registers' mean lay more than 8 ps from the spine mean on the tree net that would bring
+it nearest: the spread of the gates' means fell from -64..+63 ps to -33..+40 ps and the worst hold
+before repair from -54.3 to -25.7 ps at FF, but the endpoints under the margin (2,401) and the hold
+cells (2,213) did not fall, and setup TNS before repair rose from -18 to -79 ns, so it was not
+kept.
 
 Global route
 ------------
@@ -138,12 +171,11 @@ Detailed route and final
   no marker on its thirteenth pass, after 189 minutes; any markers left would go on to sign-off's
   routing and drc checks.
 - ``flow/top/eco_route.tcl`` (``make route-fix-top``) reads the routed layout with its extracted
-  parasitics at SS and buffers the nets that a change of flavour cannot mend: a net whose pins are
-  over the slew limit gets a BUFx4 beside its driver, and an input port that meets anything but a
-  buffer gets a BUFx2 at the port. Only the new buffers are placed, with every other cell locked,
-  and their nets are routed again. The detailed router takes the whole layout again from the
-  global routes, so the stage costs about as long as the route stage. When there is nothing to
-  buffer, the layout goes on unchanged.
+  parasitics at SS and looks for nets that a change of flavour cannot mend: a net whose pins are
+  over the slew limit, and an input port that meets anything but a buffer. Since the tree and
+  global-route stages buffer every input port, this normally finds nothing, and the routed layout
+  goes on unchanged. Otherwise each such net gets a buffer, only the new buffers are placed, and
+  the detailed router runs once on the layout; the stage passes or fails in that one run.
 - ``flow/top/eco.tcl`` extracts the layout and swaps cells on the paths within 10 ps of a setup miss
   at SS to a faster flavour, RVT to LVT to SLVT, taking back each swap that leaves hold failing at
   SS or FF, and swaps the drivers of slew misses in the same way. Only a change of flavour may

@@ -33,7 +33,7 @@ STEPS = [
     # SIGN-OFF
     # Both runs record into runs/signoff.csv, so the top's waits for the bank's to avoid a lost row.
     Step("signoff-bank", 4, 8, 1295, ["bank"], "make signoff-bank SIGNOFF_FLAGS=--record"),
-    Step("signoff-top", 12, 24, 3220, ["top", "signoff-bank"], 'make signoff-top SIGNOFF_FLAGS="--record -j 12"'),
+    Step("signoff-top", 10, 24, 3220, ["top", "signoff-bank"], 'make signoff-top SIGNOFF_FLAGS="--record -j 10"'),
 
     # OWN CHECKS
     # The fault case waits for the check only because both build build/flat_timing/liberty.
@@ -61,7 +61,7 @@ STEPS = [
     Step("handoff-gds-fault", 1, 2, 30, ["handoff"], "make handoff-read-back-gds-fault"),
 ]
 
-THREADS = int(os.environ.get("SIGNOFF_THREADS", "14"))
+THREADS = int(os.environ.get("SIGNOFF_THREADS", "15"))
 MEMORY = int(os.environ.get("SIGNOFF_MEMORY", "40"))
 LOG_DIR = Path(os.environ.get("SIGNOFF_LOG_DIR", "build/signoff_suite"))
 # SIGNOFF_DRY=1 sleeps for each step's S1 time divided by DRY_SPEEDUP, and SIGNOFF_DRY_FAIL names

@@ -87,7 +87,7 @@ folder; it may be a link to a cache folder. Stages are redone when the content o
 changes.
 
 `make signoff` (`tests/signoff.py`) runs its steps side by side. A step starts once the steps it
-waits for have passed and its threads and memory fit in the budget, 14 threads and 40 GB unless
+waits for have passed and its threads and memory fit in the budget, 15 threads and 40 GB unless
 `SIGNOFF_THREADS` and `SIGNOFF_MEMORY` set it otherwise. A step whose prerequisite failed is not
 run and counts as failed. Each step's log and the table of start times, durations and results
 (`times.txt`) are written to `build/signoff_suite`, or to `SIGNOFF_LOG_DIR`, relative to the
