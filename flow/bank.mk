@@ -53,7 +53,7 @@ $(BANK_BUILD)/scan.stamp: $(BANK_BUILD)/place.odb bank-stamp-force
 	@$(BANK_STAMP) $@ $(BANK_BUILD)/place.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/bank/scan.tcl
 
 $(BANK_BUILD)/cts.stamp: $(BANK_BUILD)/scan.odb bank-stamp-force
-	@$(BANK_STAMP) $@ $(BANK_BUILD)/scan.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl flow/bank/scan_order.tcl \
+	@$(BANK_STAMP) $@ $(BANK_BUILD)/scan.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl flow/bank/scan_order.tcl flow/common/leaf_walk.tcl \
 		flow/common/cell_report.py flow/common/gate_split.tcl flow/common/hold_groups.tcl flow/bank/cts.tcl \
 		constraints/rop_bank.func.sdc
 

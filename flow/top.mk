@@ -206,7 +206,8 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(B
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		$(BANK_LATENCY_REPORT) $(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl \
 		flow/common/corners.tcl flow/common/cell_report.py flow/top/cts.tcl flow/top/scan_common.tcl \
-		flow/top/scan_order.tcl flow/top/early_clock.tcl flow/common/gate_split.tcl flow/common/hold_groups.tcl \
+		flow/top/scan_order.tcl flow/common/leaf_walk.tcl flow/top/early_clock.tcl flow/common/gate_split.tcl \
+		flow/common/hold_groups.tcl \
 		constraints/$(TOP).func.sdc
 
 $(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts_equiv.done top-stamp-force

@@ -5,22 +5,7 @@
 # order, and each window is walked again leaf by leaf, the latest leaf first and nearest neighbour
 # within a leaf. Every hop inside a window then stays on one leaf or runs from a later leaf to an
 # earlier one, and the walk stays as local as the window.
-proc scan_driver {net} {
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return $driver }
-        set net [[$inst findITerm A] getNet]
-    }
-}
-
-proc clock_arrival {inst} {
-    return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-}
+source [file dirname [info script]]/../common/leaf_walk.tcl
 
 sta::worst_slack_cmd max
 set order_file [open $build/scan_chains_cts.txt w]
@@ -43,7 +28,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [$port getNet]
     set members {}
     while {1} {
-        set driver [scan_driver $net]
+        set driver [scan_link_driver $net]
         if {$driver eq ""} break
         set inst [$driver getInst]
         if {![string match SDF* [[$inst getMaster] getName]]} { error "scan order: [$inst getName] drives chain $chain" }
@@ -56,34 +41,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [[lindex $members 0] getLocation] x y
     for {set start 0} {$start < [llength $members]} {incr start $scan_order_window} {
         set window [lrange $members $start [expr {$start + $scan_order_window - 1}]]
-        set leaves [dict create]
-        foreach inst $window {
-            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+        foreach entry [leaf_walk $window $x $y] {
+            lappend walk [lindex $entry 0]
         }
-        set leaf_arrival [dict create]
-        dict for {leaf insts} $leaves {
-            set total 0.0
-            foreach inst $insts { set total [expr {$total + [clock_arrival $inst]}] }
-            dict set leaf_arrival $leaf [expr {$total / [llength $insts]}]
-        }
-        foreach {leaf arrival} [lsort -real -decreasing -stride 2 -index 1 $leaf_arrival] {
-            set left [dict get $leaves $leaf]
-            while {[llength $left]} {
-                set best 0
-                set best_distance inf
-                set index 0
-                foreach inst $left {
-                    lassign [$inst getLocation] u v
-                    set distance [expr {abs($u - $x) + abs($v - $y)}]
-                    if {$distance < $best_distance} { set best $index; set best_distance $distance }
-                    incr index
-                }
-                set inst [lindex $left $best]
-                set left [lreplace $left $best $best]
-                lappend walk $inst
-                lassign [$inst getLocation] x y
-            }
-        }
+        lassign [[lindex $walk end] getLocation] x y
     }
 
     set wire_before [expr {$wire_before + [walk_wire $members]}]

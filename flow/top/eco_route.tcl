@@ -54,18 +54,9 @@ foreach name [slew_violators] {
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [driver_of $net] eq ""} continue
   dict set slew_nets [$net getName] $net
 }
-# Input ports whose net reaches anything but a buffer.
 set port_nets [dict create]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT"} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      dict set port_nets [$net getName] $bterm
-      break
-    }
-  }
+foreach {port net} [bare_inputs $block] {
+  dict set port_nets $net [$block findBTerm $port]
 }
 puts $report [format "%-32s %6d" "nets over the slew limit (SS)" [dict size $slew_nets]]
 puts $report [format "%-32s %6d" "input ports without a buffer" [dict size $port_nets]]

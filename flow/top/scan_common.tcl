@@ -49,24 +49,30 @@ proc release_port_names {block} {
   return $renamed
 }
 
-# An input port that reaches a register or gate with no buffer between gets one at its pin, since
-# sign-off asks for a buffer at each port that switches. Hold repair leaves a quad port bare where
-# its hold was met without the buffer that the tree stage took away (run S1), and buffer_ports
-# skips test_mode under case analysis.
-proc buffer_bare_inputs {block buffer_cell} {
-  set dbu [$block getDbUnitsPerMicron]
-  set names {}
+# Input ports whose net reaches anything but a buffer, as {port net} pairs.
+proc bare_inputs {block} {
+  set found {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} continue
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     foreach iterm [$net getITerms] {
       if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        lappend names [$bterm getName] [$net getName]
+        lappend found [$bterm getName] [$net getName]
         break
       }
     }
   }
+  return $found
+}
+
+# An input port that reaches a register or gate with no buffer between gets one at its pin, since
+# sign-off asks for a buffer at each port that switches. Hold repair leaves a quad port bare where
+# its hold was met without the buffer that the tree stage took away (run S1), and buffer_ports
+# skips test_mode under case analysis.
+proc buffer_bare_inputs {block buffer_cell} {
+  set dbu [$block getDbUnitsPerMicron]
+  set names [bare_inputs $block]
   foreach {port net} $names {
     set box [[$block findBTerm $port] getBBox]
     insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] \

@@ -3,22 +3,7 @@
 # hops from an early to a late leaf then fail hold by as much. Once the tree is built, each spine
 # segment is walked again leaf by leaf, the latest leaf first, and nearest neighbour within a leaf.
 # Every hop then stays on one leaf or runs from a later leaf to an earlier one.
-proc chain_driver {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} { error "scan order: nothing drives [$net getName]" }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return $driver }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
-proc clock_arrival {inst} {
-  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-}
+source flow/common/leaf_walk.tcl
 
 set spine [dict create]
 foreach inst [$block getInsts] {
@@ -34,7 +19,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [$port getNet]
   set segment {}
   while {1} {
-    set inst [[chain_driver $net] getInst]
+    set driver [scan_link_driver $net]
+    if {$driver eq ""} { error "scan order: nothing drives [$net getName]" }
+    set inst [$driver getInst]
     if {[[$inst getMaster] getName] eq "rop_bank"} break
     if {![dict exists $spine [$inst getName]]} { error "scan order: [$inst getName] drives chain $chain" }
     set segment [linsert $segment 0 $inst]
@@ -42,40 +29,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set first_net [[[lindex $segment 0] findITerm SI] getNet]
 
-  # Leaves and their mean arrival at SS
-  set leaves [dict create]
-  foreach inst $segment {
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
-  }
-  set leaf_arrival [dict create]
-  dict for {leaf members} $leaves {
-    set total 0.0
-    foreach inst $members { set total [expr {$total + [clock_arrival $inst]}] }
-    dict set leaf_arrival $leaf [expr {$total / [llength $members]}]
-  }
-  set leaf_order [lsort -real -decreasing -stride 2 -index 1 [dict get $leaf_arrival]]
-
-  # Walk
-  set walk {}
   lassign [[lindex $segment 0] getLocation] x y
-  foreach {leaf arrival} $leaf_order {
-    set left [dict get $leaves $leaf]
-    while {[llength $left] > 0} {
-      set best 0
-      set best_distance inf
-      set index 0
-      foreach inst $left {
-        lassign [$inst getLocation] u v
-        set distance [expr {abs($u - $x) + abs($v - $y)}]
-        if {$distance < $best_distance} { set best $index; set best_distance $distance }
-        incr index
-      }
-      set inst [lindex $left $best]
-      set left [lreplace $left $best $best]
-      lappend walk [list $inst $arrival]
-      lassign [$inst getLocation] x y
-    }
-  }
+  set walk [leaf_walk $segment $x $y]
 
   # Stitch
   foreach inst $segment { [$inst findITerm SI] disconnect }
