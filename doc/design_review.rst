@@ -452,3 +452,84 @@ access points of the failing pins in the clean run's ``route.odb`` were read.
        the router passed its third pass, and in the fifth invocation it reached 0 markers on its
        seventh pass (957, 811, 801, 25, 9, 9, 0; the fourth invocation's second attempt logged
        the same counts before the session ended). The stage then passed, in 5,505 s.
+
+Review for release 1.1
+----------------------
+
+Release 1.0 signs off, but a clean rebuild of it could not be repeated within a session: the
+top's detailed routing took most of twenty hours, its ``route_fix`` stage routed the whole layout
+again and carried a list of failed pins from one invocation to the next, and the tree stages added
+about 24,600 hold buffers over the four bank copies and the top. A clean rebuild of 0027eaa, the
+release flow's reports, and trial tree stages of both levels were read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-25
+     - The bank's tree stage adds 5,210 hold buffers for 2,578 endpoints under the margin at FF
+       (trial B1). 2,213 of them are scan hops: the chains are stitched by location before the
+       tree, across leaves whose clocks arrive up to 70 ps apart. 273 are port flops, which the
+       tree builder delays by 15 buffers to match the deepest gated registers, 60 ps after the
+       register mean, while the input budget counts from a register near the mean.
+     - major
+     - The port flops' delay chain is cut until they lead the register mean by 15 ps, and each
+       chain is walked again by clock arrival, in windows of 96 flops, after the tree. Hold repair
+       may use the kit's delay cells. Global placement keeps none of its timing-driven buffers
+       (4,281 cells in R7).
+     - Trials B1 to B4 and run R8's tree stage: 1,140 hold cells, 22,232 cells, setup -2.2 ps
+       before routing.
+   * - LR-26
+     - The top's tree stage adds 4,810 hold buffers (trial T7a), 1,471 endpoints at the quad
+       ports among them: the quad input budget counts from a reference register's early clock
+       path while the entry registers capture on their late one (LR-18), and the early clock can
+       lead by no more than the port skew limit. The repair margin of 16 ps on top of the 8 ps
+       uncertainty leaves 2,317 endpoints under it at FF.
+     - major
+     - Each quad port's own input buffer is a delay cell (``HB3xp67``) that covers the port's
+       hold budget, hold repair may use delay cells, and the top's margin is 10 ps, as in the
+       bank.
+     - Run T7's tree stage: 734 hold cells (131 port endpoints under the margin, none below
+       +3 ps), 915 port buffers.
+   * - LR-27
+     - ``buffer_ports`` skips ``test_mode`` under case analysis, and hold repair leaves a quad port
+       without a buffer where its hold was met without one; ``route_fix`` then routed the whole
+       layout again to add them.
+     - major
+     - The tree stage releases ``test_mode`` for ``buffer_ports`` and, after hold repair, buffers
+       any input port that still meets a register or gate directly; the global-route stage does
+       the same after its repair. ``route_fix`` runs the router once, only when it finds a miss,
+       and keeps no list of failed pins between invocations.
+     - Run T7's tree stage (0 bare input ports); its ``route_fix`` stage (below).
+   * - LR-28
+     - The top's pin order is the pin placer's, so a rebuild whose inputs differ can move pins
+       that chip integration has already routed to.
+     - moderate
+     - The floorplan places every port from a committed plan (edge, layer, x), which
+       ``flow/top/pin_plan.tcl`` writes from a placed top, and stops on a plan that misses, adds
+       or misplaces a port.
+     - ``make floorplan-top-plan-fault`` (five bad plans, each stopped with its own message);
+       run T7's floorplan reads the plan.
+   * - LR-29
+     - The merged top GDS holds 163 library cells twice: KLayout adds the shapes of the bank's
+       copy of each library cell to the kit's cell of that name.
+     - minor
+     - The stream reads each GDS with the cells it already has kept, after checking that a cell
+       read twice has the same layout, and fails on two cells of one name stem or on a cell
+       streamed with other shape counts than it was read with. The read-back fails on either
+       fault.
+     - ``make handoff-read-back-gds-fault``; the stream of a top with four copies of a bank GDS
+       (141 library cells, 0 doubled, against 138 doubled before).
+   * - LR-30
+     - The sign-off suite runs its 22 steps one after another; with the top's scan shift and fold
+       proof at about an hour each, one ``make signoff`` cannot end within a session.
+     - major
+     - ``tests/signoff.py`` starts each step once the steps that build what its make target reads
+       have passed and its threads fit in 15, so the bank's sign-off and checks overlap the top's
+       build and the top's checks run side by side.
+     - The scheduler's dry run; the next clean run's times (open).

@@ -133,8 +133,9 @@ whose input hold at FF needs about 20 ps of delay: the budget counts from a refe
 early clock path, the entry registers capture on their late one, and their early clock may lead
 the mean by no more than the port skew limit allows. Each such port's own input buffer is
 therefore a delay cell (``HB3xp67``, about 30 ps at FF), which takes the place of the one or two
-hold buffers that repair put there before. A quad port that also feeds logic keeps a plain
-buffer. After hold repair, any input port that still meets a register or gate directly gets a
+hold buffers that repair put there before. The delay cells are put just south of the pin band,
+whose rows the pins' via stacks need; left under the pins, they made the global route after repair
+overflow (run T7's first attempt). A quad port that also feeds logic keeps a plain buffer. After hold repair, any input port that still meets a register or gate directly gets a
 ``BUFx2`` at its pin, here and again after the repair on the global routes.
 
 ============================================  ==========  ==========  ==========
@@ -162,7 +163,9 @@ Global route
 ------------
 
 Global route on M2 to M7 with a 25% adjustment, then setup and hold repair on the routed
-parasitics and an incremental reroute, in a stage of its own (``make groute-top``).
+parasitics and an incremental reroute, in a stage of its own (``make groute-top``). The
+incremental reroute runs few congestion passes; where it leaves overflow, the design is routed
+again in full with up to 50 passes, and the stage fails only if that overflows too.
 
 Detailed route and final
 ------------------------

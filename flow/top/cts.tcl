@@ -38,7 +38,10 @@ buffer_ports -inputs -outputs
 # entry registers capture on their late one, and their clock leads the mean by at most the port skew
 # limit. Hold repair put one or two buffers at each such port instead (1,420 in run T5). The port's
 # own buffer is a delay cell that covers it. A port that also feeds logic keeps its plain buffer.
+# The delay cells go just south of the pin band, whose rows the pins' via stacks need, as the hold
+# buffers did; global route after repair overflowed with them under the pins (run T7).
 set quad_delay_cells 0
+set band_south [expr {[[$block getCoreArea] yMax] - round(($pin_band_height + $kit_row_height) * [$block getDbUnitsPerMicron])}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || ![regexp {^quad[01]_} [$bterm getName]]} continue
   foreach iterm [[$bterm getNet] getITerms] {
@@ -50,6 +53,7 @@ foreach bterm [$block getBTerms] {
     }
     if {!$logic_loads} {
       $buffer swapMaster [$db findMaster $quad_port_buffer]
+      $buffer setLocation [lindex [$buffer getLocation] 0] $band_south
       incr quad_delay_cells
     }
   }

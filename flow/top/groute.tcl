@@ -60,7 +60,17 @@ repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set bare_inputs [buffer_bare_inputs $block $port_buffer]
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
+# The incremental reroute runs few congestion passes. Where it leaves overflow, the whole design is
+# routed again with the full passes (run T7).
+if {[catch {global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt} message]} {
+  puts $report "incremental reroute left overflow ($message), routed again in full"
+  flush $report
+  if {[catch {global_route -congestion_iterations 50 -congestion_report_file $out/congestion_repair.rpt -verbose} message]} {
+    puts $report "global route after repair failed: $message"
+    close $report
+    error "global route after repair left overflow, see $out/congestion_repair.rpt"
+  }
+}
 estimate_parasitics -global_routing
 puts $report "after repair"
 corner_summary $report $corners
