@@ -9,6 +9,7 @@ read_db $build/scan.odb
 read_corner_liberty $corners $repair_vts $macros
 read_sdc $sdc_func
 source $kit_dir/setRC.tcl
+source flow/common/rc_fit.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $kit_dont_use_repair
@@ -121,6 +122,81 @@ while {[llength $port_chain]} {
     odb::dbNet_destroy $output
     estimate_parasitics -placement
 }
+
+# The output registers sit behind gates that the tree builder delays in the same way, and after the
+# cut above they ran 61 ps after the mean at SS, over the port skew limit of 52 ps (run R8). Delay
+# buffers that clock output registers and nothing else are taken out, those over the most
+# registers first, until the output registers' mean is at most output_register_late after the mean.
+proc clock_delay_buffers {iterm} {
+    set found {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq ""} break
+        if {[string match delaybuf_* [$driver getName]]} { lappend found $driver }
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set pin [$driver findITerm $input]
+        if {$pin eq "NULL"} break
+        set net [$pin getNet]
+    }
+    return $found
+}
+
+proc port_driver {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return $driver }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set output_registers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+    set driver [port_driver [$bterm getNet]]
+    if {$driver ne "" && [regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} { lappend output_registers $driver }
+}
+set output_sinks [lmap inst [lsort -unique $output_registers] {$inst findITerm CLK}]
+set below [dict create]
+set below_outputs [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    foreach buffer [clock_delay_buffers [$inst findITerm CLK]] { dict incr below [$buffer getName] }
+}
+foreach iterm $output_sinks {
+    foreach buffer [clock_delay_buffers $iterm] { dict incr below_outputs [$buffer getName] }
+}
+set exclusive {}
+dict for {name count} $below_outputs {
+    if {[dict get $below $name] == $count} { lappend exclusive [list $name $count] }
+}
+set exclusive [lmap entry [lsort -integer -decreasing -index 1 $exclusive] {lindex $entry 0}]
+set output_mean_before [sink_mean $output_sinks SS]
+set output_removed 0
+foreach name $exclusive {
+    if {[sink_mean $output_sinks SS] <= [mean_clock_arrival clk SS] + $output_register_late} break
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [net_loads $output] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    incr output_removed
+}
+set output_report [format "output registers %d, %d delay buffers taken out, mean %.1f ps at SS (was %.1f), registers %.1f ps" \
+    [llength $output_sinks] $output_removed [sink_mean $output_sinks SS] $output_mean_before [mean_clock_arrival clk SS]]
+puts $output_report
+
 set port_report [format "port flops %d, delay chain %d of %d buffers kept, mean %.1f ps at SS (was %.1f), registers %.1f ps" \
     [llength $port_flops] [llength $port_chain] $chain_before [sink_mean $port_flops SS] $port_mean_before \
     [mean_clock_arrival clk SS]]
@@ -252,6 +328,7 @@ read_sdc $sdc_func
 estimate_parasitics -placement
 set report [open $build/cts.rpt w]
 puts $report $port_report
+puts $report $output_report
 puts $report $scan_order_report
 foreach line $feed_report {
     puts $report "macro clock $line"

@@ -9,6 +9,7 @@ read_corner_liberty $corners $repair_vts $macros
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $kit_dir/setRC.tcl
+source flow/common/rc_fit.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $kit_dont_use_repair
 set block [ord::get_db_block]
@@ -25,10 +26,18 @@ puts $report "global route"
 corner_summary $report $corners
 
 # REPAIR ON GLOBAL ROUTES
-# Setup is repaired to a margin here, since the extracted routes have read up to 8 ps slower than
-# the global ones (runs R2 and R3).
+# With the layer RC fitted to the extraction (flow/common/rc_fit.tcl), the 20 worst setup endpoints
+# read from 10 ps worse to 21 ps better on the global routes than extracted (run R8), so setup is
+# repaired to a margin of 10 ps. The scan enable and test mode are released for the slew repair,
+# since a net under case analysis shows no slew, and the scan enable reached 0.325 ns at two clock
+# gates against 0.32 (run R8's sign-off). The SDC is read again after it.
 set route_setup_margin 10
-repair_design
+set route_slew_margin 20
+foreach port [list $test_enable test_mode] {
+    unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+read_sdc $sdc_func
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_hold -hold_margin $hold_margin
 global_route -start_incremental

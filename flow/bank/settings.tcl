@@ -68,6 +68,7 @@ set macro_feed_ps_per_um 0.5            ;# weight of distance against arrival wh
 set useful_skew_registers {u_lane\.l5_reveal\\?\[}   ;# launched by the revealage multiply, twenty cells deep
 set useful_skew_buffer BUFx4_ASAP7_75t_L
 set port_flop_lead 15                   ;# ps at SS, port flops ahead of the registers' mean
+set output_register_late 20             ;# ps at SS, output registers after it at most
 set hold_margin 10                      ;# ps beyond the hold uncertainty, for the port flops and flat timing
 
 # ROUTING
