@@ -151,7 +151,7 @@ proc port_driver {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return $driver }
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return $driver }
         set net [[$driver findITerm A] getNet]
     }
 }
@@ -163,6 +163,7 @@ foreach bterm [$block getBTerms] {
     if {$driver ne "" && [regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} { lappend output_registers $driver }
 }
 set output_sinks [lmap inst [lsort -unique $output_registers] {$inst findITerm CLK}]
+if {![llength $output_sinks]} { error "no output register found behind the output ports" }
 set below [dict create]
 set below_outputs [dict create]
 foreach inst [$block getInsts] {
