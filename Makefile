@@ -6,7 +6,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TMPDIR := /tmp
 
 include model/model.mk tb/bench.mk flow/bank.mk flow/top.mk flow/power.mk
-include tests/scan_shift/scan_shift.mk flow/flat/flat.mk flow/top_checks.mk flow/handoff.mk
+include tests/scan_shift/scan_shift.mk flow/flat/flat.mk flow/top_checks.mk flow/handoff.mk flow/correlate.mk
 
 .PHONY: help
 help:

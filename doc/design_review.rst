@@ -533,3 +533,30 @@ release flow's reports, and trial tree stages of both levels were read.
        have passed and its threads fit in 15, so the bank's sign-off and checks overlap the top's
        build and the top's checks run side by side.
      - The scheduler's dry run; the next clean run's times (open).
+   * - LR-31
+     - The flow's estimates do not match the extraction. On run R8's routed bank the global-route
+       estimate with the kit's layer RC read setup 37.3 ps worse than the extraction at SS, so
+       setup repair on the global routes chased a miss of -38.4 ps that the routed layout did
+       not have, and stopped; the extracted layout then missed by 1.7 ps on another path. The
+       global router also lays about twice the M2 length that the detailed router does.
+     - major
+     - ``make correlate-bank`` (and ``correlate-top``) fits layer RC to the extraction against
+       the global-route lengths and vias, and the bank's estimates read the fitted values
+       (``flow/bank/rc_fit.tcl``) after the kit's. Its setup margin on the global routes stays
+       10 ps, the residual on the 20 worst endpoints (-10 to +21 ps); the hold residual there is
+       -0.6 to +3.2 ps, inside the 10 ps hold margin of both levels. The top's estimate errs the
+       other way (extraction about 79 ps worse in run T5) and keeps the kit's values until its own
+       correlation has run on a routed top.
+     - Run R8's correlation (37.3 ps before, 12.0 ps with the fit, on setup at SS); run R9
+       routes the bank with the fitted estimate.
+   * - LR-32
+     - After the port flops were brought ahead of the register mean, the bank's output registers
+       ran 61 ps after it, over the port skew limit of 52 ps (run R8's sign-off), because the
+       tree builder delays their gates' branch by 14 buffers; and the scan enable reached
+       0.325 ns of slew at two clock gates, since the route stage's slew repair left it under
+       case analysis.
+     - major
+     - The tree stage takes out the delay buffers that clock output registers alone until they
+       are within 20 ps of the mean, and the route stage releases the scan enable and test mode
+       for its slew repair with a 20% margin.
+     - Run R9's tree stage: output registers 337.6 ps at SS against a mean of 321.6 ps.

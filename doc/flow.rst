@@ -392,6 +392,58 @@ The early sign-off run (``signoff run signoff/rop_bank.toml --early build/rop_ba
 judges the SDCs, constraints, exceptions and taps. The flow's part of the configuration (modes, port
 budgets and the scan insertion) is in ``signoff/rop_bank.toml``.
 
+Parasitic correlation
+---------------------
+
+Every stage before detailed routing times the design on estimated parasitics: placement stages on
+Steiner trees with ``set_wire_rc``, the route stages on the global routes with ``set_layer_rc`` per
+layer and via. Both read the kit's ``setRC.tcl``, whose values are in the units of the first Liberty
+read (kOhm/um and fF/um for the kit). ``make correlate-bank`` and ``make correlate-top``
+(``flow/correlate.mk``) hold these estimates against OpenRCX on a level's routed database and write
+the results to ``build/<level>/correlation/``.
+
+- ``flow/common/correlate_rc.tcl`` records every routed net's detailed-route length per layer and
+  via count per cut layer, extracts the routes, removes the detailed wires from memory and routes
+  the placement again globally with the route stage's layers and adjustments. It never writes a
+  database, because extraction drops the router's patch wires. It writes the SPEF of each estimate
+  and times each case: setup at SS, hold at SS and FF, the largest slew, and the 20 worst setup
+  endpoints at SS, the 20 worst hold endpoints at FF and the 20 pins of largest slew of the
+  extracted case (``timing.csv``, ``endpoints.csv``, ``slews.csv``).
+- ``flow/common/correlate_rc.py fit`` fits layer R and C and via R by non-negative least squares to
+  each net's extracted wire R and C, pin capacitance excluded. Nets under 2 um of wire are left out,
+  outliers are dropped after a first fit, and a layer with under 0.5% of the wire keeps the kit's
+  value. ``rc_detailed_fit.tcl`` is fitted against the detailed routes and gives the physical
+  values. ``rc_global_fit.tcl`` is fitted against the global routes, as the estimate sees them, with
+  ``set_wire_rc`` fitted against the Steiner lengths of the placement estimate.
+- ``correlate_rc.py report`` writes ``correlation.txt``: both fits per layer beside the kit's values,
+  the ratio of global to detailed length per layer, the ratio of estimated to extracted R and C per
+  net for each case, and the timing of each case.
+
+The estimate joins each pin to its global route through a V1 via that the global router's counts
+leave out. The fit recovers their number from the kit's estimate, so that its linear model gives the
+estimate's own R and C for every net.
+
+The bank's stages read the global fit of run R8 (``flow/bank/rc_fit.tcl``, generated) after the
+kit's values. On R8's routed bank, setup at SS read:
+
+=========================  ==========  ==========  ==========  ==========
+case                       setup WNS   hold SS     hold FF     20 worst setup endpoints, against extraction
+=========================  ==========  ==========  ==========  ==========
+extracted                  -1.7 ps     +16.7 ps    +8.6 ps     
+kit RC, global routes      -37.3 ps    +10.0 ps    +9.4 ps     -23.7 ps (-39.7 to -4.0)
+fit, global routes         -12.0 ps    +3.7 ps     +4.8 ps     -1.2 ps (-10.3 to +21.4)
+kit RC, placement          +4.8 ps     +12.0 ps    +7.7 ps     +10.7 ps (+6.4 to +16.2)
+fit, placement             -4.0 ps     +5.7 ps     -1.8 ps     +3.1 ps (-2.3 to +9.3)
+=========================  ==========  ==========  ==========  ==========
+
+The global router lays about twice the M2 length that the detailed router does and far fewer V2
+and V3 vias, so the fitted via and M2 values are effective values of this design, not physical
+ones; the fit against the detailed routes recovers OpenRCX's own resistances (29.7, 31.3, 18.0, 18.9
+and 11.9 ohm/um on M2 to M6). The 20 worst hold endpoints at FF agree within about 3 ps in every
+case. The top's estimate errs the other way (its extracted routes read about 79 ps worse than the
+global routes in run T5), so the top keeps the kit's values until ``make correlate-top`` has run
+on a routed top.
+
 Open items
 ----------
 

@@ -45,7 +45,7 @@ $(BANK_BUILD)/pdn.stamp: $(BANK_BUILD)/floorplan.odb bank-stamp-force
 	@$(BANK_STAMP) $@ $(BANK_BUILD)/floorplan.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/bank/pdn.tcl
 
 $(BANK_BUILD)/place.stamp: $(BANK_BUILD)/pdn.odb bank-stamp-force
-	@$(BANK_STAMP) $@ $(BANK_BUILD)/pdn.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/common/rc_fit.tcl \
+	@$(BANK_STAMP) $@ $(BANK_BUILD)/pdn.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/bank/rc_fit.tcl \
 		flow/common/scan_swap.tcl flow/common/cell_report.py flow/common/layout_image.py \
 		flow/bank/place.tcl constraints/rop_bank.func.sdc
 
@@ -53,12 +53,12 @@ $(BANK_BUILD)/scan.stamp: $(BANK_BUILD)/place.odb bank-stamp-force
 	@$(BANK_STAMP) $@ $(BANK_BUILD)/place.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/bank/scan.tcl
 
 $(BANK_BUILD)/cts.stamp: $(BANK_BUILD)/scan.odb bank-stamp-force
-	@$(BANK_STAMP) $@ $(BANK_BUILD)/scan.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/common/rc_fit.tcl flow/common/corners.tcl flow/bank/scan_order.tcl flow/common/leaf_walk.tcl \
+	@$(BANK_STAMP) $@ $(BANK_BUILD)/scan.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/bank/rc_fit.tcl flow/common/corners.tcl flow/bank/scan_order.tcl flow/common/leaf_walk.tcl \
 		flow/common/cell_report.py flow/common/gate_split.tcl flow/common/hold_groups.tcl flow/bank/cts.tcl \
 		constraints/rop_bank.func.sdc
 
 $(BANK_BUILD)/route.stamp: $(BANK_BUILD)/cts.odb bank-stamp-force
-	@$(BANK_STAMP) $@ $(BANK_BUILD)/cts.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/common/rc_fit.tcl flow/common/corners.tcl \
+	@$(BANK_STAMP) $@ $(BANK_BUILD)/cts.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/bank/rc_fit.tcl flow/common/corners.tcl \
 		flow/bank/route.tcl constraints/rop_bank.func.sdc
 
 $(BANK_BUILD)/final.stamp: $(BANK_BUILD)/route.odb bank-stamp-force

@@ -60,7 +60,7 @@ $(TOP_BUILD)/pdn.stamp: $(TOP_BUILD)/floorplan.odb top-stamp-force
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/pdn.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/pdn.odb $(BANK_VIEWS)/rop_bank_SS.lib $(TOP_SETTINGS) \
-		flow/common/platform.tcl flow/common/rc_fit.tcl flow/common/scan_swap.tcl flow/common/cell_report.py \
+		flow/common/platform.tcl flow/common/scan_swap.tcl flow/common/cell_report.py \
 		flow/common/layout_image.py flow/top/place.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
 
 top-stamp-force:
@@ -193,7 +193,7 @@ $(BANK_TREE_VIEWS)/rop_bank_SS.lib: $(BANK_TREE_VIEWS)/views.stamp
 # views do not redo it under a run that has started after it.
 $(TOP_BUILD)/scan.stamp: $(BANK_TIMING)/rop_bank_SS.lib top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/place.odb $(BANK_TIMING)/rop_bank_SS.lib build/rop_bank/scan_chains.txt \
-		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/rc_fit.tcl flow/top/scan.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
+		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/top/scan.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
 
 # A clean checkout has no placement yet, so it is built first. An existing one is never redone
 # from here.
@@ -204,7 +204,7 @@ endif
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
-		$(BANK_LATENCY_REPORT) $(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/rc_fit.tcl \
+		$(BANK_LATENCY_REPORT) $(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl \
 		flow/common/corners.tcl flow/common/cell_report.py flow/top/cts.tcl flow/top/scan_common.tcl \
 		flow/top/scan_order.tcl flow/common/leaf_walk.tcl flow/top/early_clock.tcl flow/common/gate_split.tcl \
 		flow/common/hold_groups.tcl \
@@ -212,7 +212,7 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/scan.odb $(BANK_TIMING)/rop_bank_SS.lib $(B
 
 $(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts_equiv.done top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/cts.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
-		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/rc_fit.tcl flow/common/corners.tcl \
+		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
 		flow/top/groute.tcl flow/top/scan_common.tcl flow/common/hold_groups.tcl constraints/$(TOP).func.sdc
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/groute.odb top-stamp-force

@@ -17,7 +17,7 @@ global_connect
 # CONSTRAINTS AND PARASITICS
 read_sdc $sdc_func
 source $kit_dir/setRC.tcl
-source flow/common/rc_fit.tcl
+source flow/bank/rc_fit.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $kit_dont_use_repair
 

@@ -9,7 +9,7 @@ read_corner_liberty $corners $repair_vts $macros
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $kit_dir/setRC.tcl
-source flow/common/rc_fit.tcl
+source flow/bank/rc_fit.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $kit_dont_use_repair
 set block [ord::get_db_block]
@@ -26,7 +26,7 @@ puts $report "global route"
 corner_summary $report $corners
 
 # REPAIR ON GLOBAL ROUTES
-# With the layer RC fitted to the extraction (flow/common/rc_fit.tcl), the 20 worst setup endpoints
+# With the layer RC fitted to the extraction (flow/bank/rc_fit.tcl), the 20 worst setup endpoints
 # read from 10 ps worse to 21 ps better on the global routes than extracted (run R8), so setup is
 # repaired to a margin of 10 ps. The scan enable and test mode are released for the slew repair,
 # since a net under case analysis shows no slew, and the scan enable reached 0.325 ns at two clock

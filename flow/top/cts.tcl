@@ -17,7 +17,6 @@ foreach corner $corners {
 }
 read_sdc $sdc_func
 source $kit_dir/setRC.tcl
-source flow/common/rc_fit.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $kit_dont_use_repair

@@ -18,7 +18,6 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $kit_dir/setRC.tcl
-source flow/common/rc_fit.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $kit_dont_use_repair
 set block [ord::get_db_block]

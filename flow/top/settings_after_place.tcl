@@ -27,8 +27,8 @@ set hold_margin 10                      ;# ps beyond the hold uncertainty, as in
 set hold_buffer_percent 30              ;# scan hops included
 
 # ROUTING
-set groute_slew_margin 20                ;# percent; the fitted estimate reads the worst pins' slew 35 ps low (run R8)
-set groute_setup_margin 10               ;# ps; with the fitted RC the worst endpoints read -10 to +21 ps against extraction (run R8)
+set groute_slew_margin 20                ;# percent, for the step from estimates to extracted routes
+set groute_setup_margin 20               ;# ps, likewise
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_threads 10
 set droute_end_iter 14                   ;# 7 left 121 markers, still falling (run T4)

@@ -1,0 +1,29 @@
+# PARASITIC CORRELATION
+# The flow's global-route estimate against OpenRCX on a level's routed database, and layer RC fitted
+# to the extraction (build/<level>/correlation). The database is read as it stands and never made
+# from here. A SPEF of the same database may be given in place of the extraction.
+CORRELATE_OPENROAD := openroad -exit -no_init -threads 4
+CORRELATE_BANK_ODB ?= $(BANK_BUILD)/route.odb
+CORRELATE_BANK_SPEF ?=
+CORRELATE_TOP_ODB ?= $(TOP_BUILD)/route_fix.odb
+CORRELATE_TOP_SPEF ?=
+
+.PHONY: correlate-bank correlate-top
+
+# Arguments: output folder, routed database, SPEF or nothing, the level's environment
+define correlate
+	@test -f $(2) || { echo "correlate: $(2) is missing"; exit 1; }
+	@mkdir -p $(1)
+	@$(4) ROUTED_ODB=$(2) CORRELATION_DIR=$(1) SPEF=$(3) \
+		$(CORRELATE_OPENROAD) flow/common/correlate_rc.tcl > $(1)/correlate.log 2>&1 \
+		|| { tail -30 $(1)/correlate.log; exit 1; }
+	@python3 flow/common/correlate_rc.py report --nets $(1)/nets.csv --extracted $(or $(3),$(1)/extracted.spef) \
+		--flow-rc $(PLATFORM_DIR)/setRC.tcl --out $(1)
+endef
+
+correlate-bank:
+	$(call correlate,$(BANK_BUILD)/correlation,$(CORRELATE_BANK_ODB),$(CORRELATE_BANK_SPEF),$(BANK_ENV))
+
+correlate-top:
+	$(call correlate,$(TOP_BUILD)/correlation,$(CORRELATE_TOP_ODB),$(CORRELATE_TOP_SPEF),\
+		$(TOP_AFTER_ENV) AFTER_PLACE_SETTINGS=$(TOP_AFTER_SETTINGS))

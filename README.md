@@ -12,27 +12,47 @@ The picture is the merged GDS of the top level from run S1, the clean release ru
 the middle column, with its quad pins on the north edge, and the four bank copies around it with
 their own layout from the same run (M1 to M5; the SRAM macros are black boxes without layout).
 
-**Status: release 1.0, both levels signed off from one clean `make signoff` (run S1, started
-at commit b479273 and continued to 6bcc3b8).** The run started in a fresh clone with an empty
-build folder and was continued in the same folder by the same command after each session stop
-(`runs/s1_clean_signoff.rst`); its last invocation ended with `sign-off suite: 22 passed, 0
-failed` (wall time 21,292 s). Its own sign-off steps gave `SIGNOFF PASS rop_bank: 27 passed` and
-`SIGNOFF PASS mielec_rop: 28 passed` (each with `--record`), and the release bars, run on the
-same build folder, gave `SIGNOFF PASS rop_bank: 28 passed; not applicable: lock, frozen,
-antenna, rebuilt, levels, faults` and `SIGNOFF PASS mielec_rop: 29 passed; not applicable: lock,
-frozen, antenna, rebuilt, faults`. Every own check of the suite passed, and so did `make
-handoff` with its read-back and both fault cases (run by hand in the same build beside the
-suite's top fold proof; the suite's step then found the views up to date). `signoff/pending` is
-empty.
+**Status: release 1.0 is the signed-off release (commit 0027eaa, tag `v1.0`); release 1.1 is
+in progress and not declared.** Release 1.0 signed off both levels from one clean `make signoff`
+(run S1, started at commit b479273 and continued to 6bcc3b8 over five invocations and about 20 h;
+`runs/s1_clean_signoff.rst`): `SIGNOFF PASS rop_bank: 27 passed` and `SIGNOFF PASS mielec_rop: 28
+passed`, and with the release bars 28 and 29 passed. Its build could not be repeated within one
+session, so release 1.1 changes the flow so that the top closes by construction and one `make
+signoff` fits in one invocation (see Release 1.1 below). The flow at the head of this repository
+has not yet run a whole `make signoff`, so the results below are release 1.0's.
 
-- The lock check has nothing to compare in a clone's folder; `signoff lock` in the working
-  checkout passes (0 of 2 locked files missing or changed).
-- The detailed router does not repeat itself exactly (LR-23), so S1's layout is its own and
-  not a copy of the working runs R6 and T6, which also pass sign-off (28 and 29 checks). The
-  `route_fix` stage of S1 needed five invocations of `make signoff` to reach 0 markers (see
-  Open items).
+## Release history
 
-## Targets and results
+| release | commit | run | state |
+|---|---|---|---|
+| 1.0 | 0027eaa (tag `v1.0`) | S1 | signed off at both levels, own checks and hand-off passed |
+| 1.1 | in progress | R8, R9, T7 (trials) | see below |
+
+## Release 1.1, in progress
+
+The flow changes so far, each with its trial figures (records in `runs/`, design review LR-25 to
+LR-30):
+
+- Bank hold at its cause: global placement keeps none of its timing-driven buffers, the port flops
+  lead the register mean by 15 ps instead of trailing it by 60, the output registers stay within
+  20 ps of it, the chains are walked again by clock arrival after the tree, and hold repair may
+  use the kit's delay cells. The tree stage adds 1,140 hold cells where release 1.0's flow added
+  5,210, and the routed bank has 22,603 cells against 28,962 (run R8).
+- Top hold: each quad port's own input buffer is a delay cell that covers the port's hold budget,
+  hold repair may use delay cells, and the margin is 10 ps instead of 16. The tree stage adds
+  786 hold cells against 4,810 with release 1.0's settings on the same placement (run T7).
+- Parasitic correlation: the bank's estimates use layer RC fitted to the extraction of run R8's
+  routed bank (`flow/bank/rc_fit.tcl`, written by `make correlate-bank`). On R8, the global-route
+  estimate read setup 37.3 ps worse than the extraction with the kit's RC and 12.0 ps worse with
+  the fit. The top keeps the kit's values until `make correlate-top` has run on a routed top.
+- Every input port of the top is buffered in the tree stage (`test_mode` too), so `route_fix`
+  normally finds nothing; it runs the router once when it does, and carries no list of pins
+  between invocations.
+- The top's pins come from a committed pin plan (`flow/top/pin_plan.txt`).
+- The merged GDS writes each library cell once, and the read-back fails on a cell written twice.
+- `make signoff` runs its steps side by side (`tests/signoff.py`).
+
+## Targets and results (release 1.0)
 
 Figures are from run S1 (`runs/s1_clean_signoff.rst`), from its sign-off runs and its own
 checks, unless the row names another run. Sign-off's own figures are in `runs/signoff.csv`,
