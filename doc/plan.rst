@@ -715,10 +715,14 @@ registers.
 
 In ``shift`` the maximum is 5,000 ps, half of 10 ns, and the minimum the same as in ``func``.
 
-The port flops sit on the ungated branch of the bank's tree, while most registers are behind
-the root gate and arrive later by its delay. The tree balances the port flops to the gated
-registers, and sign-off holds them within 52.1 ps (5% of the period) of the mean arrival. Run
-R4 gave 45.8 ps at SS.
+The input port flops sit on the ungated branch of the bank's tree, while most registers are
+behind the root gate and arrive later by its delay, and the output registers sit behind gates of
+their own. Sign-off holds every port register within 52.1 ps (5% of the period) of the mean
+arrival. The tree builder delays both groups to match the deepest gated registers, which put the
+input port flops 60 ps and the output registers 47 ps after the mean at SS. The tree stage cuts
+those delay chains: the input port flops lead the mean by 15 ps, which eases their input hold,
+and the output registers trail it by at most 20 ps, which keeps the read paths into them their
+setup time. Run R9 gave -16.8 ps and +16.0 ps at SS.
 
 The minimum input delay of -28 ps means that the bank closes hold at its input port flops for
 data that changes up to 28 ps before the mean clock arrival. The budget has two parts, both
@@ -732,6 +736,42 @@ taken from run T2:
   allow 10 ps.
 
 Hold repair in the bank keeps a further 10 ps beyond the 8 ps uncertainty at every endpoint.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Sign-off's own margins are the clock uncertainty (30 ps for setup, 8 ps for hold) and the 5%
+derates. Beyond them each level keeps these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Level and check
+     - Margin
+     - Reason
+   * - Bank, setup
+     - 10 ps on the global routes, none at sign-off
+     - The lanes' FP16 stages set the clock: the path from ``l4_partial_reveal`` to
+       ``l5_reveal`` is twenty cells deep, mostly SLVT, with one buffer of useful skew. With the
+       estimate fitted to the extraction, the 20 worst endpoints read from 10 ps worse to 21 ps
+       better on the global routes than extracted (run R8), so repair there aims 10 ps above zero.
+   * - Bank, hold
+     - 10 ps at every endpoint
+     - Flat timing read a bank input register's hold up to 9.7 ps worse than the bank's views
+       (run T2); the estimates' hold error is within about 3 ps (run R8).
+   * - Bank, input hold budget
+     - -28 ps on the spine inputs
+     - The spine may launch up to 18 ps ahead of the port flops, and the views err by up to 10 ps
+       (above).
+   * - Top, setup
+     - 20 ps on the global routes
+     - The top's extracted routes read worse than its global routes (by about 79 ps in run T5,
+       with the kit's RC), and a flavour swap on the routed layout recovers the rest.
+   * - Top, hold
+     - 10 ps at every endpoint
+     - As in the bank: the estimates' hold error is within about 3 ps, and flat timing reads the
+       bank copies' input hold a few picoseconds worse than the views.
 
 Rates
 ~~~~~
