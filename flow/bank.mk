@@ -9,7 +9,7 @@ BANK_OPENROAD := openroad -exit -no_init -threads 4
 BANK_STAMP := python3 flow/common/stamp.py
 BANK_VIEWS_DONE := $(BANK_BUILD)/views/views.done
 
-.PHONY: prove-fold-bank synth-bank floorplan-bank pdn-bank place-bank scan-bank cts-bank route-bank final-bank \
+.PHONY: prove-fold-bank synth-bank floorplan-bank pdn-bank place-bank scan-bank cts-bank route-bank eco-bank final-bank \
 	views-bank check-floorplan-bank check-floorplan-bank-fault check-chains-bank early-bank signoff-bank \
 	bank-stamp-force
 
@@ -20,6 +20,7 @@ place-bank: $(BANK_BUILD)/place.odb
 scan-bank: $(BANK_BUILD)/scan.odb
 cts-bank: $(BANK_BUILD)/cts.odb
 route-bank: $(BANK_BUILD)/route.odb
+eco-bank: $(BANK_BUILD)/eco.odb
 final-bank: $(BANK_BUILD)/final.gds
 views-bank: $(BANK_VIEWS_DONE)
 
@@ -61,8 +62,13 @@ $(BANK_BUILD)/route.stamp: $(BANK_BUILD)/cts.odb bank-stamp-force
 	@$(BANK_STAMP) $@ $(BANK_BUILD)/cts.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/bank/rc_fit.tcl flow/common/corners.tcl \
 		flow/bank/route.tcl constraints/rop_bank.func.sdc
 
-$(BANK_BUILD)/final.stamp: $(BANK_BUILD)/route.odb bank-stamp-force
+$(BANK_BUILD)/eco.stamp: $(BANK_BUILD)/route.odb bank-stamp-force
 	@$(BANK_STAMP) $@ $(BANK_BUILD)/route.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
+		flow/common/eco_common.tcl flow/common/extract_routes.tcl flow/common/flavour_swap.tcl flow/bank/eco.tcl \
+		constraints/rop_bank.func.sdc
+
+$(BANK_BUILD)/final.stamp: $(BANK_BUILD)/eco.odb bank-stamp-force
+	@$(BANK_STAMP) $@ $(BANK_BUILD)/eco.odb $(BANK_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
 		flow/common/cell_report.py flow/common/stream_gds.py flow/common/layout_image.py flow/bank/final.tcl \
 		constraints/rop_bank.func.sdc
 
@@ -100,6 +106,13 @@ $(BANK_BUILD)/cts.odb: $(BANK_BUILD)/cts.stamp
 $(BANK_BUILD)/route.odb: $(BANK_BUILD)/route.stamp
 	$(call bank_stage,route,$(BANK_OPENROAD) flow/bank/route.tcl)
 	@cat $(BANK_BUILD)/route.rpt
+
+# Flavour swap on the extracted routes
+$(BANK_BUILD)/eco.odb: $(BANK_BUILD)/eco.stamp
+	$(call bank_stage,eco_extract,EXTRACT_ODB=route.odb EXTRACT_SPEF=eco_routed.spef \
+		$(BANK_OPENROAD) flow/common/extract_routes.tcl)
+	$(call bank_stage,eco,$(BANK_OPENROAD) flow/bank/eco.tcl)
+	@cat $(BANK_BUILD)/eco.rpt
 
 # The final stage writes the database, DEF, SPEF, netlist, GDS and picture together.
 $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.spef: $(BANK_BUILD)/final.gds

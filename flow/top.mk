@@ -222,13 +222,13 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/groute.odb top-stamp-force
 $(TOP_BUILD)/route_fix.stamp: $(TOP_BUILD)/route.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/route.odb $(BANK_TIMING)/rop_bank_SS.lib \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
-		flow/top/eco_route.tcl flow/top/eco_common.tcl flow/top/eco_extract.tcl flow/top/scan_common.tcl \
+		flow/top/eco_route.tcl flow/common/eco_common.tcl flow/common/extract_routes.tcl flow/top/scan_common.tcl \
 		constraints/$(TOP).func.sdc
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route_fix.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/route_fix.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
-		flow/top/eco.tcl flow/top/eco_common.tcl flow/top/eco_extract.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
+		flow/top/eco.tcl flow/common/eco_common.tcl flow/common/extract_routes.tcl flow/top/scan_common.tcl constraints/$(TOP).func.sdc
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/eco.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
@@ -270,14 +270,14 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 # normally finds nothing and passes the routed database on unchanged.
 $(TOP_BUILD)/route_fix.odb: $(TOP_BUILD)/route_fix.stamp
 	$(call top_stage,route_extract,$(TOP_AFTER_ENV) EXTRACT_ODB=route.odb EXTRACT_SPEF=route_extracted.spef \
-		$(TOP_OPENROAD) flow/top/eco_extract.tcl)
+		$(TOP_OPENROAD) flow/common/extract_routes.tcl)
 	$(call top_stage,route_fix,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/eco_route.tcl)
 	@cat $(TOP_BUILD)/route_fix.rpt
 
 # Flavour swap on the extracted routes
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call top_stage,eco_extract,$(TOP_AFTER_ENV) EXTRACT_ODB=route_fix.odb EXTRACT_SPEF=eco_routed.spef \
-		$(TOP_OPENROAD) flow/top/eco_extract.tcl)
+		$(TOP_OPENROAD) flow/common/extract_routes.tcl)
 	$(call top_stage,eco,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/eco.tcl)
 	@cat $(TOP_BUILD)/eco.rpt
 

@@ -4,7 +4,7 @@ source $::env(LEVEL_SETTINGS)
 set build $::env(BUILD_DIR)
 set_thread_count $threads
 
-read_db $build/route.odb
+read_db $build/eco.odb
 read_corner_liberty $corners $repair_vts $macros
 set ::clock_tree_built 1
 read_sdc $sdc_func

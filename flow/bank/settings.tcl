@@ -77,6 +77,9 @@ set max_routing_layer M6
 set min_clock_layer M4
 set route_adjustment 0.25
 
+# FLAVOUR SWAP ON THE ROUTED LAYOUT
+set eco_setup_margin 5                  ;# ps at SS on the extracted routes
+
 # FILL AND VIEWS
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set gds_allow_empty {fakeregfile_.*}    ;# the macros have no layout

@@ -3,7 +3,7 @@ source flow/common/corners.tcl
 source $::env(LEVEL_SETTINGS)
 source flow/top/settings_after_place.tcl
 source flow/top/scan_common.tcl
-source flow/top/eco_common.tcl
+source flow/common/eco_common.tcl
 set out $::env(BUILD_DIR)
 set views $::env(BANK_TIMING_DIR)
 set_thread_count $route_threads

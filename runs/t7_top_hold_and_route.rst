@@ -1,0 +1,56 @@
+T7: the top with its hold at the cause, and its route stage read
+================================================================
+
+Run T7 is a trial of the top's flow for release 1.1. It ran in a clone of commit 6ad6a43 whose
+later flow changes were copied in or pulled as they were made (last at e7b5fbf for the route
+stage), on bank views made from run R7's placement (LEF) and from R7's tree stage (timing), so its
+figures are trial figures and it is judged by no sign-off. Equivalence after the tree stage was not
+run, because sign-off's configuration reads the bank's final views, which R7 did not reach.
+
+Tree stage
+----------
+
+The tree stage ran four times on one placement (the pin plan's), see the flow notes for the table:
+
+- T7a, release 1.0's settings: 4,810 hold cells, 3,502 endpoints under the 16 ps margin at FF,
+  1,471 of them port registers, mostly the quad entry registers.
+- T7b, each quad port's own buffer a delay cell (``HB3xp67``) and hold repair with delay cells:
+  2,081 hold cells, 285 port endpoints under the margin. Made ``dont_touch``, the delay cells first
+  stopped hold repair (``RSZ-3009`` at ``quad1_data[148]``); the first bare-port check counted
+  them as missing buffers.
+- T7c, margin 8 ps: 599 hold cells.
+- T7 itself, margin 10 ps: 786 hold cells. A trial that hung each clock gate on the tree net that
+  would bring its registers nearest the mean halved the spread of the gates' means (-64..+63 to
+  -33..+40 ps) but added as many hold cells and quadrupled setup TNS before repair, and was dropped.
+
+Global route
+------------
+
+The global route needed 18 extra congestion passes. After repair the incremental reroute ended
+with overflow (``GRT-0116``), with the quad delay cells under the pins and again with them moved
+south of the pin band; the stage now routes the design again in full when that happens, and then
+had no overflow (groute 661 s)::
+
+    global route        setup WNS (SS) -50.2 ps, hold WNS (FF) -2.8 ps
+    after repair        setup WNS (SS) +14.0 ps, hold WNS (FF) +3.4 ps
+    cells               hold 946, repair 2,439, port buffers 915, clock tree 1,291
+    layer usage         M2 28.2%, M3 45.5%, M4 21.9%, M5 33.6%, M6 6.4%, M7 14.7%
+
+Detailed route
+--------------
+
+The route stage started at about 18:20, beside the bank's run R9 (eight threads) and trials, so
+the machine ran more threads than it has cores and the pass times are longer than alone::
+
+    markers by pass     26,266 (11 min), 10,715 (29 min), ...
+    S1 for comparison   34,317 (26 min), 14,219 (41 min), 13,573 (44 min), 2,757, ...
+
+The markers of the second pass lie almost all in the spine (10,829 of 10,937), and 9,936 of them in
+its north third (y above 191 um), under the quad pins where the quad inputs, decoder and crossbar
+sit; the pin band itself holds 56 and the bank port edges 4. By type: end-of-line keep-out 5,664,
+metal spacing 1,635, shorts 1,539; by layer: M2 6,023, M3 2,845, M4 1,248.
+
+A trial placement of the same top with routability-driven global placement and without the
+timing-driven passes' buffers (``-keep_resize_below_overflow 0``, as in the bank) read setup at
+-297.2 ps at placement against -30.8 ps, with 43,502 cells against 40,844; it was stopped in its
+tree stage and not kept. At the top, unlike the bank, those buffers carry the long spine wires.
