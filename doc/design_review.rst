@@ -560,3 +560,13 @@ release flow's reports, and trial tree stages of both levels were read.
        are within 20 ps of the mean, and the route stage releases the scan enable and test mode
        for its slew repair with a 20% margin.
      - Run R9's tree stage: output registers 337.6 ps at SS against a mean of 321.6 ps.
+   * - LR-33
+     - With the fitted estimate the bank's route repair reached +2.7 ps on the global routes, and
+       the extracted layout read -5.2 ps at SS (run R9): the estimate still reads some paths up to
+       10 ps better than the extraction, and the bank had no stage after routing that could mend
+       a few picoseconds.
+     - major
+     - ``make eco-bank`` runs the top's flavour swap on the bank's extracted routed layout: cells
+       on the paths within 5 ps of a miss go one flavour faster in place, with any swap that
+       breaks hold taken back, and nothing is placed or routed again.
+     - Run R9: 75 cells swapped, setup -5.2 to +5.6 ps at SS, hold +5.4 ps at FF unchanged.

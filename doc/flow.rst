@@ -307,6 +307,23 @@ Global-route parasitics read setup about 85 ps worse than the placement estimate
 added 206 buffers and 153 hold buffers and resized 1,584 cells, and the extracted routed design
 meets setup with margin (below).
 
+In run R9 (fitted estimate) the global route read setup -29.8 ps at SS, its repair reached +2.7 ps
+with 263 cells, and the detailed router reached no marker on its fifth pass (4,570, 679, 485, 4, 0).
+
+Flavour swap on the routed layout
+---------------------------------
+
+The fitted estimate still reads a few paths better than the extraction: R9's repair reached
++2.7 ps on the global routes and the extracted layout read -5.2 ps. ``make eco-bank`` extracts the
+routed layout in a session of its own (``flow/common/extract_routes.tcl``, since extraction drops
+the router's patch wires from the database in memory) and runs the top's flavour swap
+(``flow/common/flavour_swap.tcl``): each pass takes the paths within 5 ps of a setup miss at SS and
+moves every cell on them one flavour faster, RVT to LVT to SLVT, takes back each swap that leaves a
+hold path failing at SS or FF, and swaps the drivers of slew misses the same way. The kit's flavours
+differ in their implant layers alone, so nothing is placed or routed again, and the stage stops if
+any cell was added, moved or resized. On R9 two passes swapped 75 cells and took setup from -5.2
+to +5.6 ps at SS, with hold unchanged (+5.4 ps at FF). The final stage reads ``eco.odb``.
+
 Final database, GDS and views
 -----------------------------
 
