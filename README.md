@@ -45,6 +45,8 @@ LR-30):
   routed bank (`flow/bank/rc_fit.tcl`, written by `make correlate-bank`). On R8, the global-route
   estimate read setup 37.3 ps worse than the extraction with the kit's RC and 12.0 ps worse with
   the fit. The top keeps the kit's values until `make correlate-top` has run on a routed top.
+- The bank gets the top's flavour swap on its extracted routed layout (`make eco-bank`); in run R9
+  it took setup from -5.2 to +5.6 ps at SS with 75 cells swapped in flavour.
 - Every input port of the top is buffered in the tree stage (`test_mode` too), so `route_fix`
   normally finds nothing; it runs the router once when it does, and carries no list of pins
   between invocations.
@@ -96,6 +98,7 @@ make scan-shift-bank scan-shift-top   # shift a pattern through every scan chain
 make idle-power POWER_STAGE=final     # idle against full-load power on the final netlists
 make check-floorplan-bank check-floorplan-top check-vt   # floorplan figures and SLVT share
 make pin-plan-top PIN_PLAN_RUN=<run>  # the top's pin plan, written again from its placement
+make correlate-bank correlate-top     # estimates against extraction on a routed level, fitted layer RC
 make prove-fold-bank prove-fold-top prove-reset-bypass   # proofs behind the flow and the SDC
 make enumerate-one-minus-alpha        # the bank's surviving mutant against every alpha value
 make handoff        # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of both levels, read back
@@ -144,28 +147,26 @@ netlist is byte-identical after it.
 
 ## Open items
 
-`signoff/pending` is empty: nothing fails at either level's sign-off, with or without the
-release bars.
+`signoff/pending` is empty: release 1.0 fails nothing at either level's sign-off, with or without
+the release bars. For release 1.1 these are open:
 
-- Run S1 was started at commit b479273 and finished at commit 6bcc3b8 in the same clone and
-  build folder. Between the two, only the hand-off's SDC writer and read-back, the `route_fix`
-  recipe and `flow/top/eco_route.tcl`, and the suite's list of steps changed; the stages up to
-  the top's route stage were not redone, since their inputs' content did not change. A run from
-  scratch at 6bcc3b8 has not been made; with LR-23 it would give a layout of its own.
-- About 1,420 hold buffers sit at the quad inputs, because the input budget counts from a
-  reference register's early clock path while the entry registers capture on their late one
-  (design review, LR-18).
-- The `route_fix` stage mends nets that read inside the global-route repair's 20% slew margin
-  and over the limit once extracted (LR-19), and an input port that meets logic unbuffered
-  (`test_mode`, which the port buffering skips under case analysis), by routing the whole
-  layout again (92 minutes in S1's last attempt). The router stopped on DRT-1231, a pin without
-  an access point, on scan pins of flops that no change touched, in seven attempts over four
-  invocations of S1 (LR-24); its cause inside the router is not known. The stage now routes
-  again the nets of every pin that earlier attempts named, and S1's fifth invocation, with five
-  such pins, reached 0 markers. Buffering `test_mode` in the tree stage and widening the slew
-  margin, so that the stage has nothing to mend, are not done.
+- No `make signoff` has run on the current flow. Release 1.1 needs one from a clean checkout at
+  one commit, in one invocation, with its stage times, then `signoff run --release` at each level
+  and `runs/signoff.csv` from that run.
+- The top's route stage has not yet been shown to reach 0 markers within its passes in about 2 h
+  at its pinned threads. In trial T7 the markers fell faster than in S1 (26,266, 10,715, 9,405,
+  1,090 in the first four passes, against 34,317, 14,219, 13,573, 2,757), almost all of them in
+  the north third of the spine under the quad pins; T7 ran beside other runs, so its pass times
+  are not the stage's own.
+- `route_fix` no longer routes the whole layout again when it finds nothing, and keeps no list of
+  pins between invocations; whether DRT-1231 recurs when it does reroute is not known (LR-24).
+- The top's estimate has not been fitted: `make correlate-top` needs a routed top, and the top
+  keeps the kit's layer RC and a 20 ps setup margin on the global routes until then.
+- Flat hold at FF in `u_bank_se` (+1.0 ps in S1 at `rreq_index_q[6]`, +7.2 ps in the other copies)
+  has not been investigated on the new flow; flat timing needs both levels routed and signed off.
+- Run R9's sign-off of the bank and the trial T7's figures are the latest; see their records.
 
-Own checks on the final layouts of run S1, in its suite: flat timing in both modes at SS and FF
+Release 1.0's own checks on the final layouts of run S1, in its suite: flat timing in both modes at SS and FF
 (passes), scan shift at both levels (passes), idle power on the final netlists (8.55%, passes),
 the SLVT share and both floorplan checks (pass), the reset-fold proofs of both levels (the top's
 in 3,648 s, 34,607 equivalence cells proven), the four-state check and the reset bypass proof
@@ -213,9 +214,8 @@ proof with their fault cases.
   copy of the RTL, and each one fails its probe. None of these targets is part of `make check`,
   and signoff's mutants check still counts these mutants as survivors.
 - Only `LANES_PER_BANK = 2` is built and tested; any other value stops elaboration with an error.
-- The merged top GDS holds 163 library cells twice, with identical shapes: the stream reads the
-  bank's GDS, which carries its own copies of the kit's cells, into the same layout as the kit's
-  GDS files. The GDS checks and the read-back pass on it; the duplicates are not removed.
+- Release 1.0's merged top GDS holds 163 library cells twice, with identical shapes (fixed in
+  the flow since, LR-29).
 - The route stage of both levels stops the detailed router after a fixed number of passes (14 at
   the top). In run T5 the top reached 0 markers on its thirteenth pass, after 189 minutes; in run
   S1 it stopped with 5 markers after its fourteenth (231 minutes), and only the `route_fix`
