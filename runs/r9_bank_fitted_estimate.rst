@@ -50,7 +50,7 @@ utilization                                   53.2%            49.1%
 SLVT share                                    16.2%            21.5%
 setup at SS / hold at FF (sign-off)           +1.9 / +7.2 ps   +9.0 / +6.9 ps
 power at full load (sign-off)                 53.2 mW          52.4 mW
-bank step of the suite (wall time)            6,005 s          about 3,600 s
+bank step of the suite (wall time)            6,005 s          about 3,700 s
 ============================================  ===============  ===============
 
 Not run on R9: the bank's scan shift simulation, fold proof and floorplan check, and flat timing

@@ -349,3 +349,69 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - 0 router markers, DRC and LVS clean
      - 47,020 cells, 79.5% (top)
      - :doc:`s1_clean_signoff`
+   * - P5
+     - 0027eaa with the pin plan generator
+     - mielec_rop
+     - placement, from which the committed pin plan was written
+     - -30.8
+     - -98
+     -
+     -
+     -
+     - 40,844 cells
+     - flow notes of the top (pin plan)
+   * - B1 to B4
+     - 0027eaa to 9a7d450 (trials)
+     - rop_bank
+     - tree stage, on R7's placement (B4 its own placement)
+     - -2.8 to -3.9 (tree)
+     -
+     - hold cells 5,210 (B1), 4,253, 2,492, 2,309 (B4)
+     -
+     -
+     - 25,957 (R7 tree), 23,401 (B4 tree)
+     - :doc:`b1_bank_hold_trials`
+   * - R7
+     - 6ad6a43
+     - rop_bank
+     - route stage, stopped once R8 started
+     - -3.9 (tree)
+     -
+     -
+     -
+     -
+     - 25,957, 50.8% (tree)
+     - :doc:`b1_bank_hold_trials`
+   * - R8
+     - 9a7d450
+     - rop_bank
+     - views; sign-off 24 passed (failed slack, clocks, electrical, record)
+     - -1.7
+     - -1.7
+     - +8.6 FF
+     - 0
+     - 0 router markers
+     - 22,603, 49.1%
+     - :doc:`r8_bank_hold_at_cause`
+   * - R9
+     - 808b0f7 and 02cc50f; flavour swap, final and views by hand at fbfe79b
+     - rop_bank
+     - views; sign-off 27 passed (record fails against release 1.0)
+     - +9.0 (sign-off)
+     - 0
+     - +6.9 FF
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 22,593, 49.1%
+     - :doc:`r9_bank_fitted_estimate`
+   * - T7
+     - 6ad6a43 with later flow files copied in, to e7b5fbf (trial)
+     - mielec_rop
+     - detailed route, on bank views from R7's placement and tree stage
+     - +14.0 (global route, after repair)
+     - 0
+     - +3.4 FF (global route)
+     - 0 (full reroute after repair)
+     - see the record
+     - hold cells 946, 78.7% (tree)
+     - :doc:`t7_top_hold_and_route`
