@@ -58,11 +58,26 @@ set port_nets [dict create]
 foreach {port net} [bare_inputs $block] {
   dict set port_nets $net [$block findBTerm $port]
 }
+# Signal nets of the markers that the route stage left, whose wires are routed again. The router
+# held 5 markers from its ninth pass to its fourteenth, spacing to the supply rails on M3 in the
+# north spine (run T7).
+set marker_nets [dict create]
+if {[file exists $out/route_drc.rpt]} {
+  set drc [open $out/route_drc.rpt]
+  foreach {all name} [regexp -all -inline {net:(\S+)} [read $drc]] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} { set net [$block findNet $name] }
+    if {$net eq "NULL"} { error "route_fix: net $name of the route stage's markers is not in the database" }
+    if {[$net getSigType] ni {POWER GROUND}} { dict set marker_nets [$net getName] $net }
+  }
+  close $drc
+}
 puts $report [format "%-32s %6d" "nets over the slew limit (SS)" [dict size $slew_nets]]
 puts $report [format "%-32s %6d" "input ports without a buffer" [dict size $port_nets]]
+puts $report [format "%-32s %6d" "signal nets at router markers" [dict size $marker_nets]]
 
-if {![dict size $slew_nets] && ![dict size $port_nets]} {
-  puts $report "nothing to buffer: the routed layout goes on unchanged"
+if {![dict size $slew_nets] && ![dict size $port_nets] && ![dict size $marker_nets]} {
+  puts $report "nothing to mend: the routed layout goes on unchanged"
   close $report
   write_db $out/route_fix.odb
   exit
@@ -119,6 +134,7 @@ foreach inst $new_insts {
     }
   }
 }
+set nets [dict merge $nets $marker_nets]
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -23,11 +23,15 @@ if {[file exists $out/route_drc.rpt]} {
 puts $report [format "%-24s %10d" "router violations" $markers]
 close $report
 
+# The layout goes on to fill, GDS and sign-off with any markers left, and sign-off's routing and
+# drc checks report them.
+write_db $out/route.odb
+
 # MARKERS BY PASS
 # Regions, first match counts: the north pin band, the south pins, two microns either side of each
 # bank's port edge, the rest of the spine, the banks, and the channels between them.
 set block [ord::get_db_block]
-set dbu [double [$block getDbUnitsPerMicron]]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 set spine_west [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] xMax}]]
@@ -51,6 +55,3 @@ foreach inst $banks {
 exec python3 flow/common/marker_report.py {*}[glob $out/route_drc.rpt-*.rpt] --regions [join $regions] \
   --out $out/route_markers.txt >@ stdout
 
-# The layout goes on to fill, GDS and sign-off with any markers left, and sign-off's routing and
-# drc checks report them.
-write_db $out/route.odb
