@@ -39,11 +39,22 @@ had no overflow (groute 661 s)::
 Detailed route
 --------------
 
-The route stage started at about 18:20, beside the bank's run R9 (eight threads) and trials, so
-the machine ran more threads than it has cores and the pass times are longer than alone::
+The route stage started at 18:15, beside the bank's run R9 (eight threads), trials and CI, so the
+machine ran more threads than it has cores for most of it, and the pass times are longer than the
+stage's own::
 
-    markers by pass     26,266 (11 min), 10,715 (29 min), ...
-    S1 for comparison   34,317 (26 min), 14,219 (41 min), 13,573 (44 min), 2,757, ...
+    markers by pass     26,266, 10,715, 9,405, 1,090, 244, 122, 45, 26, 8, 7, 5, 5, 0
+    pass times          15, 27, 27, 14, 6, 3, 2 min for the first seven, about 1 min each after
+    router              0 markers on pass 13 of 14, 114 min from the stage's start
+    S1 for comparison   34,317, 14,219, 13,573, 2,757, 852, 340, 162, 84, 74, 64, 36, 15, 6, 5
+                        (231 min, 5 markers left after 14 passes)
+
+The stage then stopped before writing its database: the new report of markers by pass called
+``double`` as a command (``invalid command name "double"``), after the router had finished. The
+database now is written before that report, and the route stage was started again from the same
+global routes (T7's second route, below). The markers left from pass 10 to pass 12 were metal
+spacing to the supply rails on M3 and one short on M2, all in the north spine; ``route_fix`` now
+routes again the signal nets of any markers that the route stage leaves.
 
 The markers of the second pass lie almost all in the spine (10,829 of 10,937), and 9,936 of them in
 its north third (y above 191 um), under the quad pins where the quad inputs, decoder and crossbar
