@@ -415,3 +415,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - see the record
      - hold cells 946, 78.7% (tree)
      - :doc:`t7_top_hold_and_route`
+   * - C10
+     - 03a71a6
+     - both
+     - ``make check``, 20 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`c10_clean_checkout`
