@@ -570,3 +570,14 @@ release flow's reports, and trial tree stages of both levels were read.
        on the paths within 5 ps of a miss go one flavour faster in place, with any swap that
        breaks hold taken back, and nothing is placed or routed again.
      - Run R9: 75 cells swapped, setup -5.2 to +5.6 ps at SS, hold +5.4 ps at FF unchanged.
+   * - LR-34
+     - The top's route stage stopped after fourteen passes with 5 markers in S1 (34,317 markers
+       in its first pass, 231 minutes), and ``route_fix`` took the whole layout again to clear
+       them.
+     - major
+     - Fewer cells in the spine (hold cells 946 after global route against 4,082 in run T5), the
+       quad delay cells south of the pin band, and the pin plan. The route stage writes its
+       markers by pass, type, layer and region, and ``route_fix`` routes again only the signal
+       nets of markers left over. Not yet measured alone at the pinned thread count.
+     - Trial T7: 26,266 markers in the first pass and 0 on the thirteenth, 114 minutes on a
+       loaded machine; the markers of the early passes lay in the north third of the spine.

@@ -170,14 +170,18 @@ again in full with up to 50 passes, and the stage fails only if that overflows t
 Detailed route and final
 ------------------------
 
-- The detailed router runs at most fourteen passes (``flow/top/route.tcl``). In run T5 it reached
-  no marker on its thirteenth pass, after 189 minutes; any markers left would go on to sign-off's
-  routing and drc checks.
+- The detailed router runs at most fourteen passes (``flow/top/route.tcl``) and writes its markers
+  after every pass; ``route_markers.txt`` counts them by type, layer and region (north pin band,
+  south pins, each bank's port edge, spine, banks). In trial T7 it reached no marker on its
+  thirteenth pass, 114 minutes after the stage started on a loaded machine (26,266, 10,715, 9,405,
+  1,090, 244, 122, 45, 26, 8, 7, 5, 5, 0); almost every marker of the early passes lay in the north
+  third of the spine, under the quad pins. Release 1.0's run S1 stopped after fourteen passes with
+  5 markers.
 - ``flow/top/eco_route.tcl`` (``make route-fix-top``) reads the routed layout with its extracted
   parasitics at SS and looks for nets that a change of flavour cannot mend: a net whose pins are
-  over the slew limit, and an input port that meets anything but a buffer. Since the tree and
-  global-route stages buffer every input port, this normally finds nothing, and the routed layout
-  goes on unchanged. Otherwise each such net gets a buffer, only the new buffers are placed, and
+  over the slew limit, an input port that meets anything but a buffer, and the signal nets of any
+  markers that the route stage left. Since the tree and global-route stages buffer every input
+  port, this normally finds nothing, and the routed layout goes on unchanged. Otherwise each such net gets a buffer, only the new buffers are placed, and
   the detailed router runs once on the layout; the stage passes or fails in that one run.
 - ``flow/top/eco.tcl`` extracts the layout and swaps cells on the paths within 10 ps of a setup miss
   at SS to a faster flavour, RVT to LVT to SLVT, taking back each swap that leaves hold failing at
