@@ -54,6 +54,23 @@ LR-30):
 - The merged GDS writes each library cell once, and the read-back fails on a cell written twice.
 - `make signoff` runs its steps side by side (`tests/signoff.py`).
 
+Cells by class after the tree stage, by the names that the flow and the repair commands give
+them (the tree stage's report), release 1.0's settings against release 1.1's, on the same
+placement at the top:
+
+| class | bank, trial B1 | bank, run R9 | top, trial T7a | top, trial T7 |
+|---|---|---|---|---|
+| logic | 14,406 | 15,467 | 28,096 | 28,096 |
+| flops | 3,528 | 3,528 | 7,575 | 7,575 |
+| clock tree | 525 | 525 | 1,291 | 1,291 |
+| hold | 5,210 | 1,148 | 4,810 | 786 |
+| repair | 4,577 | 1,224 | 2,293 | 2,297 |
+| port buffers | 442 | 438 | 187 | 915 |
+| taps | 2,046 | 2,046 | 3,016 | 3,016 |
+
+Full-load power of the bank at sign-off is 52.4 mW in R9 against 53.2 mW in S1. Idle power has
+not been measured on the new flow; it needs both levels' final netlists.
+
 ## Targets and results (release 1.0)
 
 Figures are from run S1 (`runs/s1_clean_signoff.rst`), from its sign-off runs and its own
