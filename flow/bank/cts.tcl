@@ -88,6 +88,19 @@ proc sink_mean {sinks corner} {
     return [expr {$total / $count}]
 }
 
+# A delay buffer's loads go to its input net, and the buffer and its output net are removed.
+proc remove_delay_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [net_loads $output] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+}
+
 set clock_net [[$block findBTerm clk] getNet]
 set port_chain {}
 foreach iterm [net_loads $clock_net] {
@@ -112,15 +125,7 @@ while {[llength $port_chain]} {
     if {[sink_mean $port_flops SS] <= [mean_clock_arrival clk SS] - $port_flop_lead} break
     set inst [lindex $port_chain end]
     set port_chain [lrange $port_chain 0 end-1]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [net_loads $output] {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
+    remove_delay_buffer $inst
 }
 
 # The output registers sit behind gates that the tree builder delays in the same way, and after the
@@ -183,15 +188,7 @@ set output_removed 0
 foreach name $exclusive {
     if {[sink_mean $output_sinks SS] <= [mean_clock_arrival clk SS] + $output_register_late} break
     set inst [$block findInst $name]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [net_loads $output] {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
+    remove_delay_buffer $inst
     incr output_removed
 }
 set output_report [format "output registers %d, %d delay buffers taken out, mean %.1f ps at SS (was %.1f), registers %.1f ps" \
