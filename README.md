@@ -26,7 +26,7 @@ has not yet run a whole `make signoff`, so the results below are release 1.0's.
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | 0027eaa (tag `v1.0`) | S1 | signed off at both levels, own checks and hand-off passed |
-| 1.1 | in progress | R8, R9, T7 (trials) | see below |
+| 1.1 | in progress | R9 (bank), T7 (top trial) | not declared; see below |
 
 ## Release 1.1, in progress
 
@@ -36,8 +36,10 @@ LR-30):
 - Bank hold at its cause: global placement keeps none of its timing-driven buffers, the port flops
   lead the register mean by 15 ps instead of trailing it by 60, the output registers stay within
   20 ps of it, the chains are walked again by clock arrival after the tree, and hold repair may
-  use the kit's delay cells. The tree stage adds 1,140 hold cells where release 1.0's flow added
-  5,210, and the routed bank has 22,603 cells against 28,962 (run R8).
+  use the kit's delay cells. The tree stage adds 1,148 hold cells where release 1.0's flow added
+  5,210, and the routed bank has 22,593 cells against 28,962. Run R9's bank passes 27 of its 28
+  sign-off checks (setup +9.0 ps at SS, hold +6.9 ps at FF); only `record` fails, against release
+  1.0's recorded figures (`runs/r9_bank_fitted_estimate.rst`).
 - Top hold: each quad port's own input buffer is a delay cell that covers the port's hold budget,
   hold repair may use delay cells, and the margin is 10 ps instead of 16. The tree stage adds
   786 hold cells against 4,810 with release 1.0's settings on the same placement (run T7).
