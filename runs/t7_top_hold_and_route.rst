@@ -65,3 +65,25 @@ A trial placement of the same top with routability-driven global placement and w
 timing-driven passes' buffers (``-keep_resize_below_overflow 0``, as in the bank) read setup at
 -297.2 ps at placement against -30.8 ps, with 43,502 cells against 40,844; it was stopped in its
 tree stage and not kept. At the top, unlike the bank, those buffers carry the long spine wires.
+
+Second route
+------------
+
+The route stage ran again from the same global routes at 20:10, with the marker report fixed, and
+for most of its time with nothing else on the machine but the write-up::
+
+    route 5,978 s, router violations 0
+    markers by pass     26,266, 10,715, 9,405, 1,090, 244, 122, 45, 26, 8, 7, 5, 5, 0
+    pass times          17, 24, 25 min for the first three
+
+The router gave the same markers pass for pass as in the first route. ``route_markers.txt``
+(markers of each report from the router's second pass on, by type, layer and region)::
+
+    pass 1: 10937 markers
+      by layer: M2 6023, M3 2845, M4 1248, M5 286, V3 276, V4 184, V2 35, M1 21, V6 10, M6 7, ...
+      by region: spine 10837, pin_band 48, south_pins 48, edge_se 2, edge_sw 2
+    pass 3: 1097 markers
+      by region: spine 1097
+
+The route stage thus reached 0 markers within its passes in 100 minutes at its ten threads, on
+this trial's layout.
