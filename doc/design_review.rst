@@ -578,6 +578,7 @@ release flow's reports, and trial tree stages of both levels were read.
      - Fewer cells in the spine (hold cells 946 after global route against 4,082 in run T5), the
        quad delay cells south of the pin band, and the pin plan. The route stage writes its
        markers by pass, type, layer and region, and ``route_fix`` routes again only the signal
-       nets of markers left over. Not yet measured alone at the pinned thread count.
-     - Trial T7: 26,266 markers in the first pass and 0 on the thirteenth, 114 minutes on a
-       loaded machine; the markers of the early passes lay in the north third of the spine.
+       nets of markers left over.
+     - Trial T7: 26,266 markers in the first pass and 0 on the thirteenth, in 5,978 s at ten
+       threads (the second of its two route stages); the markers of the early passes lay in the
+       north third of the spine.

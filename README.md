@@ -172,11 +172,11 @@ the release bars. For release 1.1 these are open:
 - No `make signoff` has run on the current flow. Release 1.1 needs one from a clean checkout at
   one commit, in one invocation, with its stage times, then `signoff run --release` at each level
   and `runs/signoff.csv` from that run.
-- The top's route stage reached 0 markers on its own in trial T7, on its thirteenth pass and
-  114 minutes after it started (26,266, 10,715, 9,405, 1,090, 244, 122, 45, 26, 8, 7, 5, 5, 0;
-  S1 stopped at 5 after fourteen passes), but that trial ran beside other runs and on trial bank
-  views, and its route stage then stopped in its new marker report before writing the database
-  (fixed); the stage's own time at its pinned threads is not yet measured.
+- The top's route stage reached 0 markers on its own in trial T7, on its thirteenth pass
+  (26,266, 10,715, 9,405, 1,090, 244, 122, 45, 26, 8, 7, 5, 5, 0; S1 stopped at 5 after fourteen
+  passes), in 5,978 s at its ten threads in the second of two runs (the first stopped in its new
+  marker report before writing the database; fixed). T7 ran on trial bank views, so the clean run
+  must show the same.
 - `route_fix` no longer routes the whole layout again when it finds nothing, and keeps no list of
   pins between invocations; whether DRT-1231 recurs when it does reroute is not known (LR-24).
 - The top's estimate has not been fitted: `make correlate-top` needs a routed top, and the top
