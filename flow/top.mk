@@ -179,7 +179,8 @@ TOP_AFTER_ENV := $(TOP_ENV) BANK_TIMING_DIR=$(BANK_TIMING) BANK_LATENCY_REPORT=$
 	BANK_GDS=$(BANK_GDS)
 
 $(BANK_TREE_VIEWS)/views.stamp: top-stamp-force
-	@$(TOP_STAMP) $@ $(BANK_TREE_SOURCE) flow/common/platform.tcl flow/top/bank_view_tree.tcl flow/top/bank_view.sdc
+	@$(TOP_STAMP) $@ $(BANK_TREE_SOURCE) flow/common/platform.tcl flow/top/bank_view_tree.tcl flow/top/bank_view.sdc \
+		flow/common/view_slew.tcl
 
 $(BANK_TREE_VIEWS)/rop_bank_FF.lib: $(BANK_TREE_VIEWS)/rop_bank_SS.lib
 $(BANK_TREE_VIEWS)/rop_bank_SS.lib: $(BANK_TREE_VIEWS)/views.stamp

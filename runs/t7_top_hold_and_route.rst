@@ -87,3 +87,15 @@ The router gave the same markers pass for pass as in the first route. ``route_ma
 
 The route stage thus reached 0 markers within its passes in 100 minutes at its ten threads, on
 this trial's layout.
+
+After routing
+-------------
+
+The stages after routing ran by hand with the scripts of the current flow, on run R9's final bank
+views, whose LEF equals that of R7's placement. ``route_fix`` then found 261 nets over the slew
+limit at SS, almost all the crossbar's nets into the banks' ``frag_data`` and ``clear`` pins and
+the quad ports' delay cells: the final views put a limit of 150 ps on every bank input, and the
+tree-stage views that T7 was built on carried none, so no repair before had seen it. The views
+written from the bank's tree stage now carry the same limit (``input slew limit 150 ps on 284
+input pins`` on R9's tree stage). ``route_fix`` buffered the 261 nets and ran the router once on
+the layout, with 522 nets routed again.

@@ -19,3 +19,9 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 write_timing_model -library_name rop_bank_$corner -cell_name rop_bank $view_dir/rop_bank_$corner.lib
+
+# The routed bank's views limit every input's slew, so an early top repairs to the same limit. A
+# top built on these views without it met 261 nets over the limit once its final views were read
+# (run T7).
+source flow/common/view_slew.tcl
+limit_input_slew $view_dir/rop_bank_$corner.lib 150
