@@ -133,9 +133,10 @@ whose input hold at FF needs about 20 ps of delay: the budget counts from a refe
 early clock path, the entry registers capture on their late one, and their early clock may lead
 the mean by no more than the port skew limit allows. Each such port's own input buffer is
 therefore a delay cell (``HB3xp67``, about 30 ps at FF), which takes the place of the one or two
-hold buffers that repair put there before. The delay cells are put just south of the pin band,
-whose rows the pins' via stacks need; left under the pins, they made the global route after repair
-overflow (run T7's first attempt). A quad port that also feeds logic keeps a plain buffer. After hold repair, any input port that still meets a register or gate directly gets a
+hold buffers that repair put there before. A delay cell drives weakly, so each is put beside the
+two registers it feeds and out of the pin band, whose rows the pins' via stacks need; left at the
+port or just south of the band, 15 of them drove their loads over the slew limit on the extracted
+routes (run T7). A quad port that also feeds logic keeps a plain buffer. After hold repair, any input port that still meets a register or gate directly gets a
 ``BUFx2`` at its pin, here and again after the repair on the global routes.
 
 ============================================  ==========  ==========  ==========

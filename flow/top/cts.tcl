@@ -38,8 +38,9 @@ buffer_ports -inputs -outputs
 # entry registers capture on their late one, and their clock leads the mean by at most the port skew
 # limit. Hold repair put one or two buffers at each such port instead (1,420 in run T5). The port's
 # own buffer is a delay cell that covers it. A port that also feeds logic keeps its plain buffer.
-# The delay cells go just south of the pin band, whose rows the pins' via stacks need, as the hold
-# buffers did; global route after repair overflowed with them under the pins (run T7).
+# A delay cell drives weakly, so it goes beside the two registers it feeds, out of the pin band
+# whose rows the pins' via stacks need. Left at the port, or just south of the band, 15 of them
+# drove their loads over the slew limit on the extracted routes (run T7).
 set quad_delay_cells 0
 set band_south [expr {[[$block getCoreArea] yMax] - round(($pin_band_height + $kit_row_height) * [$block getDbUnitsPerMicron])}]
 foreach bterm [$block getBTerms] {
@@ -53,7 +54,15 @@ foreach bterm [$block getBTerms] {
     }
     if {!$logic_loads} {
       $buffer swapMaster [$db findMaster $quad_port_buffer]
-      $buffer setLocation [lindex [$buffer getLocation] 0] $band_south
+      set load_x 0.0
+      set load_y 0.0
+      set loads [lmap load [[[$buffer findITerm Y] getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        set load_x [expr {$load_x + $x / double([llength $loads])}]
+        set load_y [expr {$load_y + $y / double([llength $loads])}]
+      }
+      $buffer setLocation [expr {round($load_x)}] [expr {min(round($load_y), $band_south)}]
       incr quad_delay_cells
     }
   }
