@@ -505,7 +505,10 @@ release flow's reports, and trial tree stages of both levels were read.
        any input port that still meets a register or gate directly; the global-route stage does
        the same after its repair. ``route_fix`` runs the router once, only when it finds a miss,
        and keeps no list of failed pins between invocations.
-     - Run T7's tree stage (0 bare input ports); its ``route_fix`` stage (below).
+     - Run T7's tree stage (0 bare input ports). T7's ``route_fix``, which met 261 slew misses
+       from its trial views, stopped on DRT-1231 at a scan pin 10 um or more from any new buffer
+       (see LR-24); with every port buffered and the views' slew limit seen before routing, the
+       stage should have nothing to route, which the clean run must show.
    * - LR-28
      - The top's pin order is the pin placer's, so a rebuild whose inputs differ can move pins
        that chip integration has already routed to.

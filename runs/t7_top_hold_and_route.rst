@@ -99,3 +99,14 @@ tree-stage views that T7 was built on carried none, so no repair before had seen
 written from the bank's tree stage now carry the same limit (``input slew limit 150 ps on 284
 input pins`` on R9's tree stage). ``route_fix`` buffered the 261 nets and ran the router once on
 the layout, with 522 nets routed again.
+The router's passes on that layout read 3,518 and 894 markers, and its third pass stopped::
+
+    [ERROR DRT-1231] Pin u_normalizer_even.gen_color\[1\].u_div.triple_3\[7\]$_DFF_P_/SE does not have access point
+    Error: eco_route.tcl, 147 DRT-1231
+
+This is the stop of release 1.0's clean run (LR-24). The pin belongs to a scan flop at
+(91.692, 63.99) um that no change touched: none of the 261 new buffers, whose places after
+legalization the stage's report lists, lies within 10 um of it. A placement change next to the pin
+is therefore not the cause; the cause inside the router is still not known, and ``route_fix``
+fails when it must reroute. The stages after it (flavour swap, final) and T7's sign-off did not
+run.

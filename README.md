@@ -180,8 +180,9 @@ the release bars. For release 1.1 these are open:
 - `route_fix` no longer routes the whole layout again when it finds nothing, and keeps no list of
   pins between invocations. On T7 it found 261 nets over the slew limit once the bank's final views
   were read (the tree-stage views that T7 was built on lacked the views' 150 ps input limit, fixed
-  since) and so ran the router on the whole layout; whether DRT-1231 recurs there is not yet known
-  (LR-24).
+  since) and so ran the router on the whole layout, which stopped on DRT-1231 in its third pass at
+  a scan pin that no change came near (LR-24). When `route_fix` must reroute, it fails; its cause
+  in the router is not known.
 - The top's estimate has not been fitted: `make correlate-top` needs a routed top, and the top
   keeps the kit's layer RC and a 20 ps setup margin on the global routes until then.
 - Flat hold at FF in `u_bank_se` (+1.0 ps in S1 at `rreq_index_q[6]`, +7.2 ps in the other copies)
