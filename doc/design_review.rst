@@ -492,8 +492,9 @@ release flow's reports, and trial tree stages of both levels were read.
        uncertainty leaves 2,317 endpoints under it at FF.
      - major
      - Each quad port's own input buffer is a delay cell (``HB3xp67``) that covers the port's
-       hold budget, hold repair may use delay cells, and the top's margin is 10 ps, as in the
-       bank.
+       hold budget, and hold repair may use delay cells. The top's margin stays 16 ps: trial T7,
+       built with 10 ps, read +0.1 ps at FF once extracted, since extraction reads the top's worst
+       hold endpoints 6 to 16 ps below the estimate.
      - Run T7's tree stage: 734 hold cells (131 port endpoints under the margin, none below
        +3 ps), 915 port buffers.
    * - LR-27
@@ -547,9 +548,10 @@ release flow's reports, and trial tree stages of both levels were read.
        the global-route lengths and vias, and the bank's estimates read the fitted values
        (``flow/bank/rc_fit.tcl``) after the kit's. Its setup margin on the global routes stays
        10 ps, the residual on the 20 worst endpoints (-10 to +21 ps); the hold residual there is
-       -0.6 to +3.2 ps, inside the 10 ps hold margin of both levels. The top's estimate errs the
-       other way (extraction about 79 ps worse in run T5) and keeps the kit's values until its own
-       correlation has run on a routed top.
+       -0.6 to +3.2 ps, inside the bank's 10 ps hold margin. The top's estimate errs the
+       other way and keeps the kit's values: on trial T7's routed top the extraction read setup
+       -42.4 ps at SS against +6.6 ps estimated, and the top's own fit still left +37 ps on the
+       20 worst endpoints (``runs/t7_top_correlation.txt``), so per-layer RC does not correct it.
      - Run R8's correlation (37.3 ps before, 12.0 ps with the fit, on setup at SS); run R9
        routes the bank with the fitted estimate.
    * - LR-32

@@ -121,8 +121,10 @@ Clock tree
   spine's mean arrival is brought to the banks' port flops' arrival (the bank pin's arrival plus
   the view's ``min_clock_tree_path``) by a chain of BUFx4 ahead of the spine's root.
 - The SDC is read again on the built tree, since the port budgets count from the mean arrival.
-  Setup and hold are then repaired together, scan hops included, with a hold margin of 10 ps
-  beyond the uncertainty, as in the bank. Hold repair may use the kit's delay cells
+  Setup and hold are then repaired together, scan hops included, with a hold margin of 16 ps
+  beyond the uncertainty: on trial T7's routed top the extraction read the 20 worst hold endpoints
+  at FF 6 to 16 ps below the global-route estimate (``runs/t7_top_correlation.txt``), and T7, built
+  with a margin of 10 ps, read +0.1 ps of hold at FF once extracted. Hold repair may use the kit's delay cells
   (``HB1xp67`` to ``HB4xp67``), which every other repair leaves alone. The stage reports its hold
   endpoints by group before and after repair (port registers, scan hops, macro outputs, the rest)
   and its cells by class.

@@ -766,12 +766,13 @@ derates. Beyond them each level keeps these:
        (above).
    * - Top, setup
      - 20 ps on the global routes
-     - The top's extracted routes read worse than its global routes (by about 79 ps in run T5,
-       with the kit's RC), and a flavour swap on the routed layout recovers the rest.
+     - The top's extracted routes read worse than its global routes (by about 79 ps in run T5 and
+       49 ps in trial T7, with the kit's RC), and a flavour swap on the routed layout recovers the
+       rest.
    * - Top, hold
-     - 10 ps at every endpoint
-     - As in the bank: the estimates' hold error is within about 3 ps, and flat timing reads the
-       bank copies' input hold a few picoseconds worse than the views.
+     - 16 ps at every endpoint
+     - On trial T7's routed top the extraction read the 20 worst hold endpoints at FF 6 to 16 ps
+       below the estimate; built with 10 ps, T7 read +0.1 ps once extracted.
 
 Rates
 ~~~~~

@@ -23,7 +23,7 @@ set port_buffer BUFx2_ASAP7_75t_R        ;# at a port that hold repair left bare
 set delay_buffer BUFx4_ASAP7_75t_L       ;# ahead of the spine tree, to meet the banks' latency
 set delay_chain_limit 40
 set bank_latency_report $::env(BANK_LATENCY_REPORT)
-set hold_margin 10                      ;# ps beyond the hold uncertainty, as in the bank
+set hold_margin 16                      ;# ps beyond the hold uncertainty; extraction read the worst FF hold 6 to 16 ps below the estimate (run T7)
 set hold_buffer_percent 30              ;# scan hops included
 
 # ROUTING

@@ -41,8 +41,10 @@ LR-30):
   sign-off checks (setup +9.0 ps at SS, hold +6.9 ps at FF); only `record` fails, against release
   1.0's recorded figures (`runs/r9_bank_fitted_estimate.rst`).
 - Top hold: each quad port's own input buffer is a delay cell that covers the port's hold budget,
-  hold repair may use delay cells, and the margin is 10 ps instead of 16. The tree stage adds
-  786 hold cells against 4,810 with release 1.0's settings on the same placement (run T7).
+  and hold repair may use delay cells. The tree stage adds 2,081 hold cells against 4,810 with
+  release 1.0's settings on the same placement (trial T7b, margin 16 ps). T7 itself, built with a
+  10 ps margin (786 hold cells), read only +0.1 ps of hold at FF once extracted, so the margin
+  stays 16 ps.
 - Parasitic correlation: the bank's estimates use layer RC fitted to the extraction of run R8's
   routed bank (`flow/bank/rc_fit.tcl`, written by `make correlate-bank`). On R8, the global-route
   estimate read setup 37.3 ps worse than the extraction with the kit's RC and 12.0 ps worse with
@@ -183,8 +185,11 @@ the release bars. For release 1.1 these are open:
   since) and so ran the router on the whole layout, which stopped on DRT-1231 in its third pass at
   a scan pin that no change came near (LR-24). When `route_fix` must reroute, it fails; its cause
   in the router is not known.
-- The top's estimate has not been fitted: `make correlate-top` needs a routed top, and the top
-  keeps the kit's layer RC and a 20 ps setup margin on the global routes until then.
+- The top's estimate is not fitted. On trial T7's routed top (`runs/t7_top_correlation.txt`) the
+  extraction read setup -42.4 ps at SS against +6.6 ps estimated and hold +0.1 ps at FF against
+  +5.5 ps; a fit of the top's own layer RC still left +37 ps on the 20 worst setup endpoints, so
+  the top keeps the kit's RC, a 20 ps setup margin on the global routes and the flavour swap after
+  routing, and its hold margin stays 16 ps.
 - Flat hold at FF in `u_bank_se` (+1.0 ps in S1 at `rreq_index_q[6]`, +7.2 ps in the other copies)
   has not been investigated on the new flow; flat timing needs both levels routed and signed off.
 - Run R9's sign-off of the bank and the trial T7's figures are the latest; see their records.
