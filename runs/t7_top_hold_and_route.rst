@@ -110,3 +110,22 @@ legalization the stage's report lists, lies within 10 um of it. A placement chan
 is therefore not the cause; the cause inside the router is still not known, and ``route_fix``
 fails when it must reroute. The stages after it (flavour swap, final) and T7's sign-off did not
 run.
+
+Correlation
+-----------
+
+``flow/common/correlate_rc.tcl`` and ``correlate_rc.py`` ran on T7's routed database (before
+``route_fix``) with its extracted SPEF; ``runs/t7_top_correlation.txt`` holds the report::
+
+    case             setup WNS  setup TNS  hold SS  hold FF
+    extracted            -42.4    -1070.7      9.3      0.1
+    flow                   6.6        0.0     23.5      5.5
+    global_fit            -8.0      -31.1     23.4      6.0
+
+    20 worst setup endpoints at SS, estimate minus extraction: flow +55.2 (+38.7 to +72.9),
+    global fit +37.4 (+16.9 to +62.0); 20 worst hold endpoints at FF: flow +12.7 (+6.0 to +16.3)
+
+The top's estimate reads both setup and hold better than the extraction, the other way from the
+bank's, and a per-layer fit removes only a third of the setup error. The top's hold margin goes back
+to 16 ps, since T7's 10 ps left +0.1 ps at FF once extracted; its setup relies, as in release 1.0,
+on the 20 ps margin on the global routes and the flavour swap after routing.
