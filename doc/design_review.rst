@@ -495,8 +495,8 @@ release flow's reports, and trial tree stages of both levels were read.
        hold budget, and hold repair may use delay cells. The top's margin stays 16 ps: trial T7,
        built with 10 ps, read +0.1 ps at FF once extracted, since extraction reads the top's worst
        hold endpoints 6 to 16 ps below the estimate.
-     - Run T7's tree stage: 734 hold cells (131 port endpoints under the margin, none below
-       +3 ps), 915 port buffers.
+     - Trial tree stages on one placement: 2,081 hold cells at 16 ps (T7b) against 4,810 (T7a),
+       285 port endpoints under the margin, none below +2.8 ps; 915 port buffers.
    * - LR-27
      - ``buffer_ports`` skips ``test_mode`` under case analysis, and hold repair leaves a quad port
        without a buffer where its hold was met without one; ``route_fix`` then routed the whole
