@@ -62,7 +62,7 @@ Cells by class after the tree stage, by the names that the flow and the repair c
 them (the tree stage's report), release 1.0's settings against release 1.1's, on the same
 placement at the top:
 
-| class | bank, trial B1 | bank, run R9 | top, trial T7a | top, trial T7 |
+| class | bank, trial B1 | bank, run R9 | top, trial T7a (16 ps) | top, trial T7 (10 ps) |
 |---|---|---|---|---|
 | logic | 14,406 | 15,467 | 28,096 | 28,096 |
 | flops | 3,528 | 3,528 | 7,575 | 7,575 |
@@ -72,7 +72,8 @@ placement at the top:
 | port buffers | 442 | 438 | 187 | 915 |
 | taps | 2,046 | 2,046 | 3,016 | 3,016 |
 
-Full-load power of the bank at sign-off is 52.4 mW in R9 against 53.2 mW in S1. Idle power has
+At the top's 16 ps margin, which the flow now keeps, the tree stage adds 2,081 hold cells (trial
+T7b). Full-load power of the bank at sign-off is 52.4 mW in R9 against 53.2 mW in S1. Idle power has
 not been measured on the new flow; it needs both levels' final netlists.
 
 ## Targets and results (release 1.0)
