@@ -31,9 +31,11 @@ STEPS = [
     Step("top", 10, 24, 900, ["top-route"], "make final-top"),
 
     # SIGN-OFF
-    # Both runs record into runs/signoff.csv, so the top's waits for the bank's to avoid a lost row.
-    Step("signoff-bank", 4, 8, 1295, ["bank"], "make signoff-bank SIGNOFF_FLAGS=--record"),
-    Step("signoff-top", 10, 24, 3220, ["top", "signoff-bank"], 'make signoff-top SIGNOFF_FLAGS="--record -j 10"'),
+    # Both runs apply the release bars and record into runs/signoff.csv, so that a clean make signoff
+    # is the release run. The top's waits for the bank's to avoid a lost row.
+    Step("signoff-bank", 4, 8, 1295, ["bank"], 'make signoff-bank SIGNOFF_FLAGS="--release --record"'),
+    Step("signoff-top", 10, 24, 3220, ["top", "signoff-bank"],
+         'make signoff-top SIGNOFF_FLAGS="--release --record -j 10"'),
 
     # OWN CHECKS
     # The fault case waits for the check only because both build build/flat_timing/liberty.
