@@ -223,8 +223,8 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/groute.odb top-stamp-force
 $(TOP_BUILD)/route_fix.stamp: $(TOP_BUILD)/route.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/route.odb $(BANK_TIMING)/rop_bank_SS.lib \
 		$(TOP_SETTINGS) $(TOP_AFTER_SETTINGS) flow/common/platform.tcl flow/common/corners.tcl \
-		flow/top/eco_route.tcl flow/common/eco_common.tcl flow/common/extract_routes.tcl flow/top/scan_common.tcl \
-		constraints/$(TOP).func.sdc
+		flow/top/eco_route.tcl flow/top/route_fix.sh flow/common/eco_common.tcl flow/common/extract_routes.tcl \
+		flow/top/scan_common.tcl constraints/$(TOP).func.sdc
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route_fix.odb top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/route_fix.odb $(BANK_TIMING)/rop_bank_SS.lib $(BANK_TIMING)/rop_bank_FF.lib \
@@ -272,7 +272,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 $(TOP_BUILD)/route_fix.odb: $(TOP_BUILD)/route_fix.stamp
 	$(call top_stage,route_extract,$(TOP_AFTER_ENV) EXTRACT_ODB=route.odb EXTRACT_SPEF=route_extracted.spef \
 		$(TOP_OPENROAD) flow/common/extract_routes.tcl)
-	$(call top_stage,route_fix,$(TOP_AFTER_ENV) $(TOP_OPENROAD) flow/top/eco_route.tcl)
+	$(call top_stage,route_fix,$(TOP_AFTER_ENV) sh flow/top/route_fix.sh $(TOP_OPENROAD))
 	@cat $(TOP_BUILD)/route_fix.rpt
 
 # Flavour swap on the extracted routes

@@ -20,6 +20,53 @@ set eco_port_buffer BUFx2_ASAP7_75t_R    ;# as the hold buffers at the other qua
 #    was met without it (quad1_data[184] in run T5).
 # Each such net gets a buffer beside its driver or port; only the new cells are placed, every other
 # cell stays locked where it is, and only the changed nets are routed again.
+# ROUTER RETRY
+# The router can stop with DRT-1231 (a pin without access point) on a net that no change touched.
+# In run T7 it stopped so in its third pass at the SE pin of a scan flop whose net was not among the
+# 522 nets routed again, with no new buffer within 10 um, the flop locked in place, and its access
+# point stored in the routed database; pin access in the same session reported no pin without one.
+# The router's inputs held nothing that explains it. Each later session of this stage therefore
+# starts again from the database written just before detailed routing, takes the wires off the
+# nets of every pin named so far (build/mielec_rop/route_fix_access.txt, written afresh within one
+# invocation by flow/top/route_fix.sh) and routes again from the kept guides.
+proc route_changed {report} {
+  set out $::out
+  detailed_route -output_drc $out/route_fix_drc.rpt -droute_end_iter $::droute_end_iter -verbose 1
+  set markers 0
+  if {[file exists $out/route_fix_drc.rpt]} {
+    set drc [open $out/route_fix_drc.rpt]
+    set markers [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
+    close $drc
+  }
+  puts $report [format "%-32s %6d" "router violations" $markers]
+  close $report
+  write_db $out/route_fix.odb
+}
+set try [expr {[info exists ::env(ROUTE_FIX_TRY)] ? $::env(ROUTE_FIX_TRY) : 1}]
+if {$try > 1} {
+  read_db $out/route_fix_pre.odb
+  set block [ord::get_db_block]
+  set report [open $out/route_fix.rpt a]
+  set list [open $out/route_fix_access.txt]
+  set pins [split [string trim [read $list]] \n]
+  close $list
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  foreach pin $pins {
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} { error "route_fix: instance of pin $pin is not in the database" }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "route_fix: pin $pin has no net" }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts $report [format "  try %d: DRT-1231 at %s, net %s routed again" $try $pin [$net getName]]
+  }
+  flush $report
+  route_changed $report
+  exit
+}
+
 read_db $out/route.odb
 define_corners SS
 foreach lib [concat [kit_liberty SS $repair_vts] [list $views/rop_bank_SS.lib]] {
@@ -143,14 +190,5 @@ puts $report [format "%-32s %6d" "buffers added" [llength $new_insts]]
 puts $report [format "%-32s %6d" "nets routed again" [dict size $nets]]
 flush $report
 global_route -end_incremental -congestion_report_file $out/route_fix_congestion.rpt
-
-detailed_route -output_drc $out/route_fix_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
-set markers 0
-if {[file exists $out/route_fix_drc.rpt]} {
-  set drc [open $out/route_fix_drc.rpt]
-  set markers [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
-  close $drc
-}
-puts $report [format "%-32s %6d" "router violations" $markers]
-close $report
-write_db $out/route_fix.odb
+write_db $out/route_fix_pre.odb
+route_changed $report
