@@ -509,7 +509,13 @@ release flow's reports, and trial tree stages of both levels were read.
      - Run T7's tree stage (0 bare input ports). T7's ``route_fix``, which met 261 slew misses
        from its trial views, stopped on DRT-1231 at a scan pin 10 um or more from any new buffer
        (see LR-24); with every port buffered and the views' slew limit seen before routing, the
-       stage should have nothing to route, which the clean run must show.
+       stage should have nothing to route, which the clean run must show. Where it still must
+       and the router stops on DRT-1231, ``flow/top/route_fix.sh`` starts the stage again within
+       the same invocation from the database written before detailed routing, with the named
+       pins' nets routed afresh, at most six sessions; the list of pins is begun anew each
+       invocation. In T7's routed database the failing pin's flop was locked, had its preferred
+       access point stored, and its net was not among those routed again, so the router's
+       inputs show no cause; the retry path was run on that database with the router stubbed.
    * - LR-28
      - The top's pin order is the pin placer's, so a rebuild whose inputs differ can move pins
        that chip integration has already routed to.

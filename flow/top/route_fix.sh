@@ -1,7 +1,7 @@
 #!/bin/sh
 # The route_fix stage: flow/top/eco_route.tcl in one OpenROAD session (the command given as
 # arguments), and, where the router stops on DRT-1231, again from the database written before
-# detailed routing with that pin's net routed afresh, at most four sessions in all. The list of such
+# detailed routing with that pin's net routed afresh, at most six sessions in all, as many as release 1.0's recipe allowed. The list of such
 # pins is begun anew here, so nothing is carried from one invocation to the next.
 set -u
 out=$BUILD_DIR
@@ -23,7 +23,7 @@ while :; do
     echo "route_fix: DRT-1231 again at $pin after its net was routed afresh"
     exit 1
   fi
-  if [ "$try" -ge 4 ]; then
+  if [ "$try" -ge 6 ]; then
     echo "route_fix: DRT-1231 in each of $try sessions"
     exit 1
   fi
