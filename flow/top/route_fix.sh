@@ -1,8 +1,9 @@
 #!/bin/sh
 # The route_fix stage: flow/top/eco_route.tcl in one OpenROAD session (the command given as
 # arguments), and, where the router stops on DRT-1231, again from the database written before
-# detailed routing with that pin's net routed afresh, at most six sessions in all, as many as release 1.0's recipe allowed. The list of such
-# pins is begun anew here, so nothing is carried from one invocation to the next.
+# detailed routing with that pin's net routed afresh, at most six sessions in all, as many as
+# release 1.0's recipe allowed. The list of such pins is begun anew here, so nothing is carried
+# from one invocation to the next.
 set -u
 out=$BUILD_DIR
 rm -f "$out/route_fix_access.txt" "$out/route_fix_pre.odb"
