@@ -8,7 +8,7 @@ CORRELATE_BANK_SPEF ?=
 CORRELATE_TOP_ODB ?= $(TOP_BUILD)/route_fix.odb
 CORRELATE_TOP_SPEF ?=
 
-.PHONY: correlate-bank correlate-top
+.PHONY: correlate-bank correlate-top correlate-paths-bank correlate-paths-top
 
 # Arguments: output folder, routed database, SPEF or nothing, the level's environment
 define correlate
@@ -27,3 +27,18 @@ correlate-bank:
 correlate-top:
 	$(call correlate,$(TOP_BUILD)/correlation,$(CORRELATE_TOP_ODB),$(CORRELATE_TOP_SPEF),\
 		$(TOP_AFTER_ENV) AFTER_PLACE_SETTINGS=$(TOP_AFTER_SETTINGS))
+
+# The worst setup paths split into clock, cell and wire parts, on a correlation's own files.
+define correlate_paths
+	@$(3) ROUTED_ODB=$(2) CORRELATION_DIR=$(1) SPEF=$(4) \
+		$(CORRELATE_OPENROAD) flow/common/correlate_paths.tcl > $(1)/correlate_paths.log 2>&1 \
+		|| { tail -30 $(1)/correlate_paths.log; exit 1; }
+	@python3 flow/common/correlate_paths.py $(1) --extracted $(or $(4),$(1)/extracted.spef) | tee $(1)/paths.txt
+endef
+
+correlate-paths-bank:
+	$(call correlate_paths,$(BANK_BUILD)/correlation,$(CORRELATE_BANK_ODB),$(BANK_ENV),$(CORRELATE_BANK_SPEF))
+
+correlate-paths-top:
+	$(call correlate_paths,$(TOP_BUILD)/correlation,$(CORRELATE_TOP_ODB),\
+		$(TOP_AFTER_ENV) AFTER_PLACE_SETTINGS=$(TOP_AFTER_SETTINGS),$(CORRELATE_TOP_SPEF))
