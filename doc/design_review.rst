@@ -558,6 +558,16 @@ release flow's reports, and trial tree stages of both levels were read.
        other way and keeps the kit's values: on trial T7's routed top the extraction read setup
        -42.4 ps at SS against +6.6 ps estimated, and the top's own fit still left +37 ps on the
        20 worst endpoints (``runs/t7_top_correlation.txt``), so per-layer RC does not correct it.
+       ``make correlate-paths-top`` then timed T7's 20 worst extracted paths again through the
+       same pins under the estimate (``runs/t7_top_correlation_paths.txt``): the estimate is
+       +68.6 ps optimistic on the mean, of which cell delays 32.7 ps and wire delays 27.8 ps,
+       because the estimate gives these paths' 157 nets 0.842 of their extracted capacitance
+       while over every net it gives 1.004; the rest is the clock, whose estimated arrival is
+       7 ps late in the quad inputs, where these paths start, and 14 to 25 ps late in the
+       crossbar, output and normalizers, where they end. The critical nets lie where the
+       routing is densest, in the north third of the spine, and their coupling is above the
+       layer's mean, which no per-layer value can follow. The cure at its cause is less
+       routing density there; it has not been tried.
      - Run R8's correlation (37.3 ps before, 12.0 ps with the fit, on setup at SS); run R9
        routes the bank with the fitted estimate.
    * - LR-32
