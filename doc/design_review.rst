@@ -564,9 +564,10 @@ release flow's reports, and trial tree stages of both levels were read.
        because the estimate gives these paths' 157 nets 0.842 of their extracted capacitance
        while over every net it gives 1.004; the rest is the clock, whose estimated arrival is
        7 ps late in the quad inputs, where these paths start, and 14 to 25 ps late in the
-       crossbar, output and normalizers, where they end. The critical nets lie where the
-       routing is densest, in the north third of the spine, and their coupling is above the
-       layer's mean, which no per-layer value can follow. The cure at its cause is less
+       crossbar, output and normalizers, where they end. 160 of the paths' 177 cells lie in
+       the north third of the die, where the routing is densest and the route stage's markers
+       gather; there the wires' capacitance is above the layer's mean, which no per-layer value
+       can follow. The cure at its cause is less
        routing density there; it has not been tried.
      - Run R8's correlation (37.3 ps before, 12.0 ps with the fit, on setup at SS); run R9
        routes the bank with the fitted estimate.

@@ -70,6 +70,18 @@ def main():
     print(f"mean {'':>19} {totals['slack'] / n:+6.1f} {totals['launch'] / n:+7.1f} {totals['cells'] / n:+7.1f} "
           f"{totals['wires'] / n:+7.1f} {totals['required'] / n:+8.1f}")
 
+    cells_y = {}
+    for row in points:
+        if row["y"]:
+            cells_y[row["pin"].rsplit("/", 1)[0]] = float(row["y"])
+    if not cells_y:
+        sys.exit("correlate_paths: no cell location on the paths")
+    height = number(ends[0], "die_height")
+    north = sum(1 for y in cells_y.values() if y > 2 * height / 3)
+    ys = sorted(cells_y.values())
+    print(f"cells on the paths: {len(ys)}, {north} of them in the north third of the die "
+          f"(y above {2 * height / 3:.1f} um); median y {ys[len(ys) // 2]:.1f} um")
+
     print()
     print("Wire R and C of the nets on these paths (each net once), and of every net in both SPEFs,")
     print("as the ratio estimate / extracted of their sums.")

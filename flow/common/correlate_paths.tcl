@@ -31,6 +31,9 @@ source $kit_dir/setRC.tcl
 read_spef $extracted
 read_sdc $sdc_func
 set path_count 20
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die_height [expr {[[$block getDieArea] dy] / $dbu}]
 
 proc point_list {path} {
   return [lmap point [get_property $path points] {
@@ -55,9 +58,9 @@ set clocks(extracted) [clock_arrivals]
 
 read_spef $estimate
 set table [open $out/path_points.csv w]
-puts $table "path,index,pin,direction,net,arrival_extracted,arrival_estimate"
+puts $table "path,index,pin,direction,net,y,arrival_extracted,arrival_estimate"
 set summary [open $out/path_ends.csv w]
-puts $summary "path,startpoint,endpoint,slack_extracted,slack_estimate,required_extracted,required_estimate"
+puts $summary "path,startpoint,endpoint,slack_extracted,slack_estimate,required_extracted,required_estimate,die_height"
 set index 0
 foreach entry $paths {
   lassign $entry slack required points
@@ -75,7 +78,7 @@ foreach entry $paths {
   }
   set slack_again [get_property $again slack]
   puts $summary [join [list $index [lindex $pins 0] [lindex $pins end] $slack $slack_again \
-    $required [expr {$slack_again + [lindex $estimated end 1]}]] ,]
+    $required [expr {$slack_again + [lindex $estimated end 1]}] $die_height] ,]
   set step 0
   foreach point $points other $estimated {
     set pin [lindex $point 0]
@@ -85,7 +88,13 @@ foreach entry $paths {
     set direction [get_property $object direction]
     set net [get_nets -quiet -of_objects $object]
     set net [expr {$net eq "" ? "" : [get_full_name $net]}]
-    puts $table [join [list $index [incr step] $pin $direction $net [lindex $point 1] [lindex $other 1]] ,]
+    # The pin's cell's lower edge in um, empty for a port.
+    set y ""
+    set iterm [expr {[get_pins -quiet $pin] eq "" ? "NULL" : [sta::sta_to_db_pin [get_pins $pin]]}]
+    if {$iterm ne "NULL"} {
+      set y [format %.2f [expr {[lindex [[$iterm getInst] getLocation] 1] / $dbu}]]
+    }
+    puts $table [join [list $index [incr step] $pin $direction $net $y [lindex $point 1] [lindex $other 1]] ,]
   }
   incr index
 }
