@@ -31,11 +31,16 @@ STEPS = [
     Step("top", 10, 24, 900, ["top-route"], "make final-top"),
 
     # SIGN-OFF
-    # Both runs apply the release bars and record into runs/signoff.csv, so that a clean make signoff
-    # is the release run. The top's waits for the bank's to avoid a lost row.
-    Step("signoff-bank", 4, 8, 1295, ["bank"], 'make signoff-bank SIGNOFF_FLAGS="--release --record"'),
-    Step("signoff-top", 10, 24, 3220, ["top", "signoff-bank"],
-         'make signoff-top SIGNOFF_FLAGS="--release --record -j 10"'),
+    # Each level is signed off twice. The first run writes its figures to runs/signoff.csv, and the
+    # second applies the release bars, whose own check compares the figures with that record; the
+    # tool takes --release and --record only in runs of their own. The top's record waits for the
+    # bank's to avoid a lost row.
+    Step("signoff-bank", 4, 8, 1295, ["bank"], "make signoff-bank SIGNOFF_FLAGS=--record"),
+    Step("signoff-bank-release", 4, 8, 1295, ["signoff-bank"],
+         'make signoff-bank SIGNOFF_FLAGS="--release --out build/signoff_release/rop_bank"'),
+    Step("signoff-top", 10, 24, 3220, ["top", "signoff-bank"], 'make signoff-top SIGNOFF_FLAGS="--record -j 10"'),
+    Step("signoff-top-release", 10, 24, 3220, ["signoff-top"],
+         'make signoff-top SIGNOFF_FLAGS="--release -j 10 --out build/signoff_release/mielec_rop"'),
 
     # OWN CHECKS
     # The fault case waits for the check only because both build build/flat_timing/liberty.
