@@ -313,3 +313,15 @@ prove-reset-bypass-fault:
 	elif grep -q "SAT proof finished - model found: FAIL" build/proofs/reset_bypass_fault.log; then \
 		echo "the bypass proof failed with test_mode low, as it must"; \
 	else tail -20 build/proofs/reset_bypass_fault.log; echo "the bypass proof stopped for another reason"; exit 1; fi
+
+# HOLD CELLS BY PORT
+# The hold cells of a stage's database by the input port that they delay (HOLD_STAGE: cts, groute,
+# route, final), in build/mielec_rop/hold_by_port_<stage>.txt.
+HOLD_STAGE ?= final
+.PHONY: hold-by-port-top
+hold-by-port-top:
+	@test -f $(TOP_BUILD)/$(HOLD_STAGE).odb || { echo "hold-by-port-top: $(TOP_BUILD)/$(HOLD_STAGE).odb is missing"; exit 1; }
+	@HOLD_ODB=$(TOP_BUILD)/$(HOLD_STAGE).odb HOLD_REPORT=$(TOP_BUILD)/hold_by_port_$(HOLD_STAGE).txt \
+		openroad -exit -no_init -threads 1 flow/top/hold_by_port.tcl > $(TOP_BUILD)/hold_by_port_$(HOLD_STAGE).log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/hold_by_port_$(HOLD_STAGE).log; exit 1; }
+	@cat $(TOP_BUILD)/hold_by_port_$(HOLD_STAGE).txt
