@@ -11,6 +11,7 @@ proc driver_of {net} {
   return ""
 }
 set counts [dict create]
+set ports [dict create]
 set total 0
 foreach inst [$block getInsts] {
   if {![regexp {^hold[0-9]} [$inst getName]]} continue
@@ -37,6 +38,7 @@ foreach inst [$block getInsts] {
     dict incr counts internal
   } else {
     dict incr counts [regsub {\[.*} $port {}]
+    dict incr ports $port
   }
 }
 if {$total == 0} { error "hold_by_port: no hold cell in $::env(HOLD_ODB)" }
@@ -46,6 +48,12 @@ foreach channel [list stdout $report] {
   puts $channel [format "  %-24s %6d" "all" $total]
   foreach key [lsort [dict keys $counts]] {
     puts $channel [format "  %-24s %6d" $key [dict get $counts $key]]
+  }
+  set spread [dict create]
+  dict for {port count} $ports { dict incr spread $count }
+  puts $channel "ports delayed: [dict size $ports]"
+  foreach count [lsort -integer [dict keys $spread]] {
+    puts $channel [format "  %6d ports with %d hold cells" [dict get $spread $count] $count]
   }
 }
 close $report
