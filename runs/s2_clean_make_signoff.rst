@@ -48,3 +48,39 @@ analysis in each mode, does not judge them.
 -0.9 ps at SS, the global-route estimate with the kit's RC -40.4 ps, and with layer RC fitted to
 this layout's global routes -3.9 ps; the flow's own estimate, with the fit of run R8, read +0.8 ps
 after repair on the global routes.
+
+Top
+---
+
+The top step ran to its route stage within the suite::
+
+    synth 47 s, floorplan 7 s, pdn 1 s, place 190 s, scan 27 s, cts 206 s, groute 369 s,
+    route 6,174 s (10 threads), route_extract 25 s
+
+    tree stage      setup -237.8 ps at SS before repair, +0.6 ps after; hold +15.6 ps at FF
+                    hold endpoints under the 16 ps margin at FF before repair: 2,660
+                    (753 port registers, 1,211 scan hops, 696 others)
+                    hold cells 2,321 (S1's flow, clean rebuild of 0027eaa: 3,794), of which 380
+                    delay the quad ports, one each on 378 of 379 ports (make hold-by-port-top)
+                    repair 2,746, port buffers 911, clock tree 1,289; utilization 79.2%
+    global route    setup -47.7 ps at SS, after repair +0.8 ps; hold +11.0 ps at FF
+                    hold cells 2,476, repair 2,866
+    detailed route  markers by pass 31,500, 11,483, 10,269, 1,185, 220, 72, 22, 17, 17, 0:
+                    0 markers on the tenth of 14 passes, in 6,174 s (S1: 5 left after 14
+                    passes, 13,863 s; the clean rebuild of 0027eaa: 0 on its twelfth, 3 h 51 min)
+
+The markers of the second pass lie almost all in the spine (11,381 of 11,483), 6,326 of them
+on M2 (``build/mielec_rop/route_markers.txt``).
+
+``route_fix`` then found 19 nets over the slew limit at SS on the extracted routes, each driven by
+a placement buffer at a bank's port edge of the spine (x 84 to 141 um, y 112 to 144 um), and no
+bare port and no marker. It added a buffer beside each driver and ran the router on the layout,
+which stopped ten minutes in, at 30% of its first pass::
+
+    [ERROR DRT-1231] Pin u_normalizer_even.gen_color\[1\].u_div.infinite_1$_DFF_P_/SI does not have access point
+
+The flop had not moved, its pin kept its stored access point, its net was not among the 38
+routed again, and the nearest new buffer stood 38.5 um away. It is the same divider as run T7's
+stop (``gen_color[1].u_div.triple_3[7]/SE``) and run S1's first (``triple_3[6]/SE``). This ended
+the suite's top step (suite wall time 10,436 s; 12 steps passed, the 14 behind the top and the
+bank's sign-off not run).

@@ -18,63 +18,79 @@ in progress and not declared.** Release 1.0 signed off both levels from one clea
 `runs/s1_clean_signoff.rst`): `SIGNOFF PASS rop_bank: 27 passed` and `SIGNOFF PASS mielec_rop: 28
 passed`, and with the release bars 28 and 29 passed. Its build could not be repeated within one
 session, so release 1.1 changes the flow so that the top closes by construction and one `make
-signoff` fits in one invocation (see Release 1.1 below). The flow at the head of this repository
-has not yet run a whole `make signoff`, so the results below are release 1.0's.
+signoff` fits in one invocation (see Release 1.1 below). The first clean `make signoff` of the
+new flow (run S2, commit 91da7d1, `runs/s2_clean_make_signoff.rst`) built the bank and signed it
+off with the release bars (`SIGNOFF PASS rop_bank: 28 passed`), and routed the top in 6,174 s
+with 0 markers; it is no release run, because its sign-off steps asked for `--release` and
+`--record` in one run, which the tool refuses, and its top stopped in `route_fix` on DRT-1231. The
+results table below is release 1.0's.
 
 ## Release history
 
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | 0027eaa (tag `v1.0`) | S1 | signed off at both levels, own checks and hand-off passed |
-| 1.1 | in progress | R9 (bank), T7 (top trial) | not declared; see below |
+| 1.1 | in progress | S2 (clean `make signoff` at 91da7d1) | not declared: bank signed off with the release bars, top not signed off; see below |
 
 ## Release 1.1, in progress
 
-The flow changes so far, each with its trial figures (records in `runs/`, design review LR-25 to
-LR-30):
+The flow changes so far, each with its figures (records in `runs/`, design review LR-25 to
+LR-34):
 
 - Bank hold at its cause: global placement keeps none of its timing-driven buffers, the port flops
   lead the register mean by 15 ps instead of trailing it by 60, the output registers stay within
   20 ps of it, the chains are walked again by clock arrival after the tree, and hold repair may
-  use the kit's delay cells. The tree stage adds 1,148 hold cells where release 1.0's flow added
-  5,210, and the routed bank has 22,593 cells against 28,962. Run R9's bank passes 27 of its 28
-  sign-off checks (setup +9.0 ps at SS, hold +6.9 ps at FF); only `record` fails, against release
-  1.0's recorded figures (`runs/r9_bank_fitted_estimate.rst`).
+  use the kit's delay cells. The tree stage adds 1,154 hold cells in run S2 where release 1.0's
+  flow added 5,210, and the routed bank has 22,583 cells against 28,962. S2's bank signs off with
+  the release bars: setup +8.3 ps at SS, hold +5.3 ps at FF, 52.37 mW; its step of the suite took
+  2,754 s against S1's 6,005 s.
 - Top hold: each quad port's own input buffer is a delay cell that covers the port's hold budget,
-  and hold repair may use delay cells. The tree stage adds 2,081 hold cells against 4,810 with
-  release 1.0's settings on the same placement (trial T7b, margin 16 ps). T7 itself, built with a
-  10 ps margin (786 hold cells), read only +0.1 ps of hold at FF once extracted, so the margin
-  stays 16 ps.
+  and hold repair may use delay cells. The tree stage adds 2,321 hold cells in S2 (2,081 on trial
+  T7b's placement), against 3,794 in a clean rebuild of release 1.0 and 4,810 with release 1.0's
+  settings on T7's placement. T7, built with a 10 ps margin (786 hold cells), read only +0.1 ps of
+  hold at FF once extracted, so the margin stays 16 ps.
 - Parasitic correlation: the bank's estimates use layer RC fitted to the extraction of run R8's
-  routed bank (`flow/bank/rc_fit.tcl`, written by `make correlate-bank`). On R8, the global-route
-  estimate read setup 37.3 ps worse than the extraction with the kit's RC and 12.0 ps worse with
-  the fit. The top keeps the kit's values until `make correlate-top` has run on a routed top.
-- The bank gets the top's flavour swap on its extracted routed layout (`make eco-bank`); in run R9
-  it took setup from -5.2 to +5.6 ps at SS with 75 cells swapped in flavour.
-- Every input port of the top is buffered in the tree stage (`test_mode` too), so `route_fix`
-  normally finds nothing; it runs the router once when it does, and carries no list of pins
-  between invocations.
+  routed bank (`flow/bank/rc_fit.tcl`, written by `make correlate-bank`). On S2's routed bank the
+  flow's estimate read +0.8 ps after repair on the global routes and the extraction -0.9 ps at SS
+  (`runs/s2_bank_correlation.txt`). The top keeps the kit's values: on S2's routed top the
+  extraction reads setup -31.0 ps at SS against +0.8 ps estimated (`runs/s2_top_correlation.txt`).
+  `make correlate-paths-top` finds the cause on the 20 worst paths: they lie in the north third of
+  the spine, where the wires' capacitance is above each layer's mean, and the estimate gives their
+  nets 0.830 of the extracted capacitance against 1.010 over every net
+  (`runs/s2_top_correlation_paths.txt`; T7 gave 0.842 and 1.004). No per-layer value can follow
+  that; the cure at its cause, less routing density there, has not been tried.
+- The bank gets the top's flavour swap on its extracted routed layout (`make eco-bank`); in S2 it
+  took setup from -3.7 to +6.6 ps at SS with 80 cells swapped in flavour.
+- Every input port of the top is buffered in the tree stage (`test_mode` too). `route_fix` routes
+  only when it finds a miss, and if the router then stops on DRT-1231 it starts again within the
+  same invocation from the database written before routing, with the named pin's net routed
+  afresh (at most six sessions; `flow/top/route_fix.sh`); no list of pins is carried between
+  invocations.
+- The top's route stage reached 0 markers on its own, on the tenth of its 14 passes, in 6,174 s
+  at ten threads in S2 (S1: 5 left after 14 passes, 13,863 s).
 - The top's pins come from a committed pin plan (`flow/top/pin_plan.txt`).
 - The merged GDS writes each library cell once, and the read-back fails on a cell written twice.
-- `make signoff` runs its steps side by side (`tests/signoff.py`).
+- `make signoff` runs its steps side by side (`tests/signoff.py`), and signs each level off twice:
+  once to write `runs/signoff.csv`, once with the release bars.
 
 Cells by class after the tree stage, by the names that the flow and the repair commands give
-them (the tree stage's report), release 1.0's settings against release 1.1's, on the same
-placement at the top:
+them (the tree stage's report), release 1.0's settings against release 1.1's:
 
-| class | bank, trial B1 | bank, run R9 | top, trial T7a (16 ps) | top, trial T7 (10 ps) |
-|---|---|---|---|---|
-| logic | 14,406 | 15,467 | 28,096 | 28,096 |
-| flops | 3,528 | 3,528 | 7,575 | 7,575 |
-| clock tree | 525 | 525 | 1,291 | 1,291 |
-| hold | 5,210 | 1,148 | 4,810 | 786 |
-| repair | 4,577 | 1,224 | 2,293 | 2,297 |
-| port buffers | 442 | 438 | 187 | 915 |
-| taps | 2,046 | 2,046 | 3,016 | 3,016 |
+| class | bank, trial B1 | bank, run R9 | bank, run S2 | top, trial T7a (16 ps) | top, trial T7 (10 ps) | top, run S2 (16 ps) |
+|---|---|---|---|---|---|---|
+| logic | 14,406 | 15,467 | 15,467 | 28,096 | 28,096 | 28,100 |
+| flops | 3,528 | 3,528 | 3,528 | 7,575 | 7,575 | 7,575 |
+| clock tree | 525 | 525 | 525 | 1,291 | 1,291 | 1,289 |
+| hold | 5,210 | 1,148 | 1,154 | 4,810 | 786 | 2,321 |
+| repair | 4,577 | 1,224 | 1,224 | 2,293 | 2,297 | 2,746 |
+| port buffers | 442 | 438 | 438 | 187 | 915 | 911 |
+| taps | 2,046 | 2,046 | 2,046 | 3,016 | 3,016 | 3,016 |
 
-At the top's 16 ps margin, which the flow now keeps, the tree stage adds 2,081 hold cells (trial
-T7b). Full-load power of the bank at sign-off is 52.4 mW in R9 against 53.2 mW in S1. Idle power has
-not been measured on the new flow; it needs both levels' final netlists.
+T7a and T7 share one placement; S2's top has its own. At the top's 16 ps margin, which the flow
+keeps, the tree stage added 2,081 hold cells on T7's placement (trial T7b) and 2,321 in S2, against
+3,794 in a clean rebuild of release 1.0; 380 of S2's delay the quad ports. Both miss the release's
+targets (at most half, under 150 at the quad ports), and are listed in `signoff/pending`.
+Full-load power of the bank at sign-off is 52.37 mW in S2 against 53.2 mW in S1.
 
 ## Targets and results (release 1.0)
 
