@@ -8,7 +8,7 @@ CORRELATE_BANK_SPEF ?=
 CORRELATE_TOP_ODB ?= $(TOP_BUILD)/route_fix.odb
 CORRELATE_TOP_SPEF ?=
 
-.PHONY: correlate-bank correlate-top correlate-paths-bank correlate-paths-top
+.PHONY: correlate-bank correlate-top correlate-paths-bank correlate-paths-top correlate-slew-top
 
 # Arguments: output folder, routed database, SPEF or nothing, the level's environment
 define correlate
@@ -42,3 +42,15 @@ correlate-paths-bank:
 correlate-paths-top:
 	$(call correlate_paths,$(TOP_BUILD)/correlation,$(CORRELATE_TOP_ODB),\
 		$(TOP_AFTER_ENV) AFTER_PLACE_SETTINGS=$(TOP_AFTER_SETTINGS),$(CORRELATE_TOP_SPEF))
+
+# The nets that route_fix found over the slew limit, extracted against the estimate, on the top's
+# correlation (SLEW_NETS: a file of net names; by default those of build/mielec_rop/route_fix.rpt).
+SLEW_NETS ?= $(TOP_BUILD)/correlation/slew_nets.list
+correlate-slew-top:
+	@test -f $(TOP_BUILD)/route_fix.rpt || { echo "correlate-slew-top: $(TOP_BUILD)/route_fix.rpt is missing"; exit 1; }
+	@sed -n 's/^  slew: \([^,]*\),.*/\1/p' $(TOP_BUILD)/route_fix.rpt > $(TOP_BUILD)/correlation/slew_nets.list
+	@$(TOP_AFTER_ENV) AFTER_PLACE_SETTINGS=$(TOP_AFTER_SETTINGS) ROUTED_ODB=$(CORRELATE_TOP_ODB) \
+		CORRELATION_DIR=$(TOP_BUILD)/correlation SPEF=$(CORRELATE_TOP_SPEF) SLEW_NETS=$(SLEW_NETS) \
+		$(CORRELATE_OPENROAD) flow/common/correlate_slew.tcl > $(TOP_BUILD)/correlation/correlate_slew.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/correlation/correlate_slew.log; exit 1; }
+	@cat $(TOP_BUILD)/correlation/slew_nets.txt
