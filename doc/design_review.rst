@@ -516,6 +516,14 @@ release flow's reports, and trial tree stages of both levels were read.
        invocation. In T7's routed database the failing pin's flop was locked, had its preferred
        access point stored, and its net was not among those routed again, so the router's
        inputs show no cause; the retry path was run on that database with the router stubbed.
+       Run S2 met the case again: ``route_fix`` found 19 nets over the slew limit at SS, the
+       inputs of the two south banks' fragment ports, whose extracted slew was 1.40 to 2.60 times
+       the global-route estimate (``runs/s2_top_slew_nets.txt``), so the stage routed again, and
+       the router stopped on DRT-1231 at ``gen_color[1].u_div.infinite_1/SI`` in the same divider
+       as T7's and S1's stops, with the flop unmoved, its stored access point in place and the
+       nearest new buffer 38.5 um away. Run again by hand with ``flow/top/route_fix.sh``, its
+       first session stopped on the same pin, and its second, with that net routed afresh, went
+       past the point of the stop (see the run's record for the end).
    * - LR-28
      - The top's pin order is the pin placer's, so a rebuild whose inputs differ can move pins
        that chip integration has already routed to.
@@ -603,4 +611,5 @@ release flow's reports, and trial tree stages of both levels were read.
        nets of markers left over.
      - Trial T7: 26,266 markers in the first pass and 0 on the thirteenth, in 5,978 s at ten
        threads (the second of its two route stages); the markers of the early passes lay in the
-       north third of the spine.
+       north third of the spine. Run S2, the clean ``make signoff`` at 91da7d1: 31,500 markers in
+       the first pass and 0 on the tenth of 14, in 6,174 s at ten threads.
