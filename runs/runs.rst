@@ -426,3 +426,15 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      -
      - :doc:`c10_clean_checkout`
+   * - S2
+     - 91da7d1 (clean ``make signoff``); sign-off runs and ``route_fix`` by hand after
+     - both
+     - bank signed off with the release bars (28 passed); top routed, ``route_fix`` stopped on
+       DRT-1231 in the suite (see the record for the rest)
+     - bank +8.3 (sign-off); top +0.8 (global route, after repair), -31.0 extracted
+     - 0
+     - bank +5.3 FF; top +11.0 FF (global route)
+     - 0
+     - bank 0 router markers, DRC and LVS clean; top 0 markers on pass 10 of 14
+     - bank 22,583, 49.1%; top hold cells 2,321 (tree)
+     - :doc:`s2_clean_make_signoff`
