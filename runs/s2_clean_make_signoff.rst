@@ -81,6 +81,11 @@ which stopped ten minutes in, at 30% of its first pass::
 
 The flop had not moved, its pin kept its stored access point, its net was not among the 38
 routed again, and the nearest new buffer stood 38.5 um away. It is the same divider as run T7's
-stop (``gen_color[1].u_div.triple_3[7]/SE``) and run S1's first (``triple_3[6]/SE``). This ended
+stop (``gen_color[1].u_div.triple_3[7]/SE``) and run S1's first (``triple_3[6]/SE``). The 19 nets are inputs of the
+two south banks' fragment ports. Extracted, their slew at the bank pin reads 150 to 186 ps against
+62 to 118 ps estimated on the global routes (ratio 1.40 to 2.60), while over the 926 bank input
+pins with an estimate above 40 ps the ratio's median is 0.93 and its 99th percentile 1.83
+(``runs/s2_top_slew_nets.txt``, ``make correlate-slew-top``): a margin on every pin would not
+single them out. This ended
 the suite's top step (suite wall time 10,436 s; 12 steps passed, the 14 behind the top and the
 bank's sign-off not run).

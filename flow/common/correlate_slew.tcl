@@ -40,9 +40,27 @@ proc worst_load {net} {
   if {$worst_pin eq ""} { error "correlate_slew: net $net has no timed load" }
   return [list $worst $worst_pin]
 }
+# Every input pin of a hardened block, to set the named nets against the rest.
+set block_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set block_pins [concat $block_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]]
+  }
+}
+if {![llength $block_pins]} { error "correlate_slew: no input pin of a hardened block" }
+proc pin_slews {pins} {
+  set slews [dict create]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew ne ""} { dict set slews [get_full_name $pin] $slew }
+  }
+  return $slews
+}
 read_spef $extracted
 foreach net $nets { set from_extraction($net) [worst_load $net] }
+set block_extracted [pin_slews $block_pins]
 read_spef $out/estimate_flow_SS.spef
+set block_estimate [pin_slews $block_pins]
 set report [open $out/slew_nets.txt w]
 puts $report "Largest load slew at SS (ps) of the nets in $::env(SLEW_NETS), extracted against the global-route estimate."
 foreach net $nets {
@@ -50,5 +68,18 @@ foreach net $nets {
   set estimate [lindex [worst_load $net] 0]
   puts $report [format "%-12s %-36s extracted %6.1f  estimate %6.1f  ratio %.2f" $net $pin $slew $estimate \
     [expr {$slew / $estimate}]]
+}
+set ratios {}
+dict for {pin slew} $block_extracted {
+  if {[dict exists $block_estimate $pin] && [dict get $block_estimate $pin] > 40.0} {
+    lappend ratios [expr {$slew / [dict get $block_estimate $pin]}]
+  }
+}
+if {[llength $ratios]} {
+  set ratios [lsort -real $ratios]
+  set count [llength $ratios]
+  puts $report [format "Every hardened block's input pin with an estimated slew over 40 ps (%d of %d): ratio extracted / estimate p50 %.2f, p90 %.2f, p99 %.2f, most %.2f" \
+    $count [llength $block_pins] [lindex $ratios [expr {$count / 2}]] [lindex $ratios [expr {9 * $count / 10}]] \
+    [lindex $ratios [expr {99 * $count / 100}]] [lindex $ratios end]]
 }
 close $report
