@@ -185,31 +185,34 @@ netlist is byte-identical after it.
 
 ## Open items
 
-`signoff/pending` is empty: release 1.0 fails nothing at either level's sign-off, with or without
-the release bars. For release 1.1 these are open:
+Release 1.0 fails nothing at either level's sign-off, with or without the release bars.
+`signoff/pending` lists two targets of release 1.1 that three attempts each have missed (hold
+cells at the top and at the quad ports, with their best figures and causes); no sign-off check is
+listed. For release 1.1 these are open:
 
-- No `make signoff` has run on the current flow. Release 1.1 needs one from a clean checkout at
-  one commit, in one invocation, with its stage times, then `signoff run --release` at each level
-  and `runs/signoff.csv` from that run.
-- The top's route stage reached 0 markers on its own in trial T7, on its thirteenth pass
-  (26,266, 10,715, 9,405, 1,090, 244, 122, 45, 26, 8, 7, 5, 5, 0; S1 stopped at 5 after fourteen
-  passes), in 5,978 s at its ten threads in the second of two runs (the first stopped in its new
-  marker report before writing the database; fixed). T7 ran on trial bank views, so the clean run
-  must show the same.
-- `route_fix` no longer routes the whole layout again when it finds nothing, and keeps no list of
-  pins between invocations. On T7 it found 261 nets over the slew limit once the bank's final views
-  were read (the tree-stage views that T7 was built on lacked the views' 150 ps input limit, fixed
-  since) and so ran the router on the whole layout, which stopped on DRT-1231 in its third pass at
-  a scan pin that no change came near (LR-24). When `route_fix` must reroute, it fails; its cause
-  in the router is not known.
-- The top's estimate is not fitted. On trial T7's routed top (`runs/t7_top_correlation.txt`) the
-  extraction read setup -42.4 ps at SS against +6.6 ps estimated and hold +0.1 ps at FF against
-  +5.5 ps; a fit of the top's own layer RC still left +37 ps on the 20 worst setup endpoints, so
-  the top keeps the kit's RC, a 20 ps setup margin on the global routes and the flavour swap after
-  routing, and its hold margin stays 16 ps.
+- No release run yet. Run S2, the first clean `make signoff` of the new flow (commit 91da7d1),
+  stopped at the bank's sign-off step, whose flags the tool refuses (fixed: the suite now records
+  and then applies the release bars in two runs a level), and its top stopped in `route_fix`.
+  The bank's sign-off runs, by hand on S2's build, pass with and without the release bars.
+- `route_fix` on S2 found 19 nets over the slew limit at SS on the extracted routes, all inputs of
+  the south banks' fragment ports whose extracted slew is 1.40 to 2.60 times the global-route
+  estimate, while over every bank input the median ratio is 0.93. Routing their new buffers, the
+  router stopped on DRT-1231 at scan pins of one divider (`u_normalizer_even.gen_color[1].u_div`),
+  as in T7 and S1: the first time at `infinite_1/SI`, and, after `route_fix.sh` routed that
+  net afresh in a second session, at `divisor_1[6]/SI` in its third pass. No cause has been found
+  in the router's inputs (the flops are unmoved, their access points stored, the nearest change
+  38.5 um away). The top has not been signed off on the new flow; its flavour swap, final stage,
+  sign-off, flat timing, idle power and scan shift have not run on it.
+- The top's estimate misses the extraction by about 68 ps on the 20 worst setup paths (S2 and
+  T7), because those paths lie in the north third of the spine, where the extracted wire
+  capacitance is about a fifth above the layer mean; the target of about 10 ps is missed at the
+  top, and the fix at the cause, less routing density there, has not been tried. The bank's
+  estimate is within 2 ps at its worst path (S2).
 - Flat hold at FF in `u_bank_se` (+1.0 ps in S1 at `rreq_index_q[6]`, +7.2 ps in the other copies)
   has not been investigated on the new flow; flat timing needs both levels routed and signed off.
-- Run R9's sign-off of the bank and the trial T7's figures are the latest; see their records.
+  The bank's own hold at FF is +5.3 ps in S2.
+- Idle power and the top's cells by class at the final stage have not been measured on the new
+  flow.
 
 Release 1.0's own checks on the final layouts of run S1, in its suite: flat timing in both modes at SS and FF
 (passes), scan shift at both levels (passes), idle power on the final netlists (8.55%, passes),
