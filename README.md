@@ -206,8 +206,9 @@ listed. For release 1.1 these are open:
 - The top's estimate misses the extraction by about 68 ps on the 20 worst setup paths (S2 and
   T7), because those paths lie in the north third of the spine, where the extracted wire
   capacitance is about a fifth above the layer mean; the target of about 10 ps is missed at the
-  top, and the fix at the cause, less routing density there, has not been tried. The bank's
-  estimate is within 2 ps at its worst path (S2).
+  top, and the fix at the cause, less routing density there, has not been tried. At the bank,
+  the estimate read +0.8 ps of setup after repair on the global routes and the extraction of the
+  routed bank -0.9 ps (S2).
 - Flat hold at FF in `u_bank_se` (+1.0 ps in S1 at `rreq_index_q[6]`, +7.2 ps in the other copies)
   has not been investigated on the new flow; flat timing needs both levels routed and signed off.
   The bank's own hold at FF is +5.3 ps in S2.
