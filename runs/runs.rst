@@ -438,3 +438,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - bank 0 router markers, DRC and LVS clean; top 0 markers on pass 10 of 14
      - bank 22,583, 49.1%; top hold cells 2,321 (tree)
      - :doc:`s2_clean_make_signoff`
+   * - C11
+     - 475f0b0
+     - both
+     - ``make check``, 20 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`c11_clean_checkout`
