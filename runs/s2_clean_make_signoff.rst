@@ -89,3 +89,39 @@ pins with an estimate above 40 ps the ratio's median is 0.93 and its 99th percen
 single them out. This ended
 the suite's top step (suite wall time 10,436 s; 12 steps passed, the 14 behind the top and the
 bank's sign-off not run).
+
+Suite
+-----
+
+The suite's own table (``build/signoff_suite``), as it printed it::
+
+    step                  start s   time s  result
+    bank-synth                  0       18  passed
+    bank                       18     2754  passed
+    top-synth                   0       47  passed
+    top-route                2772     7002  passed
+    top                      9774      662  FAILED
+    signoff-bank             2772        1  FAILED
+    signoff-top                 -        -  not run: signoff-bank failed
+    flat-timing                 -        -  not run: signoff-bank failed
+    flat-timing-fault           -        -  not run: flat-timing failed
+    scan-shift-bank          2772       51  passed
+    scan-shift-top              -        -  not run: top failed
+    scan-shift-fault         2823       45  passed
+    idle-power                  -        -  not run: top failed
+    idle-power-fault            -        -  not run: idle-power failed
+    vt                          -        -  not run: top failed
+    vt-fault                    0        0  passed
+    floorplan-bank           2773        1  passed
+    floorplan-top               -        -  not run: top failed
+    fold-bank                  18      141  passed
+    fold-top                   47     1284  passed
+    fourstate                   0        5  passed
+    reset-bypass                0        0  passed
+    handoff                     -        -  not run: top failed
+    handoff-fault               -        -  not run: handoff failed
+    handoff-slack-fault         -        -  not run: handoff failed
+    handoff-gds-fault           -        -  not run: handoff failed
+    wall time 10436 s
+    failed: top signoff-bank signoff-top flat-timing flat-timing-fault scan-shift-top idle-power idle-power-fault vt floorplan-top handoff handoff-fault handoff-slack-fault handoff-gds-fault
+    sign-off suite: 12 passed, 14 failed

@@ -228,7 +228,11 @@ suite's own step found its views up to date. On the working
 runs R6 and T6 flat timing, scan shift, idle power, the SLVT share and the floorplan checks
 passed, and `make handoff` with its read-back (run H1). CI (`.ci/run`) passed 19 steps from a
 clean clone of commit c36c152 (run C9), among them the four-state check and the reset bypass
-proof with their fault cases.
+proof with their fault cases. On the release 1.1 flow, CI passed 20 steps from a clean clone of
+commit 475f0b0 (run C11). In run S2 the suite's own checks that do not need the top's final
+layout passed: the fold proofs of both levels (the top's in 1,284 s), the bank's scan shift and
+its fault case, the bank's floorplan check, the four-state check, the reset bypass proof and the
+SLVT fault case.
 
 ## Known weaknesses
 
