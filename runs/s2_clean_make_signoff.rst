@@ -125,3 +125,17 @@ The suite's own table (``build/signoff_suite``), as it printed it::
     wall time 10436 s
     failed: top signoff-bank signoff-top flat-timing flat-timing-fault scan-shift-top idle-power idle-power-fault vt floorplan-top handoff handoff-fault handoff-slack-fault handoff-gds-fault
     sign-off suite: 12 passed, 14 failed
+
+Pictures
+--------
+
+The bank's final layout (``runs/s2_bank_final.png``, written by its final stage) and the top's
+placement (``runs/s2_top_place.png``, written by its placement stage), both from S2. The spine's
+cells crowd its north third, under the quad pins, and its south part, with a thin band between
+them; the worst setup paths and the route stage's early markers lie in the north third.
+
+.. image:: s2_bank_final.png
+   :width: 300
+
+.. image:: s2_top_place.png
+   :width: 300
