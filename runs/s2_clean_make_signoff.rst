@@ -86,7 +86,10 @@ two south banks' fragment ports. Extracted, their slew at the bank pin reads 150
 62 to 118 ps estimated on the global routes (ratio 1.40 to 2.60), while over the 926 bank input
 pins with an estimate above 40 ps the ratio's median is 0.93 and its 99th percentile 1.83
 (``runs/s2_top_slew_nets.txt``, ``make correlate-slew-top``): a margin on every pin would not
-single them out. This ended
+single them out. Read from the routed database, each of the 19 drivers is already a BUFx24, the
+kit's strongest buffer, and the nets are 103 to 131 um of wire (the correlation's net table, where
+941 signal nets are longer than 100 um), so the slew is the wire's and no change of the driver
+in place can mend it. This ended
 the suite's top step (suite wall time 10,436 s; 12 steps passed, the 14 behind the top and the
 bank's sign-off not run).
 
