@@ -522,8 +522,10 @@ release flow's reports, and trial tree stages of both levels were read.
        the router stopped on DRT-1231 at ``gen_color[1].u_div.infinite_1/SI`` in the same divider
        as T7's and S1's stops, with the flop unmoved, its stored access point in place and the
        nearest new buffer 38.5 um away. Run again by hand with ``flow/top/route_fix.sh``, its
-       first session stopped on the same pin, and its second, with that net routed afresh, went
-       past the point of the stop (see the run's record for the end).
+       first session stopped on the same pin, its second, with that net routed afresh, stopped in
+       its third pass at ``divisor_1[6]/SI``, and its third at ``bits_4[2]/D``, all in the same
+       divider; the run was stopped there as not converging. The retry does not close this case,
+       and its cause is still unknown.
    * - LR-28
      - The top's pin order is the pin placer's, so a rebuild whose inputs differ can move pins
        that chip integration has already routed to.

@@ -142,3 +142,23 @@ them; the worst setup paths and the route stage's early markers lie in the north
 
 .. image:: s2_top_place.png
    :width: 300
+
+``route_fix`` again, by hand
+----------------------------
+
+After the suite ended, ``flow/top/route_fix.sh`` and ``flow/top/eco_route.tcl`` of commit a0d7c93
+and ``flow/top.mk`` of commit 5a9f959 were copied into the clone and ``make final-top`` was run,
+which started ``route_fix`` again from the routed database (same 19 buffers, same 38 nets)::
+
+    session 1   stopped on DRT-1231 at gen_color[1].u_div.infinite_1/SI, in the first pass,
+                as in the suite
+    session 2   that net routed afresh: passes 0 and 1 ended with 1,108 and 816 markers; stopped
+                in the third pass on DRT-1231 at gen_color[1].u_div.divisor_1[6]/SI
+    session 3   both nets routed afresh: 1,109 and 816 markers; stopped in the third pass, at 80%,
+                on DRT-1231 at gen_color[1].u_div.bits_4[2]/D
+
+Each session takes about 40 minutes to its stop, and each stops on another pin of the same
+divider (``u_normalizer_even.gen_color[1].u_div``; its 218 flops lie at x 88 to 117 um, y 45 to
+85 um), so the run was stopped after the third session as not converging, at 03:45 UTC. The
+top's flavour swap, final stage, sign-off, flat timing, idle power, scan shift and hand-off did
+not run on S2.

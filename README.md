@@ -198,8 +198,9 @@ listed. For release 1.1 these are open:
   the south banks' fragment ports whose extracted slew is 1.40 to 2.60 times the global-route
   estimate, while over every bank input the median ratio is 0.93. Routing their new buffers, the
   router stopped on DRT-1231 at scan pins of one divider (`u_normalizer_even.gen_color[1].u_div`),
-  as in T7 and S1: the first time at `infinite_1/SI`, and, after `route_fix.sh` routed that
-  net afresh in a second session, at `divisor_1[6]/SI` in its third pass. No cause has been found
+  as in T7 and S1: the first time at `infinite_1/SI`, and, run again by hand with
+  `route_fix.sh`, at `divisor_1[6]/SI` and then `bits_4[2]/D` as each named net was routed afresh;
+  the run was stopped after three sessions as not converging. No cause has been found
   in the router's inputs (the flops are unmoved, their access points stored, the nearest change
   38.5 um away). The top has not been signed off on the new flow; its flavour swap, final stage,
   sign-off, flat timing, idle power and scan shift have not run on it.
