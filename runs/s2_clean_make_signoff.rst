@@ -146,8 +146,8 @@ them; the worst setup paths and the route stage's early markers lie in the north
 ``route_fix`` again, by hand
 ----------------------------
 
-After the suite ended, ``flow/top/route_fix.sh`` and ``flow/top/eco_route.tcl`` of commit a0d7c93
-and ``flow/top.mk`` of commit 5a9f959 were copied into the clone and ``make final-top`` was run,
+After the suite ended, ``flow/top/route_fix.sh``, ``flow/top/eco_route.tcl`` and ``flow/top.mk``
+of commit 034bcfa were copied into the clone and ``make final-top`` was run,
 which started ``route_fix`` again from the routed database (same 19 buffers, same 38 nets)::
 
     session 1   stopped on DRT-1231 at gen_color[1].u_div.infinite_1/SI, in the first pass,
