@@ -56,12 +56,7 @@ puts $report "antenna repair skipped: no antenna rules in the technology LEF"
 # DETAILED ROUTE
 flush $report
 detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -droute_end_iter 64 -verbose 1
-set markers 0
-if {[file exists $build/route_drc.rpt]} {
-    set drc [open $build/route_drc.rpt]
-    set markers [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
-    close $drc
-}
+set markers [router_marker_count $build/route_drc.rpt]
 puts $report [format "%-24s %10d" "router violations" $markers]
 close $report
 

@@ -19,11 +19,7 @@ foreach file [list $routed_odb $extracted $estimate] {
 # slack plus the data arrival. Each path is found on the
 # extracted routes and timed again through the same pins under the estimate.
 read_db $routed_odb
-set libs [concat [kit_liberty SS $repair_vts] [macro_liberty $macros]]
-if {[info exists ::env(BANK_TIMING_DIR)]} {
-  lappend libs $::env(BANK_TIMING_DIR)/rop_bank_SS.lib
-}
-foreach lib $libs {
+foreach lib [level_liberty SS] {
   read_liberty $lib
 }
 set ::clock_tree_built 1

@@ -13,11 +13,7 @@ file mkdir $out
 read_db $routed_odb
 define_corners {*}$corners
 foreach corner $corners {
-  set libs [concat [kit_liberty $corner $repair_vts] [macro_liberty $macros]]
-  if {[info exists ::env(BANK_TIMING_DIR)]} {
-    lappend libs $::env(BANK_TIMING_DIR)/rop_bank_$corner.lib
-  }
-  foreach lib $libs {
+  foreach lib [level_liberty $corner] {
     read_liberty -corner $corner $lib
   }
 }

@@ -13,11 +13,7 @@ foreach file [list $::env(ROUTED_ODB) $extracted $out/estimate_flow_SS.spef $::e
   if {![file exists $file]} { error "correlate_slew: $file is missing" }
 }
 read_db $::env(ROUTED_ODB)
-set libs [concat [kit_liberty SS $repair_vts] [macro_liberty $macros]]
-if {[info exists ::env(BANK_TIMING_DIR)]} {
-  lappend libs $::env(BANK_TIMING_DIR)/rop_bank_SS.lib
-}
-foreach lib $libs {
+foreach lib [level_liberty SS] {
   read_liberty $lib
 }
 set ::clock_tree_built 1

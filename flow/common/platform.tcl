@@ -57,3 +57,25 @@ set kit_hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 # ROW GRID
 set kit_row_height 0.27
 set kit_site_width 0.054
+
+# ROUTER MARKERS
+# The number of markers in a detailed_route -output_drc report; a missing report counts none,
+# because the router writes none when it leaves no marker.
+proc router_marker_count {path} {
+  if {![file exists $path]} { return 0 }
+  set drc [open $path]
+  set markers [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
+  close $drc
+  return $markers
+}
+
+# LIBERTY OF A LEVEL AT ONE CORNER
+# The kit's cells in the level's flavours, the macros, and the bank's timing view where the level
+# reads one (BANK_TIMING_DIR, at the top).
+proc level_liberty {corner} {
+  set libs [concat [kit_liberty $corner $::repair_vts] [macro_liberty $::macros]]
+  if {[info exists ::env(BANK_TIMING_DIR)]} {
+    lappend libs $::env(BANK_TIMING_DIR)/rop_bank_$corner.lib
+  }
+  return $libs
+}

@@ -32,12 +32,7 @@ set eco_port_buffer BUFx2_ASAP7_75t_R    ;# as the hold buffers at the other qua
 proc route_changed {report} {
   set out $::out
   detailed_route -output_drc $out/route_fix_drc.rpt -droute_end_iter $::droute_end_iter -verbose 1
-  set markers 0
-  if {[file exists $out/route_fix_drc.rpt]} {
-    set drc [open $out/route_fix_drc.rpt]
-    set markers [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
-    close $drc
-  }
+  set markers [router_marker_count $out/route_fix_drc.rpt]
   puts $report [format "%-32s %6d" "router violations" $markers]
   close $report
   write_db $out/route_fix.odb

@@ -14,12 +14,7 @@ set report [open $out/route.rpt w]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach old [glob -nocomplain $out/route_drc.rpt-*.rpt] { file delete $old }
 detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $droute_end_iter -verbose 1
-set markers 0
-if {[file exists $out/route_drc.rpt]} {
-  set drc [open $out/route_drc.rpt]
-  set markers [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
-  close $drc
-}
+set markers [router_marker_count $out/route_drc.rpt]
 puts $report [format "%-24s %10d" "router violations" $markers]
 close $report
 
