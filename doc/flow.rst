@@ -458,8 +458,31 @@ and V3 vias, so the fitted via and M2 values are effective values of this design
 ones; the fit against the detailed routes recovers OpenRCX's own resistances (29.7, 31.3, 18.0, 18.9
 and 11.9 ohm/um on M2 to M6). The 20 worst hold endpoints at FF agree within about 3 ps in every
 case. The top's estimate errs the other way (its extracted routes read about 79 ps worse than the
-global routes in run T5), so the top keeps the kit's values until ``make correlate-top`` has run
-on a routed top.
+global routes in run T5), and it keeps the kit's values.
+
+Two reports read the correlation's files further:
+
+- ``make correlate-paths-top`` (``flow/common/correlate_paths.tcl`` and ``.py``) times the 20
+  worst extracted setup paths again through the same pins under the global-route estimate and
+  splits the difference into the launch clock, the cells, the wires and the required time; it adds
+  the paths' nets' R and C ratios, where their cells lie, and each unit's clock arrival error.
+- ``make correlate-slew-top`` (``flow/common/correlate_slew.tcl``) gives, for the nets that
+  ``route_fix`` found over the slew limit, the largest load slew extracted and estimated, and the
+  same ratio over every input pin of a bank.
+
+On run S2's routed top (``runs/s2_top_correlation.txt``, ``runs/s2_top_correlation_paths.txt``,
+``runs/s2_top_slew_nets.txt``) the extraction reads setup -31.0 ps at SS against +0.8 ps
+estimated. On the 20 worst paths the estimate is 67.7 ps optimistic on the mean: 46.4 ps in the
+cells and 20.2 ps in the wires, because the estimate gives these paths' nets 0.830 of their
+extracted capacitance against 1.010 over every net, and 152 of their 157 cells lie in the north
+third of the die, where the spine is most crowded; the clock parts nearly cancel (+8.9 ps at the
+launch, +10.0 ps at the capture). Trial T7 gave the same split (+68.6 ps, 0.842 against 1.004).
+A per-layer value cannot follow a capacitance that depends on the neighbourhood, so the top keeps
+the kit's values, its 20 ps setup margin on the global routes and the flavour swap after routing;
+the cure at the cause, less routing density in the north spine, has not been tried. The slew of
+19 south-bank inputs reads 1.40 to 2.60 times its estimate once extracted, while over every bank
+input the median ratio is 0.93 and the 99th percentile 1.83, so no uniform slew margin singles
+those nets out.
 
 Open items
 ----------
