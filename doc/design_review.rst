@@ -504,7 +504,8 @@ release flow's reports, and trial tree stages of both levels were read.
      - major
      - The tree stage releases ``test_mode`` for ``buffer_ports`` and, after hold repair, buffers
        any input port that still meets a register or gate directly; the global-route stage does
-       the same after its repair. ``route_fix`` runs the router once, only when it finds a miss,
+       the same after its repair. ``route_fix`` routes only when it finds a miss, restarts
+       within the same invocation where the router stops on DRT-1231 (at most six sessions),
        and keeps no list of failed pins between invocations.
      - Run T7's tree stage (0 bare input ports). T7's ``route_fix``, which met 261 slew misses
        from its trial views, stopped on DRT-1231 at a scan pin 10 um or more from any new buffer
