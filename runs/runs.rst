@@ -449,3 +449,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      -
      - :doc:`c11_clean_checkout`
+   * - C12
+     - 2462965
+     - both
+     - ``make check``, 20 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`c12_clean_checkout`
