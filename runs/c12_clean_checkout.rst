@@ -3,7 +3,7 @@ C12: the landing checks from a clean checkout at the end of the session
 
 ``.ci/run`` ran in a fresh clone of commit 2462965 with an empty ``HOME``, with the machine
 otherwise idle, from 03:53 to about 04:17 UTC on 2026-12-26 (the steps' own times add to
-1,355 s)::
+1,405 s)::
 
     checks: 20 passed, 0 failed
 
