@@ -137,6 +137,8 @@ make idle-power POWER_STAGE=final     # idle against full-load power on the fina
 make check-floorplan-bank check-floorplan-top check-vt   # floorplan figures and SLVT share
 make pin-plan-top PIN_PLAN_RUN=<run>  # the top's pin plan, written again from its placement
 make correlate-bank correlate-top     # estimates against extraction on a routed level, fitted layer RC
+make correlate-paths-top correlate-slew-top   # the worst paths and route_fix's slew nets, split by cause
+make hold-by-port-top HOLD_STAGE=cts  # the top's hold cells by the input port that they delay
 make prove-fold-bank prove-fold-top prove-reset-bypass   # proofs behind the flow and the SDC
 make enumerate-one-minus-alpha        # the bank's surviving mutant against every alpha value
 make handoff        # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of both levels, read back
@@ -147,7 +149,9 @@ check fails on it. `.ci/run` installs what CI needs and runs `make check`. `buil
 folder; it may be a link to a cache folder. Stages are redone when the content of their inputs
 changes.
 
-`make signoff` (`tests/signoff.py`) runs its steps side by side. A step starts once the steps it
+`make signoff` (`tests/signoff.py`) runs its steps side by side, and signs each level off twice:
+first with `--record`, which writes the run's figures to `runs/signoff.csv`, then with `--release`,
+whose reports go to `build/signoff_release`. A step starts once the steps it
 waits for have passed and its threads and memory fit in the budget, 15 threads and 40 GB unless
 `SIGNOFF_THREADS` and `SIGNOFF_MEMORY` set it otherwise. A step whose prerequisite failed is not
 run and counts as failed. Each step's log and the table of start times, durations and results
