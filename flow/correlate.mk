@@ -45,6 +45,8 @@ correlate-paths-top:
 
 # The nets that route_fix found over the slew limit, extracted against the estimate, on the top's
 # correlation (SLEW_NETS: a file of net names; by default those of build/mielec_rop/route_fix.rpt).
+# The database and SPEF are the correlation's (CORRELATE_TOP_ODB, CORRELATE_TOP_SPEF): give the
+# route stage's, as for run S2, to see the nets before route_fix buffered them.
 SLEW_NETS ?= $(TOP_BUILD)/correlation/slew_nets.list
 correlate-slew-top:
 	@test -f $(TOP_BUILD)/route_fix.rpt || { echo "correlate-slew-top: $(TOP_BUILD)/route_fix.rpt is missing"; exit 1; }
