@@ -49,7 +49,15 @@ flush $report
 # The scan enable and test mode are released for the slew repair, as in the tree stage: the clock
 # gates' copies join the scan enable after its tree was built, and reached 0.43 ns of slew (run T3).
 # The setup margin covers part of the loss from these estimates to the extracted routes.
+# Long nets into the banks get a repeater first (buffer_long_block_inputs in scan_common.tcl).
 global_route -start_incremental
+# insert_buffer legalizes each new cell with the detailed placer's grid, which stops with a
+# floating-point fault in this session until the placer has run once; the cells are legal already.
+detailed_placement
+set long_inputs [buffer_long_block_inputs $block $long_input_buffer $long_input_reach]
+puts $report "repeaters on long nets into the banks: [llength $long_inputs]"
+foreach entry $long_inputs { puts $report "  $entry um" }
+flush $report
 foreach port [list $test_enable test_mode] {
   catch {unset_case_analysis [get_ports $port]}
 }

@@ -81,3 +81,62 @@ proc buffer_bare_inputs {block buffer_cell} {
   }
   return [dict keys $names]
 }
+
+# REPEATERS ON LONG NETS INTO THE BANKS
+# In run S2 the 19 nets that route_fix found over the slew limit at SS were all inputs of the south
+# banks' fragment ports: 103 to 131 um of wire, almost all of it on M3 in a bus of parallel wires,
+# each driven by a BUFx24 in the spine. The detailed routes follow their guides, and the extracted
+# resistance and ground capacitance per um are near the estimate's, but most of each net's
+# capacitance couples to its neighbours in the bus (net5115: 18.1 of 21.5 fF), and the extracted
+# slew read 1.40 to 2.60 times the global-route estimate (over all bank inputs the median is 0.93).
+# No driver size mends a wire that long, so every hardened block's input pin whose driver stands
+# more than `reach` um away (Manhattan, pin to pin) gets a repeater halfway, before repair sees the
+# global routes. Returns the pins so buffered.
+proc buffer_long_block_inputs {block buffer_cell reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other; break }
+      }
+      if {$driver eq ""} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} { error "buffer_long_block_inputs: [$inst getName]/[[$iterm getMTerm] getName] has no shape" }
+      lassign [$driver getAvgXY] ok dx dy
+      if {!$ok} { error "buffer_long_block_inputs: driver [[$driver getInst] getName] has no shape" }
+      set length [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+      if {$length <= $reach} continue
+      lappend found [list [$inst getName]/[[$iterm getMTerm] getName] \
+        [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}] $length]
+    }
+  }
+  # The halfway point is moved into the row under it (the banks' pins lie just outside the rows,
+  # and insert_buffer stops with a floating-point fault on a point off the rows).
+  set width [[[::ord::get_db] findMaster $buffer_cell] getWidth]
+  set pins {}
+  foreach entry $found {
+    lassign $entry name x y length
+    set row ""
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if {[$box yMin] <= $y && $y < [$box yMax] && ($row eq "" || abs([$box xCenter] - $x) < abs([[$row getBBox] xCenter] - $x))} {
+        set row $candidate
+      }
+    }
+    if {$row eq ""} { error "buffer_long_block_inputs: no row under the halfway point of $name" }
+    set box [$row getBBox]
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - 2 * $width)}]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_full_name $pin] ne $name} { error "buffer_long_block_inputs: pin $name not found" }
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {([$box yMin] + 1) / double($dbu)}]] \
+      -buffer_name input_repeater -net_name input_repeater_net
+    lappend pins [format "%s %.1f" $name $length]
+  }
+  return $pins
+}

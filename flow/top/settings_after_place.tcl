@@ -29,6 +29,8 @@ set hold_buffer_percent 30              ;# scan hops included
 # ROUTING
 set groute_slew_margin 20                ;# percent, for the step from estimates to extracted routes
 set groute_setup_margin 20               ;# ps, likewise
+set long_input_reach 80                  ;# um, driver to bank input pin; the shortest of run S2's 19 slew misses ran 103 um
+set long_input_buffer BUFx4_ASAP7_75t_L  ;# a repeater halfway along such a net
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_threads 10
 set droute_end_iter 14                   ;# 7 left 121 markers, still falling (run T4)
