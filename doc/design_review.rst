@@ -616,3 +616,17 @@ release flow's reports, and trial tree stages of both levels were read.
        threads (the second of its two route stages); the markers of the early passes lay in the
        north third of the spine. Run S2, the clean ``make signoff`` at 91da7d1: 31,500 markers in
        the first pass and 0 on the tenth of 14, in 6,174 s at ten threads.
+   * - LR-35
+     - In run S2, 19 nets into the south banks' fragment ports were over the slew limit at SS
+       once extracted (150 to 186 ps against 150), so ``route_fix`` had to route the layout
+       again and stopped on DRT-1231 (LR-27). Each carries 103 to 131 um of wire, almost all on
+       M3 in a bus of parallel wires, from a BUFx24 in the spine; the routes follow their
+       guides, but most of each net's capacitance couples to its neighbours (net5115: 18.1 of
+       21.5 fF), and the extracted slew read 1.40 to 2.60 times the global-route estimate.
+     - major
+     - Before repair on the global routes, every net whose driver stands more than 80 um from a
+       bank input pin (Manhattan) gets a repeater halfway, moved into the row under that point
+       (``buffer_long_block_inputs`` in ``flow/top/scan_common.tcl``).
+     - On run S2's tree-stage database: 168 repeaters, then setup +0.9 ps at SS and hold
+       +13.0 ps at FF after repair (S2: +0.8 and +11.0 ps). Run S3, the clean ``make signoff``
+       at a449dcd, shows whether ``route_fix`` then finds nothing to route.
