@@ -460,3 +460,14 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      -
      - :doc:`c12_clean_checkout`
+   * - C13
+     - 558f22c
+     - both
+     - ``make check``, 20 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`c13_clean_checkout`
