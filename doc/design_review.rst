@@ -526,7 +526,14 @@ release flow's reports, and trial tree stages of both levels were read.
        first session stopped on the same pin, its second, with that net routed afresh, stopped in
        its third pass at ``divisor_1[6]/SI``, and its third at ``bits_4[2]/D``, all in the same
        divider; the run was stopped there as not converging. The retry does not close this case,
-       and its cause is still unknown.
+       and its cause is still unknown. Run S3 met it once more: ``route_fix`` found two nets over
+       the slew limit (``_02211_`` from the flop ``u_crossbar.lane_data[580]``, and ``net6576``
+       from a slew buffer), and the router, whose first pass on the layout left 947 markers far
+       from the two new buffers where the route stage had ended with none, stopped in its third
+       pass at ``u_normalizer_odd.gen_color[2].u_div.divisor_1[7]/SE`` and
+       ``u_normalizer_even.gen_color[0].u_div.remainder_2[4]/SI``, both ``SDFHx1`` flops that
+       abut others of their kind in a row. Every stop on record is at a pin of an ``SDFHx1`` in
+       a normalizer's divider.
    * - LR-28
      - The top's pin order is the pin placer's, so a rebuild whose inputs differ can move pins
        that chip integration has already routed to.
@@ -629,4 +636,6 @@ release flow's reports, and trial tree stages of both levels were read.
        (``buffer_long_block_inputs`` in ``flow/top/scan_common.tcl``).
      - On run S2's tree-stage database: 168 repeaters, then setup +0.9 ps at SS and hold
        +13.0 ps at FF after repair (S2: +0.8 and +11.0 ps). Run S3, the clean ``make signoff``
-       at a449dcd, shows whether ``route_fix`` then finds nothing to route.
+       at a449dcd: 163 repeaters, setup +9.5 ps at SS and hold +15.8 ps at FF after repair, and
+       none of the nets into the banks over the slew limit once extracted; ``route_fix`` still
+       found two other nets over it (LR-27).

@@ -1,0 +1,80 @@
+S3: a clean ``make signoff`` with repeaters on the long nets into the banks
+==========================================================================
+
+Run S3 started ``make signoff`` at commit a449dcd in a fresh clone with an empty build folder at
+05:27:47 UTC on 2026-12-26. For its first 40 minutes a CI run (C13, at the lowest scheduling
+priority) and two short studies on run S2's data (E1: the top's flavour swap and final stage with
+the current scripts, then sign-off's ``drc`` and ``lvs`` on that GDS, also at the lowest priority,
+until 07:20) ran beside it; the bank's placement and route stages took 425 s and 2,542 s against
+S2's 256 s and 2,104 s. Commit a449dcd differs from S2's 91da7d1 in the suite's sign-off steps
+(one run to record, a second with the release bars), the router marker count and the repeaters
+in the top's global-route stage (design review LR-35).
+
+Bank
+----
+
+The bank step passed in 3,542 s::
+
+    synth 26 s, floorplan 10 s, pdn 19 s, place 425 s, scan 1 s, cts 325 s, route 2,542 s,
+    eco_extract 10 s, eco 63 s, final 64 s, views 81 s
+
+    tree stage      port flops 304.8 ps, output registers 337.6 ps at SS, register mean 321.6 ps
+                    hold cells 1,148, repair 1,224, port buffers 438
+    global route    setup -29.8 ps at SS; after repair +2.7 ps, hold +10.0 ps at FF
+    detailed route  markers 6,378, 832, 617, 15, 0
+    extracted       setup -5.3 ps at SS, hold +5.3 ps at FF
+    flavour swap    2 passes, 75 cells swapped in flavour, setup +5.6 ps at SS
+
+The bank is not S2's copy: its tree stage already reads a register mean of 325.4 ps at SS at
+the top's view of it (S2: 321.7 ps), and its route took other passes. Its sign-off steps in the
+suite::
+
+    signoff run signoff/rop_bank.toml -j 4 --record                       (1,026 s)
+    SIGNOFF PASS rop_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+    faults, record
+    signoff run signoff/rop_bank.toml -j 4 --release --out build/signoff_release/rop_bank   (933 s)
+    SIGNOFF PASS rop_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+    setup +9.3 ps at SS, hold +6.8 ps at FF, 52.368 mW, cell area 3,209.8 um2
+
+The lock check reads "there is no ../shared/lock, so nothing was compared" in a clone outside
+the working tree; ``signoff lock`` in the working tree passes.
+
+Top, to the routed layout
+-------------------------
+
+The top-route step passed in 7,372 s::
+
+    synth 70 s, floorplan 10 s, pdn 3 s, place 335 s, scan 48 s, cts 373 s, groute 702 s,
+    route 5,847 s (10 threads), route_extract 23 s
+
+    tree stage      setup -235.5 ps at SS before repair, -3.0 ps after; hold +15.8 ps at FF
+                    hold endpoints under the 16 ps margin at FF before repair: 2,687
+                    (632 port registers, 1,221 scan hops, 24 macro outputs, 810 others)
+                    hold cells 2,471, repair 2,741, port buffers 911, clock tree 1,295
+    global route    setup -48.8 ps at SS; 163 repeaters on nets into the banks over 80 um;
+                    after repair +9.5 ps, hold +15.8 ps at FF; hold cells 2,761, repair 2,859
+    detailed route  markers by pass 30,354, 11,394, 10,364, 1,274, 272, 37, 3, 3, 0:
+                    0 markers on the ninth of 14 passes, in 5,847 s
+
+The markers lie in the spine (11,324 of 11,394 in the second pass), most on M2
+(``build/mielec_rop/route_markers.txt``).
+
+``route_fix``
+-------------
+
+On the extracted routes ``route_fix`` found none of S2's 19 nets into the banks over the slew
+limit, no bare port and no marker, but two other nets over the slew limit at SS::
+
+    slew: _02211_, driver u_crossbar.lane_data\[580\]$_DFF_P_/QN
+    slew: net6576, driver load_slew6748/Y
+
+It added a buffer beside each driver, routed the four changed nets globally, and ran the
+detailed router on the layout from 08:31. The router's first pass left 947 markers over the
+layout, its second 761, and in its third pass it stopped at 09:05::
+
+    [ERROR DRT-1231] Pin u_normalizer_odd.gen_color\[2\].u_div.divisor_1\[7\]$_DFF_P_/SE does not have access point
+
+again in one of the normalizers' dividers, as every such stop of S1, T7 and S2. The stage then
+started its second session from the database written before detailed routing, with that pin's
+net routed afresh.

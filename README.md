@@ -18,11 +18,14 @@ in progress and not declared.** Release 1.0 signed off both levels from one clea
 `runs/s1_clean_signoff.rst`): `SIGNOFF PASS rop_bank: 27 passed` and `SIGNOFF PASS mielec_rop: 28
 passed`, and with the release bars 28 and 29 passed. Its build could not be repeated within one
 session, so release 1.1 changes the flow so that the top closes by construction and one `make
-signoff` fits in one invocation (see Release 1.1 below). The first clean `make signoff` of the
-new flow (run S2, commit 91da7d1, `runs/s2_clean_make_signoff.rst`) built the bank and signed it
-off with the release bars (`SIGNOFF PASS rop_bank: 28 passed`), and routed the top in 6,174 s
-with 0 markers; it is no release run, because its sign-off steps asked for `--release` and
-`--record` in one run, which the tool refuses, and its top stopped in `route_fix` on DRT-1231. The
+signoff` fits in one invocation (see Release 1.1 below). Two clean `make signoff` runs of the new
+flow have been made. Run S2 (commit 91da7d1, `runs/s2_clean_make_signoff.rst`) and run S3 (commit
+a449dcd, `runs/s3_clean_make_signoff.rst`) each built the bank and signed it off with and
+without the release bars (S3: `SIGNOFF PASS rop_bank: 28 passed`), and routed the top to 0
+markers within its route stage (S3: on the ninth of 14 passes, in 5,847 s). In both, the top's
+`route_fix` stage found nets over the slew limit on the extracted routes (19 in S2, 2 in S3),
+added buffers, and the detailed router, taking the layout again, stopped on DRT-1231 at a scan
+pin in one of the normalizers' dividers. The top has not been signed off on the new flow. The
 results table below is release 1.0's.
 
 ## Release history
@@ -30,7 +33,7 @@ results table below is release 1.0's.
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | 0027eaa (tag `v1.0`) | S1 | signed off at both levels, own checks and hand-off passed |
-| 1.1 | in progress | S2 (clean `make signoff` at 91da7d1) | not declared: bank signed off with the release bars, top not signed off; see below |
+| 1.1 | in progress | S2 (91da7d1), S3 (a449dcd), clean `make signoff` runs | not declared: bank signed off with the release bars, top not signed off; see below |
 
 ## Release 1.1, in progress
 
@@ -61,13 +64,19 @@ LR-34):
   that; the cure at its cause, less routing density there, has not been tried.
 - The bank gets the top's flavour swap on its extracted routed layout (`make eco-bank`); in S2 it
   took setup from -3.7 to +6.6 ps at SS with 80 cells swapped in flavour.
+- Nets into the banks whose driver stands over 80 um from the bank pin get a repeater halfway in
+  the top's global-route stage, before repair (LR-35): in S2, 19 such nets of 103 to 131 um on
+  M3, in a bus where coupling is most of their capacitance, read 1.40 to 2.60 times the
+  estimated slew once extracted, over the limit. In S3 163 nets got one, and none of them was
+  over the limit once extracted.
 - Every input port of the top is buffered in the tree stage (`test_mode` too). `route_fix` routes
   only when it finds a miss, and if the router then stops on DRT-1231 it starts again within the
   same invocation from the database written before routing, with the named pin's net routed
   afresh (at most six sessions; `flow/top/route_fix.sh`); no list of pins is carried between
   invocations.
 - The top's route stage reached 0 markers on its own, on the tenth of its 14 passes, in 6,174 s
-  at ten threads in S2 (S1: 5 left after 14 passes, 13,863 s).
+  at ten threads in S2, and on the ninth in 5,847 s in S3 (S1: 5 left after 14 passes,
+  13,863 s).
 - The top's pins come from a committed pin plan (`flow/top/pin_plan.txt`).
 - The merged GDS writes each library cell once, and the read-back fails on a cell written twice.
 - `make signoff` runs its steps side by side (`tests/signoff.py`), and signs each level off twice:
@@ -197,17 +206,26 @@ listed. For release 1.1 these are open:
 - No release run yet. Run S2, the first clean `make signoff` of the new flow (commit 91da7d1),
   stopped at the bank's sign-off step, whose flags the tool refuses (fixed: the suite now records
   and then applies the release bars in two runs a level), and its top stopped in `route_fix`.
-  The bank's sign-off runs, by hand on S2's build, pass with and without the release bars.
-- `route_fix` on S2 found 19 nets over the slew limit at SS on the extracted routes, all inputs of
-  the south banks' fragment ports whose extracted slew is 1.40 to 2.60 times the global-route
-  estimate, while over every bank input the median ratio is 0.93. Routing their new buffers, the
-  router stopped on DRT-1231 at scan pins of one divider (`u_normalizer_even.gen_color[1].u_div`),
-  as in T7 and S1: the first time at `infinite_1/SI`, and, run again by hand with
-  `route_fix.sh`, at `divisor_1[6]/SI` and then `bits_4[2]/D` as each named net was routed afresh;
-  the run was stopped after three sessions as not converging. No cause has been found
-  in the router's inputs (the flops are unmoved, their access points stored, the nearest change
-  38.5 um away). The top has not been signed off on the new flow; its flavour swap, final stage,
-  sign-off, flat timing, idle power and scan shift have not run on it.
+  Run S3 (commit a449dcd) signed the bank off in the suite, with and without the release bars,
+  and its top stopped in `route_fix` too (below).
+- `route_fix` still routes the layout again whenever it finds a miss on the extracted routes, and
+  the router then stops on DRT-1231 at a scan pin of one of the normalizers' dividers. S2 found
+  19 nets into the south banks over the slew limit at SS; the repeaters of LR-35 mended those in
+  S3, but S3 found two others (`_02211_`, driven by the flop `u_crossbar.lane_data[580]`, and
+  `net6576`, driven by a slew buffer). In S2 the router stopped at
+  `u_normalizer_even.gen_color[1].u_div` (`infinite_1/SI`, then, run again by hand with
+  `route_fix.sh`, at `divisor_1[6]/SI` and `bits_4[2]/D`); in S3 at
+  `u_normalizer_odd.gen_color[2].u_div.divisor_1[7]/SE` and
+  `u_normalizer_even.gen_color[0].u_div.remainder_2[4]/SI`, in the third pass of a layout whose
+  route stage had ended with 0 markers and whose first ECO pass left 947 markers over the
+  layout. No cause has been found in the router's inputs: at S2's first stop the flop was unmoved,
+  its access point stored and the nearest change 38.5 um away; S3's stops have not been
+  examined. Until it is, a `route_fix` that has to
+  route cannot be relied on, and the top's flavour swap, final stage, sign-off, flat timing, idle
+  power and scan shift have not run on a top of the new flow in a clean run. On S2's routed
+  layout, by hand (study E1), the flavour swap took setup from -31.0 to +17.4 ps at SS (hold +5.5
+  ps at FF, 17 nets left over the slew limit), and sign-off's `drc` and `lvs` passed on the
+  final stage's merged GDS.
 - The top's estimate misses the extraction by about 68 ps on the 20 worst setup paths (S2 and
   T7), because those paths lie in the north third of the spine, where the extracted wire
   capacitance is about a fifth above the layer mean; the target of about 10 ps is missed at the
