@@ -471,3 +471,15 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      -
      -
      - :doc:`c13_clean_checkout`
+   * - S3
+     - a449dcd (clean ``make signoff``)
+     - both
+     - bank signed off in the suite, with and without the release bars (28 passed); top routed,
+       ``route_fix`` stopped on DRT-1231 (see the record)
+     - bank +9.3 (sign-off); top +9.5 (global route, after repair)
+     - 0
+     - bank +6.8 FF; top +15.8 FF (global route)
+     - 0
+     - bank 0 router markers, DRC and LVS clean; top 0 markers on pass 9 of 14
+     - bank 22,593, 49.1%; top hold cells 2,471 (tree), 2,761 (global route)
+     - :doc:`s3_clean_make_signoff`

@@ -78,3 +78,14 @@ layout, its second 761, and in its third pass it stopped at 09:05::
 again in one of the normalizers' dividers, as every such stop of S1, T7 and S2. The stage then
 started its second session from the database written before detailed routing, with that pin's
 net routed afresh.
+
+Pictures
+--------
+
+The bank's final layout (``runs/s3_bank_final.png``, written by its final stage) and the top's
+placement (``runs/s3_top_place.png``, written by its placement stage), both from S3. As in S2 the
+spine's cells crowd its north third, under the quad pins, and its south part.
+
+.. image:: s3_bank_final.png
+
+.. image:: s3_top_place.png
