@@ -475,7 +475,8 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - a449dcd (clean ``make signoff``)
      - both
      - bank signed off in the suite, with and without the release bars (28 passed); top routed,
-       ``route_fix`` stopped on DRT-1231 (see the record)
+       ``route_fix`` stopped on DRT-1231 twice and was stopped by hand in its third session
+       (see the record)
      - bank +9.3 (sign-off); top +9.5 (global route, after repair)
      - 0
      - bank +6.8 FF; top +15.8 FF (global route)

@@ -75,9 +75,75 @@ layout, its second 761, and in its third pass it stopped at 09:05::
 
     [ERROR DRT-1231] Pin u_normalizer_odd.gen_color\[2\].u_div.divisor_1\[7\]$_DFF_P_/SE does not have access point
 
-again in one of the normalizers' dividers, as every such stop of S1, T7 and S2. The stage then
-started its second session from the database written before detailed routing, with that pin's
-net routed afresh.
+again in one of the normalizers' dividers, as every such stop of S1, T7 and S2, and at once at
+``u_normalizer_even.gen_color[0].u_div.remainder_2[4]$_DFF_P_/SI``. Both are ``SDFHx1`` flops
+that abut others of their kind in a row. The stage then started its second session from the
+database written before detailed routing, with the first pin's net routed afresh: 980 markers
+after the first pass, 771 after the second, and a stop in the third at 09:40 on
+``remainder_2[4]/SI``. Its third session, with both nets routed afresh, left 980 markers after
+its first pass; it was stopped by hand at 10:08 UTC, which ended the suite's top step, since the
+session could not have reached the top's sign-off.
+
+Study N1: the router on the routed layout with no change
+--------------------------------------------------------
+
+To tell whether the markers of ``route_fix``'s first pass come from its two buffers, the same
+sequence ran on S3's routed top (``build/mielec_rop/route.odb``, 0 markers at the end of the route
+stage) with no change at all, beside the stage's second session, at four threads::
+
+    read_db build/mielec_rop/route.odb
+    set_routing_layers -signal M2-M7 -clock <min clock layer>-M7   (the flow's settings)
+    set_global_routing_layer_adjustment for M2 to M7, 0.25 each
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -droute_end_iter 2 -verbose 1
+
+Pin access found the same 458 unique instances as the route stage, and the router's first pass
+left 751 markers over the layout (294 at 30% of the pass, 475 at 60%), against 947 and 980 in the
+sessions that routed the two new buffers. The markers that ``route_fix`` has to clear therefore come
+from the router taking the routed layout again, not from the change, and every DRT-1231 stop on
+record lies in that clearing. The study's second pass was not waited for.
+
+Suite
+-----
+
+The suite's own table (``build/signoff_suite``), as it printed it after the stop::
+
+    step                  start s   time s  result
+    bank-synth                  0       26  passed
+    bank                       26     3542  passed
+    top-synth                   0       71  passed
+    top-route                3568     7372  passed
+    top                     10940     5884  FAILED
+    signoff-bank             3568     1026  passed
+    signoff-bank-release     4594      933  passed
+    signoff-top                 -        -  not run: top failed
+    signoff-top-release         -        -  not run: signoff-top failed
+    flat-timing                 -        -  not run: signoff-top failed
+    flat-timing-fault           -        -  not run: flat-timing failed
+    scan-shift-bank          3568      107  passed
+    scan-shift-top              -        -  not run: top failed
+    scan-shift-fault         3675      109  passed
+    idle-power                  -        -  not run: top failed
+    idle-power-fault            -        -  not run: idle-power failed
+    vt                          -        -  not run: top failed
+    vt-fault                    0        0  passed
+    floorplan-bank           5527        2  passed
+    floorplan-top               -        -  not run: top failed
+    fold-bank                  26      205  passed
+    fold-top                   71     1808  passed
+    fourstate                   0        7  passed
+    reset-bypass                0        0  passed
+    handoff                     -        -  not run: top failed
+    handoff-fault               -        -  not run: handoff failed
+    handoff-slack-fault         -        -  not run: handoff failed
+    handoff-gds-fault           -        -  not run: handoff failed
+    wall time 16824 s
+    failed: top signoff-top signoff-top-release flat-timing flat-timing-fault scan-shift-top idle-power idle-power-fault vt floorplan-top handoff handoff-fault handoff-slack-fault handoff-gds-fault
+    sign-off suite: 14 passed, 14 failed
+
+With the top step, every step behind it did not run. The fold proof of the top took 1,808 s
+(S2: 1,284 s) beside the bank step.
 
 Pictures
 --------

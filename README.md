@@ -218,9 +218,13 @@ listed. For release 1.1 these are open:
   `u_normalizer_odd.gen_color[2].u_div.divisor_1[7]/SE` and
   `u_normalizer_even.gen_color[0].u_div.remainder_2[4]/SI`, in the third pass of a layout whose
   route stage had ended with 0 markers and whose first ECO pass left 947 markers over the
-  layout. No cause has been found in the router's inputs: at S2's first stop the flop was unmoved,
-  its access point stored and the nearest change 38.5 um away; S3's stops have not been
-  examined. Until it is, a `route_fix` that has to
+  layout. The cause lies in the router taking a routed layout again, not in the change: on S3's routed
+  top, the same sequence with no change at all left 751 markers after the router's first pass
+  (study N1 in the S3 record), against 947 with the two buffers, and every DRT-1231 stop on
+  record comes while the router clears such markers. Why a fresh router session finds markers
+  in a layout that the route stage left clean, and why its stops fall on `SDFHx1` pins in the
+  dividers, has not been found. S3 was stopped by hand in `route_fix`'s third session; the suite
+  ended with 14 steps passed and the 14 behind the top's route not run (wall time 16,824 s). Until it is, a `route_fix` that has to
   route cannot be relied on, and the top's flavour swap, final stage, sign-off, flat timing, idle
   power and scan shift have not run on a top of the new flow in a clean run. On S2's routed
   layout, by hand (study E1), the flavour swap took setup from -31.0 to +17.4 ps at SS (hold +5.5
