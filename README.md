@@ -299,7 +299,10 @@ SLVT fault case.
 - The route stage of both levels stops the detailed router after a fixed number of passes (14 at
   the top). In run T5 the top reached 0 markers on its thirteenth pass, after 189 minutes; in run
   S1 it stopped with 5 markers after its fourteenth (231 minutes), and only the `route_fix`
-  stage's reroute brought the top to 0. In run S2 it reached 0 on its tenth pass (103 minutes).
+  stage's reroute brought the top to 0. In run S2 it reached 0 on its tenth pass (103 minutes),
+  and in run S3 on its ninth (97 minutes). The router taking a routed layout again finds several
+  hundred markers that the route stage did not leave (study N1 in the S3 record), so any stage
+  after it that routes is exposed to that work and to its DRT-1231 stops.
 - Flat timing in S1 reads +1.0 ps of hold at FF in `u_bank_se` (`rreq_index_q[6]`, a bank
   input register), where the bank's own views give +7.2 ps and the other three copies read
   +7.2 ps. It passes, but the margin of that copy's input hold in flat timing is thin (in run
