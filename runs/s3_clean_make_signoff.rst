@@ -104,6 +104,20 @@ sessions that routed the two new buffers. The markers that ``route_fix`` has to 
 from the router taking the routed layout again, not from the change, and every DRT-1231 stop on
 record lies in that clearing. The study's second pass was not waited for.
 
+Correlation on the routed top
+-----------------------------
+
+``make correlate-top`` and ``make correlate-slew-top`` ran after the stop on S3's routed top
+(``route.odb`` and ``route_extracted.spef``; ``runs/s3_top_correlation.txt`` and
+``runs/s3_top_slew_nets.txt``). The extraction reads setup -44.9 ps at SS and hold +8.0 ps at
+FF, where the flow's estimate read -21.0 and +12.3 ps on the same routes. The two nets that
+``route_fix`` found read 325.7 and 331.7 ps of slew extracted against 243.7 and 250.0 ps
+estimated, 1.34 and 1.33 times, at pins whose limit is 320 ps: the global-route stage repaired
+slew with a 20% margin (to 256 ps), which such a ratio overruns. Over the 934 bank input pins with
+an estimate above 40 ps the ratio is 0.92 at the median, 1.34 at the 99th percentile and 1.50 at
+most, against 0.93, 1.83 and 2.60 in S2 before the repeaters. ``net6576`` feeds the scan enable of
+a clock gate's copy (``_64551__split5/SE``).
+
 Suite
 -----
 

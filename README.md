@@ -223,7 +223,9 @@ listed. For release 1.1 these are open:
   (study N1 in the S3 record), against 947 with the two buffers, and every DRT-1231 stop on
   record comes while the router clears such markers. Why a fresh router session finds markers
   in a layout that the route stage left clean, and why its stops fall on `SDFHx1` pins in the
-  dividers, has not been found. S3 was stopped by hand in `route_fix`'s third session; the suite
+  dividers, has not been found. S3's two nets read 1.33 and 1.34 times their estimated slew once extracted
+  (`runs/s3_top_slew_nets.txt`), more than the global-route stage's 20% slew margin allows for.
+  S3 was stopped by hand in `route_fix`'s third session; the suite
   ended with 14 steps passed and the 14 behind the top's route not run (wall time 16,824 s). Until it is, a `route_fix` that has to
   route cannot be relied on, and the top's flavour swap, final stage, sign-off, flat timing, idle
   power and scan shift have not run on a top of the new flow in a clean run. On S2's routed
