@@ -534,8 +534,9 @@ release flow's reports, and trial tree stages of both levels were read.
        ``u_normalizer_even.gen_color[0].u_div.remainder_2[4]/SI``, both ``SDFHx1`` flops that
        abut others of their kind in a row. Every stop on record is at a pin of an ``SDFHx1`` in
        a normalizer's divider. Study N1 ran the same sequence on S3's routed top with no change
-       at all: the router's first pass left 751 markers (S3's ``route_fix``: 947 and 980), so
-       the work that ends in DRT-1231 comes from the router taking a routed layout again, and no
+       at all: the router's first pass left 751 markers (S3's ``route_fix``: 947 and 980), and
+       its third pass stopped on DRT-1231 at the same pin as S3's first ``route_fix`` session,
+       so the stops come from the router taking a routed layout again, whatever the change, and no
        repair that routes after the route stage can be relied on; misses must be kept out
        before routing.
    * - LR-28

@@ -101,8 +101,13 @@ stage) with no change at all, beside the stage's second session, at four threads
 Pin access found the same 458 unique instances as the route stage, and the router's first pass
 left 751 markers over the layout (294 at 30% of the pass, 475 at 60%), against 947 and 980 in the
 sessions that routed the two new buffers. The markers that ``route_fix`` has to clear therefore come
-from the router taking the routed layout again, not from the change, and every DRT-1231 stop on
-record lies in that clearing. The study's second pass was not waited for.
+from the router taking the routed layout again, not from the change. Its second pass also left
+751, and in its third pass, at 10:38 UTC, it stopped as ``route_fix`` had::
+
+    [ERROR DRT-1231] Pin u_normalizer_odd.gen_color\[2\].u_div.divisor_1\[7\]$_DFF_P_/SE does not have access point
+
+at the same pin as S3's first ``route_fix`` session, with no change made. The DRT-1231 stops come
+from the router taking a routed layout again, whatever the change.
 
 Correlation on the routed top
 -----------------------------

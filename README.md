@@ -220,8 +220,9 @@ listed. For release 1.1 these are open:
   route stage had ended with 0 markers and whose first ECO pass left 947 markers over the
   layout. The cause lies in the router taking a routed layout again, not in the change: on S3's routed
   top, the same sequence with no change at all left 751 markers after the router's first pass
-  (study N1 in the S3 record), against 947 with the two buffers, and every DRT-1231 stop on
-  record comes while the router clears such markers. Why a fresh router session finds markers
+  (study N1 in the S3 record), against 947 with the two buffers, and in its third pass it
+  stopped on DRT-1231 at the same pin as S3's `route_fix` (`divisor_1[7]/SE`), with no change
+  made. Why a fresh router session finds markers
   in a layout that the route stage left clean, and why its stops fall on `SDFHx1` pins in the
   dividers, has not been found. S3's two nets read 1.33 and 1.34 times their estimated slew once extracted
   (`runs/s3_top_slew_nets.txt`), more than the global-route stage's 20% slew margin allows for.
