@@ -108,8 +108,8 @@ testbench and to the sign-off checks.
      - Core = (1.2 x scan-netlist cell area + macros + taps) / 0.53.
      - Utilization of the routed bank at sign-off.
    * - DR-15
-     - With a blocking resolve a tile takes 32,512 clocks, 7.75 fragments a clock over
-       several tiles.
+     - With a blocking resolve a tile of 123 layers takes 32,529 clocks, 7.74 fragments a
+       clock over several tiles.
      - moderate
      - Figure measured over a tile's accumulation. Product gap (119 layers) stated.
      - ``FIGURE fragments_per_clock`` of the workload run.

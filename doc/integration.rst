@@ -502,9 +502,10 @@ high sample) is m+4.
      - After reset
    * - ``rst_n`` at the top
      - 4 periods of ``clk`` low
-     - ``quad0_ready``, ``quad1_ready`` and ``resolve_valid`` are 0 after edge k+2, and
-       transfers that complete up to k+2 are discarded. The logic behind the ports is reset
-       from k+3. The tile is lost.
+     - ``quad0_ready``, ``quad1_ready`` and ``resolve_valid`` are 0 after edge k+2. Quad
+       transfers that complete up to k+2 are discarded. A resolve beat that transfers up to
+       k+2 is a correct beat of its tile, and the rest of that tile is lost. The logic behind
+       the ports is reset from k+3.
      - ``quad*_ready`` is 1 after m+137, and the first transfer can complete at m+138.
        ``resolve_valid`` stays 0 until the next resolve's first beat. The configuration holds
        its reset values, the error flag is 0 and every pixel holds accumulation +0.0 and
@@ -522,7 +523,9 @@ high sample) is m+4.
      - ``quad*_ready`` is 1 after m+135, and the first transfer can complete at m+136.
 
 ``test_mode`` may change only while ``rst_n`` has held its level for at least two clocks. A
-reset that arrives before ``quad*_ready`` has risen again restarts the sequence from its k.
+reset whose edge k+2 comes no later than m+137 of the reset before it keeps the ports closed,
+and the sequence restarts from its k. With a later k the ports are 1 after m+137 of the first
+reset and 0 after k+2 of the second.
 
 Scan
 ----
@@ -564,7 +567,8 @@ mode is constrained.
 
 ``test_mode`` bypasses the reset synchronizer at the top. The bank does not read it, and it
 stands at the bank only so that the top and every bank share one test interface. In ``func``
-both ``scan_en`` and ``test_mode`` must be 0.
+both ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` 1 and ``scan_en`` 0 the block
+works as in ``func``, with the reset edges given for ``test_mode`` (see Reset).
 
 The scan shift simulation passed on the final netlists of runs T5, T6 and S1 (``make scan-shift-top``, 8
 chains in 8,149 shift cycles), with no mismatch, no unknown after the fill and no SRAM enable at

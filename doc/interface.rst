@@ -54,7 +54,8 @@ Top-level ports
      - in
      - 1
      - 0 in ``func``. Both 1 in ``shift``, where ``test_mode`` also bypasses the reset
-       synchronizer.
+       synchronizer. With ``test_mode`` 1 and ``scan_en`` 0 the block works as in ``func``, with
+       the reset edges given for ``test_mode``.
    * - ``scan_in``
      - in
      - 8
@@ -226,12 +227,13 @@ the later of the two TILE_END edges. The resolve starts at edge S, at least a+2,
 fragments of the tile have been written and every beat of the previous resolve has entered
 the output buffer, which holds from edge E'+12 of the previous resolve (E' is its last
 request, defined below). A tile whose last fragment was accepted at edge e and waited nowhere
-gives S = max(a+2, e+12). When no fragment was accepted in the 96 clocks before a and a is
-at least E'+10, S = a+2. The bound covers the worst backlog of one lane, 26 fragments (16 in the
+gives S = max(a+2, e+12). When no fragment was accepted at edges a-96 to a-1 and a is at
+least E'+10, S = a+2. The bound covers the worst backlog of one lane, 26 fragments (16 in the
 skid buffers and 10 on credit), which issue at worst one every third clock when same-pixel
 and revealage-word holds combine, plus 12 clocks of path.
 
-Beat p is presented after edge S+12+p at the earliest. With ``resolve_ready`` 1, beats
+Beat p is presented after edge S+12+p at the earliest. A beat that waits in the output buffer
+is presented after the edge at which the beat before it transfers. With ``resolve_ready`` 1, beats
 transfer on consecutive edges from S+13 to S+1036, 1,024 clocks. Pairs alternate between
 banks, so beats 0, 1, 32 and 33 (banks 0, 1, 2 and 3) show the same latency of 11 edges
 from request to output register at each bank.
@@ -252,16 +254,19 @@ Let k be the first rising edge at which ``rst_n`` is sampled low, and m the firs
 is sampled high again. ``rst_n`` must stay low for at least 4 periods of ``clk``.
 
 * ``quad0_ready``, ``quad1_ready`` and ``resolve_valid`` are 0 after edge k+2.
-* Transfers that complete at edges up to k+2 are discarded, and the logic behind the ports is
-  reset from edge k+3 on. The whole tile is discarded.
+* Quad transfers that complete at edges up to k+2 are discarded. A resolve beat that transfers
+  at an edge up to k+2 is a correct beat of its tile, and the rest of that tile is lost. The
+  logic behind the ports is reset from edge k+3 on, and the tile's accumulation is lost.
 * ``quad0_ready`` and ``quad1_ready`` are 1 after edge m+137, once the clear sweep has
   ended in all banks. The first transfer can complete at m+138.
 * ``resolve_valid`` stays 0 until the first beat of the next resolve.
 * After the reset the configuration holds its reset values, the error flag is 0, all
   pixels hold accumulation +0.0 and revealage 1.0, and no TILE_END is pending.
 
-These outputs change only at clock edges, including when ``rst_n`` falls. A reset that
-arrives before ``quad*_ready`` has risen again restarts the sequence from its k.
+These outputs change only at clock edges, including when ``rst_n`` falls. A reset whose edge
+k+2 comes no later than m+137 of the reset before it keeps the ports closed, and the sequence
+restarts from its k. With a later k the ports are 1 after m+137 of the first reset and 0 after
+k+2 of the second.
 
 With ``test_mode`` at 1 the synchronizer is bypassed and ``rst_n`` reaches the reset pipeline
 directly, so every edge above comes two clocks earlier. The three outputs are 0 after edge k,
@@ -319,8 +324,9 @@ Requests that meet
        stalls and no beat is lost or reordered. The ports reopen after E+5, later than
        without back-pressure.
    * - Reset in mid-transfer on any port
-     - As in the reset section. Transfers up to k+2 are discarded, none completes after k+2,
-       and beats of an unfinished resolve are lost.
+     - As in the reset section. Quad transfers up to k+2 are discarded, and none completes
+       after k+2. Resolve beats that transfer up to k+2 are correct beats of their tile, and
+       the rest of that tile is lost.
    * - Transfer in the first cycle after reset ends (edge m+138)
      - Accepted and processed normally on the cleared tile.
    * - Transfer in the first cycle after a resolve ends (edge E+6)
@@ -333,8 +339,8 @@ Requests that meet
 Bank ports
 ----------
 
-``rop_bank`` has the parameter ``LANES_PER_BANK`` = L (2, accepted range 1 to 2, where 1 only
-elaborates). Every functional input is captured by a port flop on the ungated clock and every
+``rop_bank`` has the parameter ``LANES_PER_BANK`` = L = 2. Any other value stops elaboration.
+Every functional input is captured by a port flop on the ungated clock and every
 output is driven by a port flop, so no combinational path crosses the bank edge. The test
 inputs ``scan_en``, ``test_mode`` and ``scan_in`` have no port flop. Data ports have a budget
 of 520 ps outside and 491.7 ps inside the bank, counted from the mean clock arrival. Edges
@@ -380,8 +386,7 @@ below are bank edges.
      - in
      - 88L
      - Lane word a lane, lane l at [88l+87 : 88l]: [63:0] RGBA as in the slot, [79:64]
-       alpha, [87:80] pixel index in the lane. At L = 1 the word is 89 bits with the index
-       at [88:80].
+       alpha, [87:80] pixel index in the lane.
    * - ``credit_return``
      - out
      - L
@@ -397,7 +402,8 @@ below are bank edges.
      - in
      - 1
      - Resolve read request, at most every second clock, and only while every lane of the
-       bank is idle (the request takes the lanes' read ports).
+       bank is idle (the request takes the lanes' read ports). A fragment may follow a
+       request from the next clock.
    * - ``rreq_index``
      - in
      - 8
@@ -408,7 +414,7 @@ below are bank edges.
      - [79:0] pixel x even (lane 0), [159:80] pixel x odd (lane 1), each [63:0]
        accumulated RGBA and [79:64] revealage. For a request captured at edge t, loaded at
        edge t+2 and held until the next request loads it. The macros read at t+1 and write
-       the clear values at t+2. At L = 1 only the even pixel is returned and [159:80] is 0.
+       the clear values at t+2.
    * - ``cfg_clear_rgba``
      - in
      - 64

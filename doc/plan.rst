@@ -257,8 +257,9 @@ Resolve
 
 The sequencer starts at the first edge S at which all of these hold:
 
-* Both TILE_END flags are set. A TILE_END accepted at edge a leaves its skid entry at a+1,
-  so S is at least a+2.
+* Both TILE_END flags are set. A packet with no covered fragment (TILE_END, CONFIG, reserved,
+  or FRAGMENTS with every coverage bit 0) leaves its skid entry at the edge after its
+  acceptance, so S is at least a+2.
 * All four skid entries are empty.
 * All lane credit counters are back at 10.
 * All ``credit_idle`` bits, as seen at the spine, are 1.
@@ -358,7 +359,8 @@ sampled low and m the first at which it is sampled high again.
      - synchronizer output low
    * - k+2
      - ``quad0_ready``, ``quad1_ready`` and ``resolve_valid`` are 0 after this edge.
-       Transfers that complete at edges up to k+2 are discarded.
+       Quad transfers that complete at edges up to k+2 are discarded. A resolve beat that
+       transfers up to k+2 is a correct beat of its tile.
    * - k+3
      - spine logic reset, at this edge and each later edge up to m+2. Bank ``rst_n`` pin
        low after this edge (one wire station).
@@ -783,16 +785,19 @@ layers holds 251,904 fragments, which take 31,488 clocks at eight a clock (956 M
 them into 31,605 clocks the slice needs 7.97 fragments a clock, measured over a tile's
 accumulation: the number
 of covered fragments accepted, divided by the clocks from the edge that accepts the first
-covered fragment to the edge that accepts the later TILE_END of that tile. The workload run
+covered fragment to the edge that accepts the later TILE_END of that tile (a - e + 1 clocks,
+where e is the first edge and a the later TILE_END's). The workload run
 of the testbench prints it as ``FIGURE fragments_per_clock`` and the resolve length
 (last beat's transfer edge minus the first's, plus one) as ``FIGURE resolve_cycles``.
 
-The resolve is blocking and adds 1,024 clocks to each tile. At 960 MHz the slice then
-delivers 119 layers a pixel, not 123 (256 clocks a layer plus 1,024 in 31,605), and 123
-layers would need 988 MHz. Over several tiles the slice runs at 7.75 fragments a clock. A
-non-blocking resolve would not close this gap, since at eight fragments a clock every lane's
-read and write ports are busy, and it would still need 964 MHz. We keep the resolve blocking
-and state the gap to the product.
+The resolve is blocking. After a tile's last fragment at edge e it starts at S = e+12, the
+ports reopen after S+1029, and the next tile's first transfer completes at S+1030, so 1,041
+clocks pass without a fragment. Back-to-back tiles of 123 layers therefore repeat every 32,529
+clocks, 7.74 fragments a clock. At 960 MHz the slice delivers 119 layers a pixel, not 123
+(31,505 clocks a tile), and 123 layers would need 988 MHz. A non-blocking resolve would not
+close this gap, since at eight fragments a clock every lane's read and write ports are busy,
+and it would still need 964 MHz. We keep the resolve blocking and state the gap to the
+product.
 
 The idle target is measured from two runs of the testbench: the standard-cell power (macros
 excluded) of the idle run, configured and with no fragments, over that of the sustained window

@@ -112,7 +112,8 @@ recorded by S1. The bank's figures in S1 equal those of run R6.
 | clock | 960 MHz (1041.7 ps) at SS, 5% OCV, 30 ps uncertainty | bank +1.9 ps; top +17.8 ps | S1 |
 | hold, SS and FF | no violation | bank +7.2 ps at FF; top +10.0 ps at FF | S1 |
 | flat timing | every mode at SS and FF | passes: setup +17.8 ps at the top and +1.9 ps in every bank copy; hold +10.0 ps at the top and +1.0 ps in `u_bank_se` at FF | S1 |
-| throughput | at least 7.97 fragments per clock | 7.9948 | S1 |
+| throughput over a tile's accumulation | at least 7.97 fragments per clock, from the first covered fragment's edge to the later TILE_END's | 7.9948 (12,288 fragments in 1,537 clocks, 6 layers; leaves out the resolve and the reopening of the ports) | S1 |
+| 123-layer budget | 123 blended layers per pixel at 3840x2160 and 60 Hz over eight slices: a tile every 31,605 clocks at 960 MHz | **missed**: 119 layers at 960 MHz. Back-to-back tiles of 123 layers repeat every 32,529 clocks (7.744 fragments per clock, 924 clocks over), since the blocking resolve and the reopening of the ports leave 1,041 clocks between tiles; 123 layers need about 988 MHz | computed from the edges in the interface (Tile sequence) |
 | resolve | 1,024 clocks a tile | 1,024 | S1 |
 | resolve latency | at most 12 edges, every bank | 11 at each of the four banks, on the final netlist | S1 |
 | bank outline | at most 10,360 um2 | 10,358 um2 (79.92 x 129.6 um) | S1 |
