@@ -27,7 +27,7 @@ set hold_margin 16                      ;# ps beyond the hold uncertainty; extra
 set hold_buffer_percent 30              ;# scan hops included
 
 # ROUTING
-set groute_slew_margin 20                ;# percent, for the step from estimates to extracted routes
+set groute_slew_margin 35                ;# percent, estimate to extracted routes; route_fix's two nets read 1.33 and 1.34 times their estimate (run S3)
 set groute_setup_margin 20               ;# ps, likewise
 set long_input_reach 80                  ;# um, driver to bank input pin; the shortest of run S2's 19 slew misses ran 103 um
 set long_input_buffer BUFx4_ASAP7_75t_L  ;# a repeater halfway along such a net
