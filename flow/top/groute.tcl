@@ -63,7 +63,10 @@ foreach port [list $test_enable test_mode] {
 }
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
 read_sdc $sdc_func
-repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
+# No buffer is removed: in run S4 the setup repair took out the repeaters on the two 186 um scan
+# inputs of the north banks, and u_bank_ne/scan_in[2] then read 283.8 ps once extracted against the
+# bank's 150 ps input limit, which route_fix had to mend on the routed layout.
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set bare_inputs [buffer_bare_inputs $block $port_buffer]
 detailed_placement
@@ -82,6 +85,10 @@ if {[catch {global_route -end_incremental -congestion_report_file $out/congestio
 estimate_parasitics -global_routing
 puts $report "after repair"
 corner_summary $report $corners
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+puts $report "pins over the slew limit on the estimate (SS and FF, no margin): [regexp -all -line {\(VIOLATED\)\s*$} $slew_text]"
 puts $report "bare input ports buffered: [llength $bare_inputs] $bare_inputs"
 cell_classes $report
 flush $report
