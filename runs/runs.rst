@@ -484,3 +484,16 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - bank 0 router markers, DRC and LVS clean; top 0 markers on pass 9 of 14
      - bank 22,593, 49.1%; top hold cells 2,471 (tree), 2,761 (global route)
      - :doc:`s3_clean_make_signoff`
+   * - S4
+     - 4f36be4 (clean ``make signoff``)
+     - both
+     - bank signed off in the suite, with and without the release bars (28 passed); top routed,
+       ``route_fix`` stopped on DRT-1231 in its first session, and the suite was stopped by hand
+       in its second (see the record)
+     - bank +9.0 (sign-off); top +6.6 (global route, after repair)
+     - 0
+     - bank +6.8 FF; top +11.6 FF (global route)
+     - 0
+     - bank 0 router markers, DRC and LVS clean; top 0 markers on pass 10 of 14
+     - bank 22,593, 49.1%; top hold cells 2,445 (tree), 2,678 (global route)
+     - :doc:`s4_clean_make_signoff`
