@@ -345,9 +345,8 @@ at SS, and the nets at the four slew pins and the unbuffered port were read.
        (256 ps); the extracted routes give 24.3 and 24.8 fF.
      - minor
      - The ``route_fix`` stage (``flow/top/eco_route.tcl``) buffers each net over the slew limit
-       beside its driver on the routed layout and routes the changed nets again. A larger slew
-       margin at global route would catch such nets before routing; it was not tried, since it
-       changes every stage from scan on.
+       beside its driver on the routed layout and routes the changed nets again. The
+       global-route slew margin is 35% since run S4 (LR-36).
      - Run T6's electrical check (passes).
    * - LR-20
      - ``quad1_data[184]`` meets two entry registers with no buffer. The tree stage takes the
@@ -644,3 +643,17 @@ release flow's reports, and trial tree stages of both levels were read.
        at a449dcd: 163 repeaters, setup +9.5 ps at SS and hold +15.8 ps at FF after repair, and
        none of the nets into the banks over the slew limit once extracted; ``route_fix`` still
        found two other nets over it (LR-27).
+   * - LR-36
+     - In run S3, ``route_fix``'s two nets read 1.33 and 1.34 times their global-route slew
+       estimate once extracted, beyond the 20% margin of the global-route slew repair. In run S4,
+       with a 35% margin, ``route_fix`` found one net, ``u_bank_ne/scan_in[2]`` at 283.8 ps
+       against the bank's 150 ps input limit: the setup repair that follows the slew repair had
+       removed the repeater that ``buffer_long_block_inputs`` had put on it (and on
+       ``u_bank_nw/scan_in[2]``), and no later step checked slew again.
+     - major
+     - The global-route slew and capacitance repair takes a 35% margin, and the setup repair
+       after it removes no buffer (``-skip_buffer_removal``). ``groute.rpt`` gives the count of
+       pins over the slew limit on the estimate after repair.
+     - The global-route stage run again at 865b335 on S4's tree-stage database (four threads):
+       168 repeaters kept, 0 pins over the slew limit, setup +12.5 ps at SS and hold +11.6 ps at
+       FF after repair.

@@ -166,7 +166,12 @@ Global route
 ------------
 
 Global route on M2 to M7 with a 25% adjustment, then setup and hold repair on the routed
-parasitics and an incremental reroute, in a stage of its own (``make groute-top``). The
+parasitics and an incremental reroute, in a stage of its own (``make groute-top``). Before the
+repair every net that reaches a bank input pin from a driver more than 80 um away gets a repeater
+halfway. Slew and capacitance are repaired with a 35% margin, since the extracted slew of the
+nets near the limit has read up to 1.34 times the estimate (run S3), and the setup repair after
+it removes no buffer, since in run S4 it took out two of those repeaters. The stage reports the
+pins still over the slew limit on the estimate. The
 incremental reroute runs few congestion passes; where it leaves overflow, the design is routed
 again in full with up to 50 passes, and the stage fails only if that overflows too.
 
