@@ -18,14 +18,15 @@ in progress and not declared.** Release 1.0 signed off both levels from one clea
 `runs/s1_clean_signoff.rst`): `SIGNOFF PASS rop_bank: 27 passed` and `SIGNOFF PASS mielec_rop: 28
 passed`, and with the release bars 28 and 29 passed. Its build could not be repeated within one
 session, so release 1.1 changes the flow so that the top closes by construction and one `make
-signoff` fits in one invocation (see Release 1.1 below). Two clean `make signoff` runs of the new
-flow have been made. Run S2 (commit 91da7d1, `runs/s2_clean_make_signoff.rst`) and run S3 (commit
-a449dcd, `runs/s3_clean_make_signoff.rst`) each built the bank and signed it off with and
-without the release bars (S3: `SIGNOFF PASS rop_bank: 28 passed`), and routed the top to 0
-markers within its route stage (S3: on the ninth of 14 passes, in 5,847 s). In both, the top's
-`route_fix` stage found nets over the slew limit on the extracted routes (19 in S2, 2 in S3),
-added buffers, and the detailed router, taking the layout again, stopped on DRT-1231 at a scan
-pin in one of the normalizers' dividers. The top has not been signed off on the new flow. The
+signoff` fits in one invocation (see Release 1.1 below). Three clean `make signoff` runs of the
+new flow have been made: S2 (commit 91da7d1, `runs/s2_clean_make_signoff.rst`), S3 (commit
+a449dcd, `runs/s3_clean_make_signoff.rst`) and S4 (commit 4f36be4,
+`runs/s4_clean_make_signoff.rst`). Each built the bank and signed it off with and without the
+release bars (S4: `SIGNOFF PASS rop_bank: 28 passed`, bank step 2,750 s), and routed the top to
+0 markers within its route stage (S4: on the tenth of 14 passes, in 5,112 s). In each, the top's
+`route_fix` stage found nets over the slew limit on the extracted routes (19 in S2, 2 in S3, 1 in
+S4), added buffers, and the detailed router, taking the layout again, stopped on DRT-1231 at a
+flop in one of the normalizers' dividers. The top has not been signed off on the new flow. The
 results table below is release 1.0's.
 
 ## Release history
@@ -33,7 +34,7 @@ results table below is release 1.0's.
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | 0027eaa (tag `v1.0`) | S1 | signed off at both levels, own checks and hand-off passed |
-| 1.1 | in progress | S2 (91da7d1), S3 (a449dcd), clean `make signoff` runs | not declared: bank signed off with the release bars, top not signed off; see below |
+| 1.1 | in progress | S2 (91da7d1), S3 (a449dcd), S4 (4f36be4), clean `make signoff` runs | not declared: bank signed off with the release bars, top not signed off; see below |
 
 ## Release 1.1, in progress
 
@@ -69,6 +70,12 @@ LR-34):
   M3, in a bus where coupling is most of their capacitance, read 1.40 to 2.60 times the
   estimated slew once extracted, over the limit. In S3 163 nets got one, and none of them was
   over the limit once extracted.
+- The top's global-route stage repairs slew and capacitance with a 35% margin (20% before), and
+  its setup repair removes no buffer (LR-36): in S4 that repair had taken out the repeaters on
+  the north banks' two 186 um scan inputs, and `u_bank_ne/scan_in[2]` read 283.8 ps once
+  extracted against its 150 ps limit, the one net of S4's `route_fix`. Run again with the fix on
+  S4's tree-stage database, the stage kept all 168 repeaters and left 0 pins over the slew limit
+  on its estimate.
 - Every input port of the top is buffered in the tree stage (`test_mode` too). `route_fix` routes
   only when it finds a miss, and if the router then stops on DRT-1231 it starts again within the
   same invocation from the database written before routing, with the named pin's net routed
@@ -207,8 +214,8 @@ listed. For release 1.1 these are open:
 - No release run yet. Run S2, the first clean `make signoff` of the new flow (commit 91da7d1),
   stopped at the bank's sign-off step, whose flags the tool refuses (fixed: the suite now records
   and then applies the release bars in two runs a level), and its top stopped in `route_fix`.
-  Run S3 (commit a449dcd) signed the bank off in the suite, with and without the release bars,
-  and its top stopped in `route_fix` too (below).
+  Runs S3 (commit a449dcd) and S4 (commit 4f36be4) signed the bank off in the suite, with and
+  without the release bars, and their tops stopped in `route_fix` too (below).
 - `route_fix` still routes the layout again whenever it finds a miss on the extracted routes, and
   the router then stops on DRT-1231 at a scan pin of one of the normalizers' dividers. S2 found
   19 nets into the south banks over the slew limit at SS; the repeaters of LR-35 mended those in
@@ -226,11 +233,15 @@ listed. For release 1.1 these are open:
   made. Why a fresh router session finds markers
   in a layout that the route stage left clean, and why its stops fall on `SDFHx1` pins in the
   dividers, has not been found. S3's two nets read 1.33 and 1.34 times their estimated slew once extracted
-  (`runs/s3_top_slew_nets.txt`), more than the global-route stage's 20% slew margin allows for.
+  (`runs/s3_top_slew_nets.txt`), more than the global-route stage's 20% slew margin then allowed for.
   S3 was stopped by hand in `route_fix`'s third session; the suite
-  ended with 14 steps passed and the 14 behind the top's route not run (wall time 16,824 s). Until it is, a `route_fix` that has to
-  route cannot be relied on, and the top's flavour swap, final stage, sign-off, flat timing, idle
-  power and scan shift have not run on a top of the new flow in a clean run. On S2's routed
+  ended with 14 steps passed and the 14 behind the top's route not run (wall time 16,824 s).
+  S4, with a 35% margin, found one net, whose repeater the global-route setup repair had removed
+  (fixed since, LR-36); its `route_fix` stopped on DRT-1231 at
+  `u_normalizer_odd.gen_color[0].u_div.triple_4[6]/D` in its first session's third pass, and the
+  suite was stopped by hand in its second session. A `route_fix` that has to route cannot be
+  relied on, and the top's flavour swap, final stage, sign-off, flat timing, idle power and scan
+  shift have not run on a top of the new flow in a clean run. On S2's routed
   layout, by hand (study E1), the flavour swap took setup from -31.0 to +17.4 ps at SS (hold +5.5
   ps at FF, 17 nets left over the slew limit), and sign-off's `drc` and `lvs` passed on the
   final stage's merged GDS.
