@@ -656,4 +656,8 @@ release flow's reports, and trial tree stages of both levels were read.
        pins over the slew limit on the estimate after repair.
      - The global-route stage run again at 865b335 on S4's tree-stage database (four threads):
        168 repeaters kept, 0 pins over the slew limit, setup +12.5 ps at SS and hold +11.6 ps at
-       FF after repair.
+       FF after repair. Run S5, S4's top from that stage at 865b335: the same figures, and 0
+       router markers on the last of 14 passes. Not closed: the kept repeater's second half, 92 um
+       north to ``u_bank_ne/scan_in[2]``, read 151.5 ps extracted against 150 ps, 1.73 times its
+       estimate of 87.8 ps (the median over the bank input pins is 0.91), so ``route_fix`` routed
+       the layout again.

@@ -497,3 +497,15 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
      - bank 0 router markers, DRC and LVS clean; top 0 markers on pass 10 of 14
      - bank 22,593, 49.1%; top hold cells 2,445 (tree), 2,678 (global route)
      - :doc:`s4_clean_make_signoff`
+   * - S5
+     - 865b335 (S4's build from the global-route stage)
+     - mielec_rop
+     - routed; ``route_fix`` found one net over the slew limit and was stopped by hand in its
+       first session (see the record)
+     - +12.5 (global route, after repair); -28.2 extracted
+     - 0
+     - +11.6 FF (global route); +3.6 FF extracted
+     - 0
+     - 0 markers on pass 14 of 14
+     - hold cells 2,445 (tree), 2,679 (global route)
+     - :doc:`s5_top_from_s4_groute`

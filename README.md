@@ -34,7 +34,7 @@ results table below is release 1.0's.
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | 0027eaa (tag `v1.0`) | S1 | signed off at both levels, own checks and hand-off passed |
-| 1.1 | in progress | S2 (91da7d1), S3 (a449dcd), S4 (4f36be4), clean `make signoff` runs | not declared: bank signed off with the release bars, top not signed off; see below |
+| 1.1 | in progress | S2 (91da7d1), S3 (a449dcd), S4 (4f36be4), clean `make signoff` runs; S5 (865b335), S4's top from global route | not declared: bank signed off with the release bars, top not signed off; see below |
 
 ## Release 1.1, in progress
 
@@ -73,9 +73,12 @@ LR-34):
 - The top's global-route stage repairs slew and capacitance with a 35% margin (20% before), and
   its setup repair removes no buffer (LR-36): in S4 that repair had taken out the repeaters on
   the north banks' two 186 um scan inputs, and `u_bank_ne/scan_in[2]` read 283.8 ps once
-  extracted against its 150 ps limit, the one net of S4's `route_fix`. Run again with the fix on
-  S4's tree-stage database, the stage kept all 168 repeaters and left 0 pins over the slew limit
-  on its estimate.
+  extracted against its 150 ps limit, the one net of S4's `route_fix`. Run S5 built S4's top
+  again from that stage with the fix (`runs/s5_top_from_s4_groute.rst`): all 168 repeaters kept,
+  0 pins over the slew limit on the estimate, and 0 router markers on the last of 14 passes. Its
+  `route_fix` still found the same scan input over the limit, at 151.5 ps against 150 ps, from
+  the kept repeater 92 um away: 1.73 times the estimate, where the median over the bank input
+  pins is 0.91.
 - Every input port of the top is buffered in the tree stage (`test_mode` too). `route_fix` routes
   only when it finds a miss, and if the router then stops on DRT-1231 it starts again within the
   same invocation from the database written before routing, with the named pin's net routed
