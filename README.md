@@ -85,8 +85,8 @@ LR-34):
   afresh (at most six sessions; `flow/top/route_fix.sh`); no list of pins is carried between
   invocations.
 - The top's route stage reached 0 markers on its own, on the tenth of its 14 passes, in 6,174 s
-  at ten threads in S2, and on the ninth in 5,847 s in S3 (S1: 5 left after 14 passes,
-  13,863 s).
+  at ten threads in S2, on the ninth in 5,847 s in S3, on the tenth in 5,112 s in S4, and on the
+  fourteenth, its last, in 4,986 s in S5 (S1: 5 left after 14 passes, 13,863 s).
 - The top's pins come from a committed pin plan (`flow/top/pin_plan.txt`).
 - The merged GDS writes each library cell once, and the read-back fails on a cell written twice.
 - `make signoff` runs its steps side by side (`tests/signoff.py`), and signs each level off twice:
