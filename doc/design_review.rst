@@ -531,8 +531,9 @@ release flow's reports, and trial tree stages of both levels were read.
        from the two new buffers where the route stage had ended with none, stopped in its third
        pass at ``u_normalizer_odd.gen_color[2].u_div.divisor_1[7]/SE`` and
        ``u_normalizer_even.gen_color[0].u_div.remainder_2[4]/SI``, both ``SDFHx1`` flops that
-       abut others of their kind in a row. Every stop on record is at a pin of an ``SDFHx1`` in
-       a normalizer's divider. Study N1 ran the same sequence on S3's routed top with no change
+       abut others of their kind in a row. Every stop up to run S4 was at a pin of an
+       ``SDFHx1`` in a normalizer's divider. Run S5's stop, in the first pass, was at
+       ``gen_station[2].u_response.q[152]/SE``, a wire station's flop. Study N1 ran the same sequence on S3's routed top with no change
        at all: the router's first pass left 751 markers (S3's ``route_fix``: 947 and 980), and
        its third pass stopped on DRT-1231 at the same pin as S3's first ``route_fix`` session,
        so the stops come from the router taking a routed layout again, whatever the change, and no

@@ -38,7 +38,13 @@ scan input ``u_bank_ne/scan_in[2]`` (a ``BUFx4f_ASAP7_75t_SL`` at x = 142.4, y =
 largest ratio over the 889 bank input pins with an estimate above 40 ps, whose median is 0.91 and
 99th percentile 1.38. No uniform margin on the estimate singles that one net out; S4's largest
 ratio was 1.52. The stage added a buffer beside the repeater and ran the detailed router on the
-whole layout from 21:59; its first pass had 677 markers at 80% when the run was stopped.
+whole layout from 21:59. At 80% of its first pass it held 677 markers, and then it stopped::
+
+    [ERROR DRT-1231] Pin gen_station\[2\].u_response.q\[152\]$_DFF_P_/SE does not have access point
+
+This is the first stop on record that is not in a normalizer's divider. The pin is the scan
+enable of a flop in the response wire station of bank 2, and the change did not touch its net.
+The stage then began its second session, with that pin's net routed afresh.
 
 Correlation
 -----------
