@@ -26,7 +26,9 @@ release bars (S4: `SIGNOFF PASS rop_bank: 28 passed`, bank step 2,750 s), and ro
 0 markers within its route stage (S4: on the tenth of 14 passes, in 5,112 s). In each, the top's
 `route_fix` stage found nets over the slew limit on the extracted routes (19 in S2, 2 in S3, 1 in
 S4), added buffers, and the detailed router, taking the layout again, stopped on DRT-1231 at a
-flop in one of the normalizers' dividers. The top has not been signed off on the new flow. The
+flop in one of the normalizers' dividers. Run S5 built S4's top again from the global-route
+stage with a fix for S4's net; its `route_fix` found one net again and stopped on DRT-1231 at a
+wire station's flop (`runs/s5_top_from_s4_groute.rst`). The top has not been signed off on the new flow. The
 results table below is release 1.0's.
 
 ## Release history
@@ -220,7 +222,8 @@ listed. For release 1.1 these are open:
   Runs S3 (commit a449dcd) and S4 (commit 4f36be4) signed the bank off in the suite, with and
   without the release bars, and their tops stopped in `route_fix` too (below).
 - `route_fix` still routes the layout again whenever it finds a miss on the extracted routes, and
-  the router then stops on DRT-1231 at a scan pin of one of the normalizers' dividers. S2 found
+  the router then stops on DRT-1231 at a scan pin, up to S4 always in one of the normalizers'
+  dividers, and in S5 at `gen_station[2].u_response.q[152]/SE`. S2 found
   19 nets into the south banks over the slew limit at SS; the repeaters of LR-35 mended those in
   S3, but S3 found two others (`_02211_`, driven by the flop `u_crossbar.lane_data[580]`, and
   `net6576`, driven by a slew buffer). In S2 the router stopped at
