@@ -500,8 +500,8 @@ hold, overflow or DRC figures, so those columns are empty until a run reaches ro
    * - S5
      - 865b335 (S4's build from the global-route stage)
      - mielec_rop
-     - routed; ``route_fix`` found one net over the slew limit and was stopped by hand in its
-       first session (see the record)
+     - routed; ``route_fix`` found one net over the slew limit, stopped on DRT-1231 in two
+       sessions and was stopped by hand in its third (see the record)
      - +12.5 (global route, after repair); -28.2 extracted
      - 0
      - +11.6 FF (global route); +3.6 FF extracted

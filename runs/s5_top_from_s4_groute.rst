@@ -6,8 +6,8 @@ folder. ``make final-top`` found every stage before the global-route stage up to
 content of its inputs, and built the top again from the global-route stage, whose script
 (``flow/top/groute.tcl``) is the only input that differs: its setup repair removes no buffer, and
 it counts the pins over the slew limit on the estimate after repair (design review LR-36). It
-started at 20:27:45 UTC on 2026-12-26 with nothing else running on the machine. It was stopped by
-hand in the ``route_fix`` stage, since the session could not reach the top's sign-off (below).
+started at 20:27:45 UTC on 2026-12-26 with nothing else running on the machine, and was stopped
+by hand in the ``route_fix`` stage at 22:52 (below).
 
 Global and detailed route
 -------------------------
@@ -44,7 +44,14 @@ whole layout from 21:59. At 80% of its first pass it held 677 markers, and then 
 
 This is the first stop on record that is not in a normalizer's divider. The pin is the scan
 enable of a flop in the response wire station of bank 2, and the change did not touch its net.
-The stage then began its second session, with that pin's net routed afresh.
+The stage then began its second session, with that pin's net routed afresh: 772 markers after
+the first pass, 776 after the second, and in the third, at 22:52, a stop at another pin that no
+change touched::
+
+    [ERROR DRT-1231] Pin u_normalizer_even.alpha_q\[0\]$_SDFF_PP0_/SE does not have access point
+
+The run was stopped by hand at 22:52 UTC as its third session began, since the session could not
+have reached the top's sign-off.
 
 Correlation
 -----------
