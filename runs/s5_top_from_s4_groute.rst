@@ -1,5 +1,5 @@
 S5: S4's top again from the global-route stage, with the setup repair that removes no buffer
-=========================================================================================
+============================================================================================
 
 Run S5 continued run S4's top at commit 865b335, in a fresh clone with a copy of S4's build
 folder. ``make final-top`` found every stage before the global-route stage up to date by the
